@@ -1,0 +1,93 @@
+Design review
+=============
+
+Before design work the plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault below was shown with such a case, and the plan was fixed. R1 to R11 come from that review. C1 and C2 were found on a second reading of the pool rules. The last column records whether the covering test or run has been run and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 20 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A post misses an empty PRQ, posts its entry and tail-row writes and frees its engine, and a header that matches it then reads the bin row before the tail write lands and is appended to the UMQ, so neither finds the other. The same race at a bank lets two headers match one post.
+     - Serious
+     - The bin stays locked until every bank and bin table that the operation wrote has acknowledged. Only unlocked bins are prefetched, and the engine is still freed when it posts its writes.
+     - Testbench run ``test=races``, and the pipeline model in ``doc/models.rst``
+     - Not run yet
+   * - R2
+     - Unexpected headers of one communicator fill the pool. The next header misses and waits in its engine for an entry with its bin locked, so the post that would match an older header and free an entry never gets the bin.
+     - Serious
+     - Entries are reserved at dispatch before the bin is locked, and an operation that cannot reserve waits at its queue head with no bin and no engine. Headers may not use the last 192 entries, so posts never wait.
+     - Run ``test=pool``, and the message model in ``doc/models.rst``
+     - Not run yet
+   * - R3
+     - The first macro row also held the header ingress and the bin tables in a 25 um gap, which made it 340.5 um wide. The 50% rule gives a die about 330 um wide with the planned cell area, and less with three engines, so the row did not fit.
+     - Serious
+     - Only the 16 bank macros are in the row, abutted on their pinless sides (315.5 um). The header ingress and bin tables are in the south band, and the header pins cross the row on M5 and M7. The outline uses the halos that the floorplan script draws.
+     - The floorplan check ``scripts/check_floorplan.tcl`` in CI
+     - Not run yet
+   * - R4
+     - With one bin table for each list, a match takes 3 or 4 accesses on the PRQ table's single port, which caps the block at 3 to 4 cycles per match whatever the number of engines.
+     - Serious
+     - The two tables are split by bin parity and only valid rows are read. A match then costs each table at most 2.5 accesses on average.
+     - ``make throughput`` (3 and 6 engines), and ``cycles_per_match`` of ``test=workload``
+     - Not run yet
+   * - R5
+     - With the ready flip-flops cleared from a leaf of the reset tree, each port stays open for the depth of the tree after ``rst_n`` falls. Neighbours complete transfers that the reset then discards, and a register write can be acknowledged and lost.
+     - Serious
+     - Every ready and ``reg_ack`` is cleared by raw ``rst_n`` and held low until the leaves have left reset. The one transfer on the first edge with ``rst_n`` low is stated in the interface.
+     - Runs ``test=reset`` (seeds 1 and 2)
+     - Not run yet
+   * - R6
+     - Holding ``scan_en`` at 0 in ``func`` and at 1 in ``scan_shift`` leaves the scan-enable network to every flip-flop and clock gate untimed in both modes.
+     - Serious
+     - Case analysis holds ``scan_en`` at 0 in ``func`` only. In ``scan_shift`` it is free and timed with its port budget.
+     - The mode constraints, ``signoff run --early`` in CI, and the full signoff run
+     - Not run yet
+   * - R7
+     - Taken from the workload, the longest hop includes waits at busy bank arbiters and reaches 8 cycles, or 10 with the extra leg registers or six engines, although the limit excludes contention.
+     - Minor
+     - ``hop_cycles`` and the per-bank hop figures come from a directed run with one engine active that reaches every bank. Contended hops are reported under their own name.
+     - Run ``test=hop``
+     - Not run yet
+   * - R8
+     - A synchronous reset reaches a gated flip-flop only while its gate is open, so a valid bit in a gated group, such as ``cpl_valid``, can stay high after a reset from a random start.
+     - Minor
+     - Valid and state bits are never gated.
+     - Runs ``test=reset``, and the four-state reset simulation
+     - Not run yet
+   * - R9
+     - The plan gave the farthest bank's leg as 165 um. Counted from bank 0's channel along the channel and the band to the farthest engine it is about 250 um, or about 560 ps of the cycle with arbitration and select.
+     - Minor
+     - The plan uses 250 um, and keeps three spare hop cycles for one more register on each long leg.
+     - The per-bank slack table from the signed-off database
+     - Not run yet, no signed-off database exists
+   * - R10
+     - The macros' early clock offset is built from tree buffers. It is about 50 ps at SS and about 28 ps at FF, while the macros' typical-only hold of 50 ps does not shrink, which leaves little hold margin at the macro inputs at FF.
+     - Minor
+     - The specification states the offset at both corners, and macro input hold is checked at FF.
+     - Hold at FF in the full signoff run
+     - Not run yet
+   * - R11
+     - The plan said that every input is registered at the boundary, and then steered the completion output register from ``cpl_ready`` within the cycle.
+     - Minor
+     - ``cpl_ready`` is named as the one exception, with 576 ps left inside the block, and the completion-queue writer drives it from a flip-flop.
+     - The port budgets in the signoff timing check
+     - Not run yet
+   * - C1
+     - Every unreserved free entry is within the post reserve, and a header arrives that matches a stored post. Under the first rule it waited at its queue head for entries that only a miss needs, for ever if no post arrived and nothing was freed.
+     - Serious
+     - A header that cannot reserve is searched anyway. A hit completes, and a miss writes nothing and is searched again after the next PRQ append or free.
+     - Run ``test=pool``, and the message model in ``doc/models.rst``
+     - Not run yet
+   * - C2
+     - While every post reserved two entries, the 192-entry reserve was one short. With all 64 PRQ end entries present and 127 posts stored, a single entry could be left, and the 128th post could not reserve and deadlocked even when it matched a stored header.
+     - Serious
+     - A post reserves exactly what its miss needs, one entry when its list already has its end entry and two when it does not.
+     - Run ``test=pool``, and the message model in ``doc/models.rst``
+     - Not run yet
