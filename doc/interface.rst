@@ -191,7 +191,7 @@ Entries are given out in bank order. Counting from reset, the *n*-th entry taken
 Headers may not use the last 192 free entries. These are kept for posts: 128 for the posts that the window allows and 64 for PRQ end entries. Posts therefore never wait for the pool.
 
 - A header that would need entries beyond this limit is still searched. If it matches a post, it completes normally and frees that post's entry. If it matches none, the block changes nothing, keeps the header at the head of the header queue, and searches it again after the next post is appended to a PRQ or the next entry is freed. Later headers wait behind it. ``POOL_STATUS.header_wait`` is high while a header waits in this way.
-- The header ingress holds at most four headers that have not left for a search, counting the one in its input register. Once it holds four, ``hdr_ready`` stays low. No header is dropped.
+- The header ingress holds at most four headers, counting the header in its input register and a header that waits at the head of the queue. Once it holds four, ``hdr_ready`` stays low. No header is dropped.
 - The command queue works in the same way, and the two queues never block each other.
 
 The only state in which nothing can move is a pool whose free entries are all kept for posts, a header at the queue head that matches no post, and a window full of posts that match no stored header. No port can then accept anything that ends the state, so the block stays in it until it is reset. The watchdog reports it.

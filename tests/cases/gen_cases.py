@@ -1,0 +1,1129 @@
+#!/usr/bin/env python3
+# ENAMEL-TMU testbench cases
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from tmu_ref import (Header, Post, Tmu, bin_of, POOL_ENTRIES, POST_RESERVE,  # noqa: E402
+                     WINDOW, QUEUE_DEPTH)
+
+# register map
+REG_ID = 0x000
+REG_WATCHDOG_LIMIT = 0x004
+REG_IRQ_STATUS = 0x008
+REG_IRQ_ENABLE = 0x00C
+REG_WATCHDOG_SOURCE = 0x010
+REG_POOL_STATUS = 0x014
+REG_WINDOW_STATUS = 0x018
+REG_ENGINE_STATUS = 0x01C
+REG_HEADER_COUNT = 0x020
+REG_POST_COUNT = 0x024
+REG_MATCH_COUNT = 0x028
+REG_COMPLETION_COUNT = 0x02C
+REG_UNEXPECTED_COUNT = 0x030
+REG_SCRATCH = 0x034
+
+RESET_VALUES = {
+    REG_WATCHDOG_LIMIT: 0, REG_IRQ_STATUS: 0, REG_IRQ_ENABLE: 0, REG_WATCHDOG_SOURCE: 0,
+    REG_POOL_STATUS: 0x800, REG_WINDOW_STATUS: 0, REG_ENGINE_STATUS: 0,
+    REG_HEADER_COUNT: 0, REG_POST_COUNT: 0, REG_MATCH_COUNT: 0, REG_COMPLETION_COUNT: 0,
+    REG_UNEXPECTED_COUNT: 0, REG_SCRATCH: 0,
+}
+
+# control operations, as decoded by the testbench
+OPS = dict(END=0x00, SEGMENT=0x01, PHASE=0x02, WAIT_SENT=0x03, WAIT_CPL=0x04, IDLE=0x05,
+           WRITE=0x06, READ=0x07, POLL=0x08, CPL_MODE=0x09, RESET=0x0A, CHECK_READY=0x0B,
+           NO_CPL=0x0C, BURST=0x0D, WORKLOAD=0x0E, HOP_STEP=0x0F, HOP_REPORT=0x10,
+           WD_EXPECT=0x11, COUNTER_CHECK=0x12, CHECK_ID=0x13, REG_BACKGROUND=0x14,
+           SEGMENT_END=0x15, READ_NONZERO=0x16, WAIT_STALL=0x17, EXPECT_IRQ=0x18)
+
+# reset triggers
+TRIGGER_NOW = 0
+TRIGGER_RANDOM = 1
+TRIGGER_HEADER = 2
+TRIGGER_POST = 3
+TRIGGER_COMPLETION = 4
+TRIGGER_REG_ACK = 5
+TRIGGER_REG_PENDING = 6
+
+# register masks that the testbench widens with the engine count from ID
+ENGINES = 1 << 31
+MISSING_ENGINES = 1 << 30
+ANY_ENGINE = 1 << 29
+SOURCE_HEADER = 1 << 8
+SOURCE_COMMAND = 1 << 9
+SOURCE_RETIRE = 1 << 10
+
+NONE = 0xFFFF
+LAST_ACCEPTED = 0xFFFFFFFF
+STREAM_HEADERS = 1
+STREAM_POSTS = 2
+RESET_LENGTH = 4
+
+
+class Entry:
+    def __init__(self, word, gap, dep, delay, phase):
+        self.word = word
+        self.gap = gap
+        self.dep = dep
+        self.delay = delay
+        self.phase = phase
+        self.seq = NONE
+        self.kind = 0
+
+    def hex(self):
+        value = (self.word | (self.gap << 128) | (self.dep << 144) | (self.delay << 160)
+                 | (self.phase << 176) | (self.seq << 192) | (self.kind << 208))
+        return f"{value:064x}"
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.headers = []
+        self.posts = []
+        self.control = []
+        self.expected = []
+        self.phase = 0
+        self.tmu = None
+        self.segment_op = None
+        self.pending_headers = []
+        self.pending_posts = []
+        self.header_base = 0
+        self.post_base = 0
+
+    # control program
+    def op(self, name, a=0, b=0, c=0, d=0, e=0, f=0):
+        entry = [OPS[name], a, b, c, d, e, f]
+        self.control.append(entry)
+        return entry
+
+    def next_phase(self):
+        self.phase += 1
+        self.op("PHASE", self.phase)
+        return self.phase
+
+    def read(self, address, value, mask=0xFFFFFFFF):
+        self.op("READ", address, value & mask, mask)
+
+    def write(self, address, value):
+        self.op("WRITE", address, value)
+
+    # segments
+    def begin_segment(self):
+        self.tmu = Tmu()
+        self.pending_headers = []
+        self.pending_posts = []
+        self.header_base = len(self.headers)
+        self.post_base = len(self.posts)
+        self.phase = 0
+        self.segment_op = self.op("SEGMENT")
+
+    def end_segment(self, quiet=64, complete=True):
+        self.feed()
+        words = self.tmu.completions()
+        op = self.segment_op
+        op[1] = self.header_base
+        op[2] = len(self.headers)
+        op[3] = self.post_base
+        op[4] = len(self.posts)
+        op[5] = len(self.expected)
+        op[6] = len(words)
+        self.expected.extend(words)
+        if complete:
+            self.op("WAIT_CPL", len(words), 200000)
+            self.op("SEGMENT_END", quiet)
+        return words
+
+    def reset(self, trigger=TRIGGER_NOW, low=0, high=0, hold_valids=False, hold_request=False):
+        flags = int(hold_valids) | (int(hold_request) << 1)
+        self.op("RESET", RESET_LENGTH, trigger, low, high, flags)
+
+    def check_reset_state(self):
+        for address, value in RESET_VALUES.items():
+            self.read(address, value)
+
+    # traffic
+    def header(self, header, gap=0, dep=None, delay=0):
+        entry = Entry(header.word(), gap, NONE if dep is None else dep, delay, self.phase)
+        self.headers.append(entry)
+        self.pending_headers.append((entry, header))
+        self.feed()
+        return len(self.headers) - 1
+
+    def post(self, post, gap=0, dep=None, delay=0):
+        entry = Entry(post.word(), gap, NONE if dep is None else dep, delay, self.phase)
+        self.posts.append(entry)
+        self.pending_posts.append((entry, post))
+        self.feed()
+        return len(self.posts) - 1
+
+    def feed(self):
+        """Run the model over everything sent, in sending order where the block allows it."""
+        tmu = self.tmu
+        progress = True
+        while progress:
+            progress = False
+            if tmu.header_waiting is None and self.pending_headers:
+                entry, header = self.pending_headers.pop(0)
+                header.entry = entry
+                outcome = tmu.accept_header(header)
+                entry.outcome = outcome
+                if outcome[0] == "match":
+                    entry.seq = outcome[1]
+                    entry.kind = outcome[2] + 1
+                progress = True
+            elif self.pending_posts and not tmu.window_full():
+                entry, post = self.pending_posts.pop(0)
+                outcome = tmu.accept_post(post)
+                entry.outcome = outcome
+                waiter = tmu.header_waiting
+                retry = tmu.retry_header()
+                if retry is not None and retry[0] == "match":
+                    waiter.entry.seq = retry[1]
+                    waiter.entry.kind = retry[2] + 1
+                progress = True
+            tmu.retire()
+
+    def post_index(self, index):
+        """Sequence number of a post, counted from the segment start."""
+        return index - self.post_base
+
+    # output
+    def write_files(self, directory):
+        self.op("END")
+        banner = f"// generated by tests/cases/gen_cases.py ({self.name}); do not edit\n"
+        streams = {
+            "hdr": [entry.hex() for entry in self.headers],
+            "cmd": [entry.hex() for entry in self.posts],
+            "cpl": [f"{word:064x}" for word in self.expected],
+            "ctl": [self.control_hex(entry) for entry in self.control],
+        }
+        for suffix, lines in streams.items():
+            lines = lines + ["0" * 64]
+            path = os.path.join(directory, f"{self.name}.{suffix}.hex")
+            with open(path, "w") as handle:
+                handle.write(banner)
+                handle.write("\n".join(lines) + "\n")
+
+    @staticmethod
+    def control_hex(entry):
+        code, a, b, c, d, e, f = entry
+        value = (code | (a << 8) | (b << 40) | (c << 72) | (d << 104) | (e << 136)
+                 | (f << 168))
+        return f"{value:064x}"
+
+
+def comms_in_distinct_bins(rng, count, exclude_bins=()):
+    chosen = []
+    bins = set(exclude_bins)
+    while len(chosen) < count:
+        comm = rng.randrange(1, 0x10000)
+        if bin_of(comm) not in bins:
+            bins.add(bin_of(comm))
+            chosen.append(comm)
+    return chosen
+
+
+def comm_in_bin(rng, target, avoid=()):
+    while True:
+        comm = rng.randrange(1, 0x10000)
+        if bin_of(comm) == target and comm not in avoid:
+            return comm
+
+
+class Handles:
+    def __init__(self, start):
+        self.value = start
+
+    def __call__(self):
+        self.value = (self.value + 0x9E3779B1) & 0xFFFFFFFF
+        return self.value
+
+
+def random_post(rng, comm, handle, sources=4, tags=4):
+    roll = rng.random()
+    return Post(comm, rng.randrange(sources), rng.randrange(tags), handle,
+                any_source=roll < 0.2 or 0.9 <= roll, any_tag=0.2 <= roll < 0.4 or 0.9 <= roll)
+
+
+def header_for(rng, post, handle):
+    source = rng.randrange(0x10000) if post.any_source else post.source
+    tag = rng.randrange(1 << 32) if post.any_tag else post.tag
+    return Header(post.comm, source, tag, handle)
+
+
+def mixed_traffic(case, rng, comms, steps, handles, max_gap=0, sources=4, tags=4,
+                  unmatched_limit=96):
+    """Random interleaved posts and headers on a few communicators, mostly matching."""
+    for _ in range(steps):
+        gap = rng.choice([0, 0, 0, 1, 2, max_gap]) if max_gap else 0
+        open_posts = [case.tmu.posts[seq] for seq in case.tmu.unmatched_posts()]
+        if rng.random() < 0.5:
+            comm = rng.choice(comms)
+            umq = [h for (b, kind), items in case.tmu.lists.items() if kind == "umq"
+                   for _, h in items if h.comm == comm]
+            if umq and rng.random() < 0.5:
+                target = rng.choice(umq)
+                roll = rng.random()
+                post = Post(comm, target.source, target.tag, handles(),
+                            any_source=roll < 0.25, any_tag=0.25 <= roll < 0.5)
+            elif len(open_posts) >= unmatched_limit:
+                continue
+            else:
+                post = random_post(rng, comm, handles(), sources, tags)
+            case.post(post, gap=gap)
+        else:
+            if open_posts and rng.random() < 0.75:
+                header = header_for(rng, rng.choice(open_posts), handles())
+            else:
+                header = Header(rng.choice(comms), rng.randrange(sources), rng.randrange(tags),
+                                handles())
+            case.header(header, gap=gap)
+
+
+def drain_posts(case, rng, handles, gap_choices=(0,)):
+    """Send one header for every unmatched post, oldest first, until none is left."""
+    while case.tmu.unmatched_posts() or case.pending_posts:
+        for seq in case.tmu.unmatched_posts():
+            if seq in case.tmu.results:
+                continue
+            post = case.tmu.posts[seq]
+            case.header(header_for(rng, post, handles()), gap=rng.choice(gap_choices))
+
+
+# tests
+def case_workload(seed):
+    """Sixteen communicators in sixteen bins, every match a post miss and a near header hit."""
+    case = Case("workload", seed)
+    rng = case.rng
+    handles = Handles(0x1000)
+    comms = comms_in_distinct_bins(rng, 16)
+    rounds = 64
+    lag = 12
+    case.begin_segment()
+    case.op("CPL_MODE", 0)
+    case.next_phase()
+    tags = {comm: 0 for comm in comms}
+
+    def new_post(comm):
+        tags[comm] += 1
+        roll = rng.random()
+        post = Post(comm, rng.randrange(1, 200), (tags[comm] << 8) | rng.randrange(256), handles(),
+                    any_source=0.5 <= roll < 0.7 or roll >= 0.9, any_tag=0.7 <= roll)
+        return case.post(post)
+
+    waiting = {comm: 0 for comm in comms}
+    for comm in comms:
+        new_post(comm)
+    for _ in range(rounds + 1):
+        for comm in comms:
+            last = None
+            if _ < rounds:
+                last = new_post(comm)
+            prq = [item for _, item in case.tmu.lists.get((bin_of(comm), "prq"), [])]
+            target_depth = 0
+            if len(prq) >= 2 and waiting[comm] < 1 and rng.random() < 0.5:
+                target_depth = 1
+            target = prq[target_depth][1]
+            header = header_for(rng, target, handles())
+            if target_depth == 1 and prq[0][1].accepts(header):
+                target_depth = 0
+                header = header_for(rng, prq[0][1], handles())
+            waiting[comm] = waiting[comm] + 1 if target_depth == 1 else 0
+            dep = last if last is not None else None
+            case.header(header, dep=dep, delay=lag)
+    words = case.end_segment(complete=False)
+    case.op("WAIT_CPL", len(words), 200000)
+    case.op("WORKLOAD", len(words))
+    case.op("SEGMENT_END", 32)
+    for address, value in ((REG_HEADER_COUNT, case.tmu.counts["header"]),
+                           (REG_POST_COUNT, case.tmu.counts["post"]),
+                           (REG_MATCH_COUNT, case.tmu.counts["match"]),
+                           (REG_COMPLETION_COUNT, len(words)),
+                           (REG_WINDOW_STATUS, 0), (REG_ENGINE_STATUS, 0)):
+        case.read(address, value)
+    return case
+
+
+def case_hop(seed):
+    """One list of 24 headers, walked from the far end inwards by single posts."""
+    case = Case("hop", seed)
+    rng = case.rng
+    handles = Handles(0x2000)
+    comm = 0x0A5C
+    count = 24
+    case.begin_segment()
+    case.next_phase()
+    headers = [Header(comm, 7, 0x100 + index, handles()) for index in range(count)]
+    entries = []
+    for header in headers:
+        index = case.header(header)
+        entries.append(case.headers[index].outcome[1])
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 200)
+    case.read(REG_POOL_STATUS, POOL_ENTRIES - count - 1)
+    case.read(REG_UNEXPECTED_COUNT, count)
+    seq_of = {}
+    for position in reversed(range(count)):
+        case.next_phase()
+        case.post(Post(comm, 7, 0x100 + position, handles()))
+        seq_of[position] = case.tmu.next_seq - 1
+        case.op("WAIT_CPL", count - position, 20000)
+        case.op("IDLE", 16)
+    for position in range(1, count):
+        bank = entries[position] // 256
+        case.op("HOP_STEP", seq_of[position], seq_of[position - 1], bank)
+    case.op("HOP_REPORT")
+    case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    return case
+
+
+def case_order(seed):
+    """Completion order under hold-back and mixed wildcard and exact traffic."""
+    case = Case("order", seed)
+    rng = case.rng
+    handles = Handles(0x3000)
+    comms = [0x0011, 0x0452, 0x7713]
+    case.begin_segment()
+
+    # hold-back by an unmatched old post
+    case.next_phase()
+    old = Post(comms[0], 1, 0x5000, handles())
+    case.post(old)
+    later = []
+    for index in range(20):
+        post = random_post(rng, comms[1 + index % 2], handles(), 8, 64)
+        case.post(post)
+        later.append(post)
+    for post in later:
+        case.header(header_for(rng, post, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("NO_CPL", 200)
+    case.read(REG_WINDOW_STATUS, 21)
+    case.next_phase()
+    case.header(Header(comms[0], 1, 0x5000, handles()))
+    case.op("BURST", 21)
+
+    # a later post matches first
+    case.next_phase()
+    early = Post(comms[2], 3, 0x77, handles())
+    late = Post(comms[2], 4, 0, handles(), any_tag=True)
+    case.post(early)
+    case.post(late)
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 40)
+    case.header(Header(comms[2], 4, 0x99, handles()))
+    case.op("NO_CPL", 100)
+    case.header(Header(comms[2], 3, 0x77, handles()), gap=20)
+
+    # oldest match wins both ways
+    case.next_phase()
+    case.header(Header(comms[1], 9, 0x10, handles()))
+    case.header(Header(comms[1], 9, 0x10, handles()))
+    case.header(Header(comms[1], 8, 0x10, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 40)
+    case.post(Post(comms[1], 0, 0x10, handles(), any_source=True))
+    case.post(Post(comms[1], 8, 0x10, handles()))
+    case.post(Post(comms[1], 0, 0, handles(), any_source=True, any_tag=True))
+    case.op("WAIT_SENT", 20000)
+
+    # random mix over both ports at once
+    case.next_phase()
+    mixed_traffic(case, rng, comms, 700, handles, max_gap=3)
+    drain_posts(case, rng, handles)
+    case.end_segment()
+    return case
+
+
+def case_races(seed):
+    """A post and its header back to back under load, and twin headers on a one-entry PRQ."""
+    case = Case("races", seed)
+    rng = case.rng
+    handles = Handles(0x4000)
+    load_comms = comms_in_distinct_bins(rng, 2)
+    used_bins = {bin_of(comm) for comm in load_comms}
+    case.begin_segment()
+    offsets = [(0, 0), (0, 1), (1, 0), (0, 2), (2, 0), (0, 3), (3, 0), (0, 5), (5, 0), (0, 8)]
+
+    for block in range(2):
+        # long PRQ on two bins
+        case.next_phase()
+        load_posts = []
+        for comm in load_comms:
+            for index in range(24):
+                load_posts.append(case.post(Post(comm, 1, 0x8000 + block * 100 + index, handles())))
+        case.op("WAIT_SENT", 20000)
+        case.op("IDLE", 100)
+
+        # walking headers that miss, then race pairs
+        fresh = comms_in_distinct_bins(rng, len(offsets), used_bins)
+        used_bins |= {bin_of(comm) for comm in fresh}
+        for walk in range(2):
+            case.next_phase()
+            for comm in load_comms:
+                case.header(Header(comm, 2, 0xDEAD0000 + walk, handles()))
+            for pair, (post_gap, header_gap) in enumerate(offsets):
+                case.next_phase()
+                comm = fresh[pair] if walk == 0 else fresh[(pair + 3) % len(fresh)]
+                noise_bin = (bin_of(comm) + 2) % 64
+                noise = comm_in_bin(rng, noise_bin)
+                case.post(Post(noise, 5, 0x700 + pair, handles()))
+                roll = rng.random()
+                post = Post(comm, 3, 0x40 + pair + walk * 16, handles(),
+                            any_source=roll < 0.3, any_tag=0.3 <= roll < 0.5)
+                case.post(post, gap=post_gap)
+                case.header(Header(comm_in_bin(rng, (noise_bin + 2) % 64), 6, 1, handles()))
+                case.header(header_for(rng, post, handles()), gap=header_gap)
+                case.op("WAIT_SENT", 20000)
+
+        # twin headers against a one-entry PRQ
+        case.next_phase()
+        for comm in load_comms:
+            case.header(Header(comm, 2, 0xBEEF0000 + block, handles()))
+        twins = []
+        for variant in range(3):
+            comm = fresh[variant]
+            post = Post(comm, 11, 0x600 + variant, handles(), any_source=(variant == 1),
+                        any_tag=(variant == 2))
+            case.post(post)
+            twins.append((comm, post))
+        case.op("WAIT_SENT", 20000)
+        case.op("IDLE", 30)
+        case.next_phase()
+        for comm, post in twins:
+            header = Header(comm, 11, 0x600 + twins.index((comm, post)), handles())
+            case.header(header)
+            case.header(Header(header.comm, header.source, header.tag, handles()))
+        case.op("WAIT_SENT", 20000)
+        case.op("IDLE", 60)
+        case.next_phase()
+        for comm, _ in twins:
+            case.post(Post(comm, 0, 0, handles(), any_source=True, any_tag=True))
+
+        # release the load
+        case.next_phase()
+        for index in load_posts:
+            post = case.tmu.posts[case.post_index(index)]
+            case.header(Header(post.comm, post.source, post.tag, handles()))
+        drain_posts(case, rng, handles)
+        case.op("WAIT_SENT", 20000)
+
+    words = case.end_segment()
+    case.read(REG_MATCH_COUNT, case.tmu.counts["match"])
+    case.read(REG_COMPLETION_COUNT, len(words))
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"], 0)
+    return case
+
+
+def case_backpressure(seed):
+    """Random gaps on both inputs, completion stalls and a long stop."""
+    case = Case("backpressure", seed)
+    rng = case.rng
+    handles = Handles(0x5000)
+    comms = comms_in_distinct_bins(rng, 6)
+    case.begin_segment()
+    case.op("CHECK_READY", 3, 1, 20)
+
+    case.op("CPL_MODE", 1, 30)
+    case.next_phase()
+    mixed_traffic(case, rng, comms, 500, handles, max_gap=9)
+    drain_posts(case, rng, handles, gap_choices=(0, 2, 7))
+    case.op("WAIT_SENT", 50000)
+    case.op("WAIT_CPL", len(case.tmu.completions()), 50000)
+
+    case.op("CPL_MODE", 2)
+    case.next_phase()
+    for index in range(160):
+        comm = comms[index % len(comms)]
+        post = Post(comm, 2, 0x9000 + index, handles())
+        case.post(post, gap=rng.choice([0, 0, 1]))
+        case.header(Header(comm, 2, 0x9000 + index, handles()), gap=rng.choice([0, 1, 2]),
+                    dep=len(case.posts) - 1, delay=4)
+    case.op("IDLE", 1500)
+    case.read(REG_WINDOW_STATUS, 0x180)
+    case.op("CHECK_READY", 2, 0, 50)
+    case.op("CPL_MODE", 0)
+    case.op("BURST", 100)
+    case.op("WAIT_SENT", 50000)
+
+    case.op("CPL_MODE", 1, 60)
+    case.next_phase()
+    hot = comms[0]
+    for index in range(40):
+        case.header(Header(hot, 3, 0xA000 + index, handles()))
+    for index in range(40):
+        case.post(Post(comms[1 + index % 5], 4, 0xB000 + index, handles()))
+        case.header(Header(comms[1 + index % 5], 4, 0xB000 + index, handles()), gap=1)
+    mixed_traffic(case, rng, comms, 300, handles, max_gap=5)
+    drain_posts(case, rng, handles, gap_choices=(0, 1, 4))
+    case.op("WAIT_SENT", 50000)
+    case.op("CPL_MODE", 0)
+    words = case.end_segment()
+    case.op("CHECK_READY", 3, 1, 20)
+    case.read(REG_HEADER_COUNT, case.tmu.counts["header"])
+    case.read(REG_POST_COUNT, case.tmu.counts["post"])
+    case.read(REG_COMPLETION_COUNT, len(words))
+    return case
+
+
+def case_pool(seed):
+    """Pool exhaustion from one communicator, search-only hits and a pool kept for posts."""
+    case = Case("pool", seed)
+    rng = case.rng
+    handles = Handles(0x6000)
+
+    # fill from one communicator until headers wait
+    case.begin_segment()
+    case.write(REG_WATCHDOG_LIMIT, 300)
+    case.write(REG_IRQ_ENABLE, 1)
+    fill = 0x0C37
+    other = comm_in_bin(rng, (bin_of(fill) + 5) % 64)
+    case.next_phase()
+    stored = POOL_ENTRIES - POST_RESERVE - 1
+    for index in range(stored):
+        case.header(Header(fill, 1, index, handles()))
+    waiter = Header(fill, 1, 0x7FFF0000, handles())
+    case.header(waiter)
+    queued = []
+    for index in range(8):
+        header = Header(other, 9, 0x300 + index, handles())
+        queued.append(header)
+        case.header(header)
+    accepted = stored + QUEUE_DEPTH
+    assert case.tmu.pool.free == POST_RESERVE and case.tmu.header_waiting is waiter
+    case.op("WAIT_STALL", 100, 200000)
+    case.read(REG_POOL_STATUS, POST_RESERVE | (1 << 16))
+    case.read(REG_HEADER_COUNT, accepted)
+    case.read(REG_UNEXPECTED_COUNT, stored)
+    case.op("CHECK_READY", 1, 0, 100)
+    case.op("CHECK_READY", 2, 1, 20)
+    case.op("WD_EXPECT", SOURCE_HEADER, ENGINES | MISSING_ENGINES | SOURCE_COMMAND | SOURCE_RETIRE,
+            300 - 12, 300 + 12, 0, LAST_ACCEPTED)
+    case.read(REG_IRQ_STATUS, 1)
+    case.op("EXPECT_IRQ", 1)
+    case.write(REG_IRQ_STATUS, 1)
+    case.read(REG_IRQ_STATUS, 0)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.op("EXPECT_IRQ", 0)
+    case.op("IDLE", 700)
+    case.read(REG_IRQ_STATUS, 0)
+
+    # a matching post completes while the header waits
+    case.next_phase()
+    first = case.post(Post(fill, 1, 0, handles()))
+    case.op("WAIT_CPL", 1, 20000)
+    case.op("IDLE", 60)
+    assert case.tmu.header_waiting is queued[0]
+    case.read(REG_POOL_STATUS, POST_RESERVE | (1 << 16))
+    case.read(REG_UNEXPECTED_COUNT, stored + 1)
+    case.read(REG_HEADER_COUNT, accepted + 1)
+    case.op("WD_EXPECT", SOURCE_HEADER, ENGINES | MISSING_ENGINES | SOURCE_COMMAND | SOURCE_RETIRE,
+            300, 300 + 40, 1, first)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_IRQ_STATUS, 1)
+    case.read(REG_IRQ_STATUS, 0)
+
+    # a search-only hit for a header that cannot reserve
+    case.next_phase()
+    case.post(Post(other, 9, 0x300, handles()))
+    case.op("WAIT_CPL", 2, 20000)
+    case.op("IDLE", 60)
+    assert case.tmu.header_waiting is queued[1]
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_UNEXPECTED_COUNT, stored + 1)
+
+    # release the waiting headers
+    case.next_phase()
+    for _ in range(16):
+        case.post(Post(fill, 0, 0, handles(), any_source=True, any_tag=True))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 200)
+    assert case.tmu.header_waiting is None
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
+    case.read(REG_HEADER_COUNT, case.tmu.counts["header"])
+    case.end_segment()
+
+    # reset in the filled state, then keep 192 entries free over 63 lists
+    case.reset()
+    case.begin_segment()
+    case.check_reset_state()
+    case.next_phase()
+    bins = list(range(1, 64))
+    comms = {b: comm_in_bin(rng, b) for b in range(64)}
+    count = 0
+    while True:
+        target = bins[count % len(bins)]
+        need = 1 if (target, "umq") in case.tmu.used_lists else 2
+        if case.tmu.pool.free - need < POST_RESERVE:
+            break
+        case.header(Header(comms[target], 2, 0x1000 + count, handles()), gap=0)
+        count += 1
+    assert case.tmu.pool.free == POST_RESERVE and case.tmu.header_waiting is None
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 300)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+    case.read(REG_UNEXPECTED_COUNT, count)
+
+    # 127 posts that miss over every bin, then one that hits
+    case.next_phase()
+    misses = []
+    for index in range(WINDOW - 1):
+        misses.append(case.post(Post(comms[index % 64], 3, 0x5000 + index, handles())))
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 400)
+    case.read(REG_POOL_STATUS, 1)
+    case.read(REG_WINDOW_STATUS, WINDOW - 1)
+    case.next_phase()
+    case.post(Post(comms[1], 2, 0x1000, handles()))
+    blocked = case.post(Post(comms[2], 2, 0x1001, handles()))
+    case.op("IDLE", 300)
+    case.read(REG_POOL_STATUS, 2)
+    case.read(REG_WINDOW_STATUS, 0x180)
+    case.read(REG_MATCH_COUNT, 1)
+    case.op("CHECK_READY", 2, 0, 100)
+    case.op("NO_CPL", 50)
+
+    # headers that cannot reserve release the window by search-only hits
+    case.next_phase()
+    for index in misses:
+        post = case.tmu.posts[case.post_index(index)]
+        case.header(Header(post.comm, post.source, post.tag, handles()))
+    case.op("WAIT_SENT", 100000)
+    case.op("WAIT_CPL", case.tmu.retired, 100000)
+    case.read(REG_WINDOW_STATUS, 0)
+    assert case.tmu.results.get(case.post_index(blocked)) is not None
+
+    # empty the pool, refill every bank to its top rows, and empty it again
+    case.next_phase()
+    stored = {b: [h for _, h in case.tmu.lists.get((b, "umq"), [])] for b in range(64)}
+    while any(stored.values()):
+        for target in range(64):
+            if stored[target]:
+                header = stored[target].pop(0)
+                case.post(Post(header.comm, header.source, header.tag, handles()))
+    case.op("WAIT_SENT", 100000)
+    case.op("WAIT_CPL", case.tmu.retired, 100000)
+    case.op("IDLE", 100)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.next_phase()
+    refill = 0
+    while case.tmu.pool.free - 1 >= POST_RESERVE + 2:
+        case.header(Header(comms[refill % 64], 4, 0x8000 + refill, handles()))
+        refill += 1
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 300)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.next_phase()
+    for index in range(refill):
+        case.post(Post(comms[index % 64], 4, 0, handles(), any_source=(index % 2 == 0),
+                       any_tag=True))
+    case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
+    return case
+
+
+def case_window(seed):
+    """A full window of unmatched posts, headers going on, and an in-order release."""
+    case = Case("window", seed)
+    rng = case.rng
+    handles = Handles(0x7000)
+    comms = comms_in_distinct_bins(rng, 8)
+    case.begin_segment()
+    case.next_phase()
+    posts = []
+    for index in range(WINDOW):
+        post = Post(comms[index % 8], 1 + index % 3, 0x100 + index, handles(),
+                    any_source=(index % 5 == 0))
+        case.post(post, gap=rng.choice([0, 0, 1]))
+        posts.append(post)
+        if index == 49:
+            case.op("WAIT_SENT", 20000)
+            case.op("IDLE", 40)
+            case.read(REG_WINDOW_STATUS, 50)
+            case.next_phase()
+    case.op("WAIT_SENT", 20000)
+    case.next_phase()
+    case.post(Post(comms[0], 1, 0xFFFF, handles()))
+    case.op("IDLE", 200)
+    case.read(REG_WINDOW_STATUS, 0x180)
+    case.read(REG_POST_COUNT, WINDOW)
+    case.op("CHECK_READY", 2, 0, 100)
+
+    # headers go on
+    case.next_phase()
+    for index in range(10):
+        case.header(Header(comms[index % 8], 0x77, 0xAB00 + index, handles()))
+    case.op("WAIT_SENT", 20000, STREAM_HEADERS)
+    case.op("IDLE", 500)
+    case.read(REG_UNEXPECTED_COUNT, 10)
+    case.read(REG_HEADER_COUNT, 10)
+
+    # match newest first, then the oldest releases the window at once
+    case.next_phase()
+    for post in reversed(posts[1:]):
+        case.header(header_for(rng, post, handles()))
+    case.op("WAIT_SENT", 20000, STREAM_HEADERS)
+    case.op("IDLE", 100)
+    case.read(REG_MATCH_COUNT, WINDOW - 1)
+    case.op("NO_CPL", 50)
+    case.op("CHECK_READY", 2, 0, 20)
+    case.next_phase()
+    case.header(header_for(rng, posts[0], handles()))
+    case.op("BURST", WINDOW)
+    case.op("IDLE", 20)
+    case.read(REG_POST_COUNT, WINDOW + 1)
+
+    # reuse every slot twice over
+    case.next_phase()
+    case.header(Header(comms[0], 1, 0xFFFF, handles()))
+    for index in range(300):
+        comm = comms[rng.randrange(8)]
+        post = Post(comm, 5, 0x4000 + index, handles(), any_tag=(index % 7 == 0))
+        case.post(post)
+        case.header(header_for(rng, post, handles()), dep=len(case.posts) - 1,
+                    delay=rng.choice([0, 3, 30]))
+    case.end_segment()
+    case.read(REG_WINDOW_STATUS, 0)
+    return case
+
+
+def case_watchdog(seed):
+    """Every monitor kind, limit programming, interrupt status, enable and source."""
+    case = Case("watchdog", seed)
+    rng = case.rng
+    handles = Handles(0x8000)
+    comms = comms_in_distinct_bins(rng, 8)
+    limit = 40
+    everything = ENGINES | MISSING_ENGINES | SOURCE_HEADER | SOURCE_COMMAND | SOURCE_RETIRE
+    case.begin_segment()
+    case.write(REG_WATCHDOG_LIMIT, 0xFFFF0000 | limit)
+    case.read(REG_WATCHDOG_LIMIT, limit)
+    case.write(REG_IRQ_ENABLE, 0xFFFFFFFF)
+    case.read(REG_IRQ_ENABLE, 1)
+
+    # retire head
+    case.next_phase()
+    waiting = case.post(Post(comms[0], 1, 0x10, handles()))
+    case.op("WD_EXPECT", SOURCE_RETIRE, everything & ~SOURCE_RETIRE, limit, limit + 4, 1, waiting)
+    case.read(REG_IRQ_STATUS, 1)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_RETIRE)
+    case.op("EXPECT_IRQ", 1)
+    case.write(REG_IRQ_STATUS, 0)
+    case.read(REG_IRQ_STATUS, 1)
+    case.write(REG_IRQ_STATUS, 1)
+    case.read(REG_IRQ_STATUS, 0)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.op("EXPECT_IRQ", 0)
+    case.op("IDLE", 4 * limit)
+    case.read(REG_IRQ_STATUS, 0)
+    case.next_phase()
+    case.header(Header(comms[0], 1, 0x10, handles()))
+    case.op("WAIT_CPL", 1, 20000)
+
+    # fire with the interrupt disabled, then enable
+    case.write(REG_IRQ_ENABLE, 0)
+    case.next_phase()
+    second = case.post(Post(comms[1], 1, 0x11, handles()))
+    case.op("WD_EXPECT", SOURCE_RETIRE, everything & ~SOURCE_RETIRE, limit, limit + 4, 1, second)
+    case.op("EXPECT_IRQ", 0)
+    case.write(REG_IRQ_ENABLE, 1)
+    case.op("IDLE", 3)
+    case.op("EXPECT_IRQ", 1)
+    case.write(REG_IRQ_ENABLE, 0)
+    case.op("IDLE", 3)
+    case.op("EXPECT_IRQ", 0)
+    case.write(REG_IRQ_STATUS, 1)
+    case.write(REG_IRQ_ENABLE, 1)
+
+    # off at limit 0
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.next_phase()
+    case.header(Header(comms[1], 1, 0x11, handles()))
+    case.op("WAIT_CPL", 2, 20000)
+    case.post(Post(comms[2], 1, 0x12, handles()))
+    case.op("IDLE", 300)
+    case.read(REG_IRQ_STATUS, 0)
+    case.op("EXPECT_IRQ", 0)
+    case.header(Header(comms[2], 1, 0x12, handles()))
+    case.op("WAIT_CPL", 3, 20000)
+    case.op("IDLE", 20)
+
+    # every engine walks a long PRQ
+    case.next_phase()
+    walkers = comms[2:8]
+    held = []
+    for comm in walkers:
+        for index in range(20):
+            held.append(case.post(Post(comm, 2, 0x900 + index, handles())))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 150)
+    engine_limit = 60
+    case.write(REG_WATCHDOG_LIMIT, engine_limit)
+    case.write(REG_IRQ_STATUS, 1)
+    case.next_phase()
+    first_walk = None
+    for comm in walkers:
+        index = case.header(Header(comm, 3, 0xFFFF, handles()))
+        first_walk = index if first_walk is None else first_walk
+    case.op("WD_EXPECT", ENGINES, MISSING_ENGINES, engine_limit, engine_limit + 40, 0, first_walk)
+    case.op("READ_NONZERO", REG_ENGINE_STATUS, 0, ENGINES)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_IRQ_STATUS, 1)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.next_phase()
+    for index in held:
+        post = case.tmu.posts[case.post_index(index)]
+        case.header(Header(post.comm, post.source, post.tag, handles()))
+    case.op("WAIT_CPL", case.tmu.retired, 50000)
+    case.op("IDLE", 50)
+
+    # command and header queue heads behind a locked bin
+    case.next_phase()
+    lock = comms[7]
+    for index in range(100):
+        case.post(Post(lock, 4, 0xC00 + index, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 200)
+    queue_limit = 150
+    case.write(REG_WATCHDOG_LIMIT, queue_limit)
+    case.write(REG_IRQ_STATUS, 1)
+    case.next_phase()
+    walk = case.header(Header(lock, 5, 0xFFFF, handles()))
+    blocked_post = case.post(Post(lock, 6, 0x1, handles()), dep=walk, delay=60)
+    blocked_header = case.header(Header(lock, 6, 0x2, handles()), dep=blocked_post, delay=60)
+    case.op("WD_EXPECT", ANY_ENGINE, MISSING_ENGINES, queue_limit, queue_limit + 20, 0, walk)
+    case.op("WD_EXPECT", SOURCE_COMMAND, MISSING_ENGINES, queue_limit, queue_limit + 8, 1,
+            blocked_post)
+    case.op("WD_EXPECT", SOURCE_HEADER, MISSING_ENGINES, queue_limit, queue_limit + 8, 0,
+            blocked_header)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_IRQ_STATUS, 1)
+    case.read(REG_IRQ_STATUS, 0)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.next_phase()
+    drain_posts(case, rng, handles)
+    case.end_segment()
+    return case
+
+
+def case_regs(seed):
+    """Every register, the request and acknowledge protocol and the counters."""
+    case = Case("regs", seed)
+    rng = case.rng
+    handles = Handles(0x9000)
+    comms = comms_in_distinct_bins(rng, 4)
+    case.begin_segment()
+    case.op("CHECK_ID")
+    case.check_reset_state()
+
+    # byte lanes and unmapped addresses
+    for offset in (1, 2, 3):
+        case.op("CHECK_ID", offset)
+    for address in (0x038, 0x03C, 0x040, 0x080, 0x100, 0x200, 0x400, 0x800, 0xFFC, 0x7F8):
+        case.read(address, 0)
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, 0)
+    case.write(REG_SCRATCH, 0x12345678)
+    for bit in range(6, 12):
+        alias = REG_SCRATCH | (1 << bit)
+        case.read(alias, 0)
+        case.write(alias, 0xDEADBEEF)
+        alias = REG_WATCHDOG_LIMIT | (1 << bit)
+        case.write(alias, 0xBEEF)
+        case.read(alias, 0)
+    case.read(REG_SCRATCH, 0x12345678)
+    case.read(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_SCRATCH | 3, 0xA5A55A5A)
+    case.read(REG_SCRATCH | 1, 0xA5A55A5A)
+    for pattern in (0x5A5AA5A5, 0xFFFFFFFF, 0x80000001, 0x00000000):
+        case.write(REG_SCRATCH, pattern)
+        case.read(REG_SCRATCH, pattern)
+
+    # read and write fields
+    for pattern in (0xFFFFFFFF, 0x0000A5A5, 0x00005A5A, 0xFFFF0000):
+        case.write(REG_WATCHDOG_LIMIT, pattern)
+        case.read(REG_WATCHDOG_LIMIT, pattern & 0xFFFF)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    for pattern in (0xFFFFFFFF, 0xFFFFFFFE, 0x1, 0x0):
+        case.write(REG_IRQ_ENABLE, pattern)
+        case.read(REG_IRQ_ENABLE, pattern & 1)
+        case.op("IDLE", 3)
+        case.op("EXPECT_IRQ", 0)
+    case.write(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.read(REG_IRQ_STATUS, 0)
+
+    # read-only registers ignore writes
+    for address in (REG_ID, REG_WATCHDOG_SOURCE, REG_POOL_STATUS, REG_WINDOW_STATUS,
+                    REG_ENGINE_STATUS, REG_HEADER_COUNT, REG_POST_COUNT, REG_MATCH_COUNT,
+                    REG_COMPLETION_COUNT, REG_UNEXPECTED_COUNT):
+        case.write(address, 0xFFFFFFFF)
+        case.write(address, 0x00000000)
+    case.op("CHECK_ID")
+    case.check_reset_state()
+
+    # counters against phased traffic
+    case.next_phase()
+    stored = []
+    for index in range(20):
+        header = Header(comms[index % 4], 1, 0x100 + index, handles())
+        stored.append(header)
+        case.header(header, gap=rng.choice([0, 1]))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    case.read(REG_HEADER_COUNT, 20)
+    case.read(REG_UNEXPECTED_COUNT, 20)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.next_phase()
+    for index in range(30):
+        if index % 2 == 0:
+            header = stored[index // 2]
+            post = Post(header.comm, header.source, header.tag, handles())
+        else:
+            post = Post(comms[index % 4], 2, 0x200 + index, handles())
+        case.post(post, gap=rng.choice([0, 2]))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    case.read(REG_POST_COUNT, 30)
+    case.read(REG_MATCH_COUNT, 15)
+    case.read(REG_COMPLETION_COUNT, len(case.tmu.completions()))
+    case.read(REG_WINDOW_STATUS, case.tmu.window_status())
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.next_phase()
+    drain_posts(case, rng, handles)
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    case.read(REG_MATCH_COUNT, 30)
+    case.read(REG_COMPLETION_COUNT, 30)
+    case.read(REG_UNEXPECTED_COUNT, 20)
+    case.read(REG_WINDOW_STATUS, 0)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+
+    # counters read while traffic flows
+    case.next_phase()
+    for index in range(60):
+        comm = comms[index % 4]
+        post = Post(comm, 3, 0x400 + index, handles())
+        case.post(post, gap=1)
+        case.header(Header(comm, 3, 0x400 + index, handles()), gap=1, dep=len(case.posts) - 1,
+                    delay=2)
+    case.op("COUNTER_CHECK", REG_HEADER_COUNT, 0, 12)
+    case.op("COUNTER_CHECK", REG_POST_COUNT, 1, 12)
+    case.op("COUNTER_CHECK", REG_COMPLETION_COUNT, 2, 12)
+    case.op("WAIT_SENT", 20000)
+
+    # engine status during a long walk
+    case.next_phase()
+    for index in range(60):
+        case.post(Post(comms[0], 4, 0x800 + index, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    case.next_phase()
+    case.header(Header(comms[0], 5, 0, handles()))
+    case.op("IDLE", 30)
+    case.op("READ_NONZERO", REG_ENGINE_STATUS, 0, ENGINES)
+    case.op("IDLE", 400)
+    case.read(REG_ENGINE_STATUS, 0)
+    case.next_phase()
+    drain_posts(case, rng, handles)
+    words = case.end_segment()
+    for address, value in ((REG_HEADER_COUNT, case.tmu.counts["header"]),
+                           (REG_POST_COUNT, case.tmu.counts["post"]),
+                           (REG_MATCH_COUNT, case.tmu.counts["match"]),
+                           (REG_COMPLETION_COUNT, len(words)),
+                           (REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"]),
+                           (REG_POOL_STATUS, case.tmu.pool_status()),
+                           (REG_WINDOW_STATUS, 0), (REG_ENGINE_STATUS, 0)):
+        case.read(address, value)
+    return case
+
+
+def case_reset(seed):
+    """Minimum-length resets in mid-traffic, triggered on every port, from random states."""
+    case = Case(f"reset{seed}", seed)
+    rng = case.rng
+    handles = Handles(0xA000 + seed)
+    comms = comms_in_distinct_bins(rng, 5)
+    triggers = [TRIGGER_RANDOM, TRIGGER_HEADER, TRIGGER_POST, TRIGGER_COMPLETION,
+                TRIGGER_REG_ACK, TRIGGER_REG_PENDING, TRIGGER_RANDOM, TRIGGER_HEADER,
+                TRIGGER_POST, TRIGGER_COMPLETION, TRIGGER_REG_PENDING, TRIGGER_NOW]
+    rng.shuffle(triggers)
+    case.begin_segment()
+    previous = []
+    for round_index, trigger in enumerate(triggers + [None]):
+        # stale entries of the last segment must be gone
+        if round_index % 2 == 0:
+            case.check_reset_state()
+            case.next_phase()
+        for comm in previous:
+            post = Post(comm, 0, 0, handles(), any_source=True, any_tag=True)
+            case.post(post)
+            case.header(Header(comm, 1, 2, handles()), gap=4)
+        if round_index % 2 == 1:
+            case.op("WAIT_SENT", 20000)
+            case.op("IDLE", 60)
+            for address, value in RESET_VALUES.items():
+                if address in (REG_HEADER_COUNT, REG_POST_COUNT, REG_MATCH_COUNT,
+                               REG_COMPLETION_COUNT, REG_POOL_STATUS):
+                    value = dict(case.tmu.counts, pool=case.tmu.pool_status())[
+                        {REG_HEADER_COUNT: "header", REG_POST_COUNT: "post",
+                         REG_MATCH_COUNT: "match", REG_COMPLETION_COUNT: "completion",
+                         REG_POOL_STATUS: "pool"}[address]]
+                if address in (REG_UNEXPECTED_COUNT, REG_WINDOW_STATUS, REG_ENGINE_STATUS):
+                    continue
+                case.read(address, value)
+            case.next_phase()
+        if round_index % 3 == 1:
+            case.write(REG_WATCHDOG_LIMIT, 20 + round_index)
+            case.write(REG_IRQ_ENABLE, 1)
+        case.op("CPL_MODE", 1, rng.choice([0, 20, 50, 80]))
+        case.op("REG_BACKGROUND", 1)
+        mixed_traffic(case, rng, comms, rng.randrange(80, 200), handles, max_gap=4)
+        previous = list(comms)
+        if trigger is None:
+            case.op("REG_BACKGROUND", 0)
+            case.op("CPL_MODE", 0)
+            drain_posts(case, rng, handles)
+            case.end_segment()
+            break
+        case.end_segment(complete=False)
+        case.reset(trigger, 5, rng.randrange(30, 400), hold_valids=rng.random() < 0.5,
+                   hold_request=rng.random() < 0.5)
+        case.op("REG_BACKGROUND", 0)
+        case.begin_segment()
+    return case
+
+
+CASES = dict(workload=case_workload, hop=case_hop, order=case_order, races=case_races,
+             backpressure=case_backpressure, pool=case_pool, window=case_window,
+             watchdog=case_watchdog, regs=case_regs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--out", default=os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    builders = dict(CASES)
+    builders["reset1"] = lambda seed: case_reset(1)
+    builders["reset2"] = lambda seed: case_reset(2)
+    for name in args.names or builders:
+        case = builders[name](sum(map(ord, name)))
+        case.write_files(args.out)
+        print(f"{name}: {len(case.headers)} headers, {len(case.posts)} posts, "
+              f"{len(case.expected)} completions, {len(case.control)} steps")
+
+
+if __name__ == "__main__":
+    main()
