@@ -190,7 +190,7 @@ Entries are given out in bank order. Counting from reset, the *n*-th entry taken
 
 Headers may not use the last 192 free entries. These are kept for posts: 128 for the posts that the window allows and 64 for PRQ end entries. Posts therefore never wait for the pool.
 
-- A header that would need entries beyond this limit is still searched. If it matches a post, it completes normally and frees that post's entry. If it matches none, the block changes nothing, keeps the header at the head of the header queue, and searches it again after the next post is appended to a PRQ or the next entry is freed. Later headers wait behind it. ``POOL_STATUS.header_wait`` is high while a header waits in this way.
+- A header that would need entries beyond this limit is still searched. If it matches a post, it completes normally and frees that post's entry. If it matches none, the block changes nothing, keeps the header at the head of the header queue, and searches it again after the next post is appended to a PRQ or the next entry is freed. An append or a free that happens while the search runs counts, so a header never waits for an event that has already passed. Later headers wait behind it. ``POOL_STATUS.header_wait`` is high while a header waits in this way.
 - The header ingress holds at most four headers, counting the header in its input register and a header that waits at the head of the queue. Once it holds four, ``hdr_ready`` stays low. No header is dropped.
 - The command queue works in the same way, and the two queues never block each other.
 
