@@ -254,7 +254,7 @@ Every ready that the block drives is registered, so the headroom behind it follo
 
 The header and command ingress each have an input register, a registered ready and a 4-entry queue. A transfer passes the input register and enters the queue on the next edge, and the queue must hold everything that the port has accepted. The ready path has one registered boundary, the ready flip-flop, and the sender can launch one transfer per cycle, so one transfer can still arrive after the decision to stop. The ingress therefore raises its ready for the next cycle only while the queue has room for everything already accepted (its entries, the operation in the input register and a transfer on the current edge) and for that one transfer more. With 4 entries the port keeps one transfer per cycle while dispatch pops every cycle, and 4 operations wait when dispatch stops. The window check counts in the same way, with the posts in the input register and on the current edge counted as outstanding. It keeps ``cmd_ready`` high only while at most 127 posts are outstanding, and the transfer that can follow never takes the count past 128.
 
-The completion output is the one place where the ready is not registered inside the block. ``cpl_ready`` steers the output register in the same cycle, and it reaches the block with 500 ps of input delay, which leaves 1,111 - 500 - 35 = 576 ps for the select and the enable of the 129 output flip-flops. The window read is not steered by ``cpl_ready``, because it would then have to reach the regfile's read enable in the same cycle. Reads are issued from registered state, and one regfile read takes one cycle. When ``cpl_ready`` falls in cycle *t*, the read issued in cycle *t* - 1 is in the regfile and the read issued in cycle *t* is starting, so two completions are in flight behind the output register and must be held there. Because the regfile keeps its read data while no read is issued, its read register holds one of them, and a one-entry skid holds the other. A read is issued only while the output register, the skid and the regfile's read register hold at most 2 completions, and with that rule ``cpl_valid`` stays high in back-to-back cycles while ``cpl_ready`` is high. That hold of the read data rests on the project's behavioural model alone, because the kit's own simulation model of the macro has other pins and drives unknown read data in a cycle without a read. It must be confirmed for the macro. A two-entry skid would remove the dependence at the cost of 128 more flip-flops.
+The completion output is the one place where the ready is not registered inside the block. ``cpl_ready`` steers the output register in the same cycle, and it reaches the block with 500 ps of input delay, which leaves 1,111 - 500 - 35 = 576 ps for the select and the enable of the 129 output flip-flops. The window read is not steered by ``cpl_ready``, because it would then have to reach the regfile's read enable in the same cycle. Reads are issued from registered state, and one regfile read takes one cycle. When ``cpl_ready`` falls in cycle *t*, the read issued in cycle *t* - 1 is in the regfile and the read issued in cycle *t* is starting, so two completions are in flight behind the output register and must be held there. The read data is taken in the cycle after every read, into the output register or into a two-entry skid, so the design does not rely on the macro holding its read data, which the kit's views do not state. A read is issued only while the output register, the skid and the read in flight hold at most 2 completions, which leaves room for the new one whatever ``cpl_ready`` does. With that rule ``cpl_valid`` stays high in back-to-back cycles while ``cpl_ready`` is high.
 
 Pool reservation
 ----------------

@@ -2,7 +2,7 @@ include = "signoff/enamel_tmu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/work/results/asap7/enamel_tmu/base/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/work/results/asap7/enamel_tmu/base/6_final.odb"
 gds = "build/flow/work/results/asap7/enamel_tmu/base/6_final.gds"
 

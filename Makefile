@@ -1,0 +1,46 @@
+# ENAMEL-TMU
+
+SIGNOFF_CONFIG := signoff/enamel_tmu.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci ci-function ci-cases ci-early ci-floorplan signoff-full xcheck
+
+all: place
+
+include flow/flow.mk
+include tb/bench.mk
+include model/murphi/model.mk
+
+# Testbench, coverage and mutants on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Case files equal what their generator writes
+ci-cases:
+	python3 tests/cases/gen_cases.py > build/cases.log
+	git diff --exit-code --stat -- tests/cases
+
+# Constraints and taps on the placed database
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.odb --out $(SIGNOFF_OUT)/early
+
+# Floorplan and scan targets on the placed database, and the check's own failure on moved pins
+ci-floorplan: check_floorplan check_floorplan_fails
+
+# Four-state reset simulation in Icarus
+xcheck:
+	sh tb/xcheck/run.sh
+
+# Every step of CI, with a count at the end
+CI_STEPS := ci-cases ci-function xcheck place ci-early ci-floorplan
+ci:
+	@mkdir -p build
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,135 @@
+# ENAMEL-TMU back end: scan, clock tree, routing and GDS
+
+BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BACKEND_BUILD := $(BACKEND_ROOT)/build/backend
+BACKEND_WORK := $(BACKEND_BUILD)/orfs
+BACKEND_KEYS := $(BACKEND_BUILD)/keys
+BACKEND_REPORTS := $(BACKEND_BUILD)/reports
+BACKEND_RESULTS := $(BACKEND_WORK)/results/asap7/enamel_tmu/base
+BACKEND_LOGS := $(BACKEND_WORK)/logs/asap7/enamel_tmu/base
+BACKEND_DESIGN ?= $(BACKEND_ROOT)/design.json
+BACKEND_PLACED ?= $(BACKEND_ROOT)/build/flow/placed.odb
+BACKEND_PLACED_SDC ?= $(BACKEND_ROOT)/build/flow/placed.sdc
+
+# Six threads on six fixed cores
+# The machine is shared, so every run keeps to the same cores.
+BACKEND_THREADS := 6
+BACKEND_CPUS := 9-14
+
+BACKEND_ORFS = cd $(BACKEND_WORK) && env -u MAKEFLAGS -u MFLAGS taskset -c $(BACKEND_CPUS) \
+  $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BACKEND_ROOT)/flow/config.mk DESIGN_JSON=$(BACKEND_DESIGN) \
+  WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_THREADS) \
+  $(if $(NUM_ENGINES),NUM_ENGINES=$(NUM_ENGINES)) $(BACKEND_SETTINGS) $(BACKEND_EXTRA)
+
+# Clock tree settings
+# Buffers are LVT, the flow's first Vt. The tree is estimated on M5 and routed
+# on M4 to M7 (platform default), where its east-west branches take M4 and M6.
+# Timing repair waits for the macro clock taps and the port budgets that
+# follow the built tree, so it runs in the hook after the tree.
+BACKEND_SETTINGS := TMU_REPORT_DIR=$(BACKEND_REPORTS)
+BACKEND_SETTINGS += CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+BACKEND_SETTINGS += PRE_CTS_TCL=$(BACKEND_ROOT)/flow/cts_prepare.tcl
+BACKEND_SETTINGS += POST_CTS_TCL=$(BACKEND_ROOT)/flow/cts.tcl
+BACKEND_SETTINGS += SKIP_CTS_REPAIR_TIMING=1
+BACKEND_SETTINGS += TMU_FUNC_SDC=$(BACKEND_ROOT)/constraints/func.sdc
+BACKEND_SETTINGS += TMU_MACRO_EARLY_PS=50
+
+# Repair margins for both corners
+# Hold keeps 10 ps over the SDC's uncertainty, because sign-off extracts afresh.
+BACKEND_SETTINGS += HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0
+
+# Routing and final report settings
+BACKEND_SETTINGS += PRE_GLOBAL_ROUTE_TCL=$(BACKEND_ROOT)/flow/route.tcl
+BACKEND_SETTINGS += PRE_FINAL_REPORT_TCL=$(BACKEND_ROOT)/flow/final_prepare.tcl
+BACKEND_SETTINGS += SKIP_REPORT_METRICS=1
+
+# Judge global routing before detailed routing
+# Detailed routing starts only with no overflow and setup within this figure.
+BACKEND_GRT_SETUP_PS ?= -20
+
+# Write a stage key from the content of its inputs, touching it only on a change
+define backend_key
+	@mkdir -p $(BACKEND_KEYS)
+	@for file in $(2); do test -f $$file || { echo "Backend: missing input $$file"; exit 1; }; done
+	@{ sha256sum $(2) | sed 's|$(BACKEND_ROOT)/||'; echo '$(3)'; } | sha256sum > $(BACKEND_KEYS)/$(1).new
+	@if cmp -s $(BACKEND_KEYS)/$(1).new $(BACKEND_KEYS)/$(1).key; then rm $(BACKEND_KEYS)/$(1).new; \
+	  else mv $(BACKEND_KEYS)/$(1).new $(BACKEND_KEYS)/$(1).key; echo "Backend: $(1) inputs changed"; fi
+endef
+
+SCAN_INPUTS = $(BACKEND_PLACED) $(BACKEND_PLACED_SDC) $(BACKEND_ROOT)/flow/scan_stitch.tcl
+CTS_INPUTS = $(BACKEND_BUILD)/scan.odb $(BACKEND_ROOT)/constraints/func.sdc \
+  $(addprefix $(BACKEND_ROOT)/flow/,cts_prepare.tcl cts.tcl)
+GRT_INPUTS = $(BACKEND_BUILD)/cts.odb $(BACKEND_ROOT)/flow/route.tcl
+ROUTE_INPUTS = $(BACKEND_BUILD)/grt.odb
+FINAL_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_ROOT)/flow/final_prepare.tcl
+
+.PHONY: scan cts grt route final backend_clean FORCE
+FORCE:
+
+scan: $(BACKEND_BUILD)/scan.odb
+cts: $(BACKEND_BUILD)/cts.odb
+grt: $(BACKEND_BUILD)/grt.odb
+route: $(BACKEND_BUILD)/route.odb
+final: $(BACKEND_BUILD)/final.odb
+
+# Scan chains, stitched by location into the placed design
+$(BACKEND_KEYS)/scan.key: FORCE
+	$(call backend_key,scan,$(SCAN_INPUTS))
+
+$(BACKEND_BUILD)/scan.odb: $(BACKEND_KEYS)/scan.key
+	@echo "Backend: scan stitching"
+	@mkdir -p $(BACKEND_RESULTS) $(BACKEND_REPORTS)
+	rm -f $@
+	cp $(BACKEND_PLACED) $(BACKEND_RESULTS)/3_place_unstitched.odb
+	cp $(BACKEND_PLACED_SDC) $(BACKEND_RESULTS)/3_place.sdc
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_7_scan \
+	  TMU_SCAN_INPUT=3_place_unstitched.odb TMU_SCAN_NETLIST=$(BACKEND_BUILD)/scan.v
+	cp $(BACKEND_RESULTS)/3_place.odb $@
+
+# Clock tree, macro clock taps and timing repair at SS and FF
+$(BACKEND_KEYS)/cts.key: $(BACKEND_BUILD)/scan.odb FORCE
+	$(call backend_key,cts,$(CTS_INPUTS),$(BACKEND_SETTINGS))
+
+$(BACKEND_BUILD)/cts.odb: $(BACKEND_KEYS)/cts.key
+	@echo "Backend: clock tree"
+	rm -f $@
+	$(BACKEND_ORFS) do-cts
+	cp $(BACKEND_RESULTS)/4_cts.odb $@
+
+# Global routing with repair, judged before detailed routing
+$(BACKEND_KEYS)/grt.key: $(BACKEND_BUILD)/cts.odb FORCE
+	$(call backend_key,grt,$(GRT_INPUTS),$(BACKEND_SETTINGS))
+
+$(BACKEND_BUILD)/grt.odb: $(BACKEND_KEYS)/grt.key
+	@echo "Backend: global routing"
+	rm -f $@
+	$(BACKEND_ORFS) do-5_1_grt
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/route_judge.tcl RUN_LOG_NAME_STEM=5_1_judge \
+	  TMU_GRT_SETUP_PS=$(BACKEND_GRT_SETUP_PS)
+	cp $(BACKEND_RESULTS)/5_1_grt.odb $@
+
+# Detailed routing and fill cells
+$(BACKEND_KEYS)/route.key: $(BACKEND_BUILD)/grt.odb FORCE
+	$(call backend_key,route,$(ROUTE_INPUTS),$(BACKEND_SETTINGS))
+
+$(BACKEND_BUILD)/route.odb: $(BACKEND_KEYS)/route.key
+	@echo "Backend: detailed routing"
+	rm -f $@
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(BACKEND_RESULTS)/5_route.odb $@
+
+# Final database, report and GDS
+$(BACKEND_KEYS)/final.key: $(BACKEND_BUILD)/route.odb FORCE
+	$(call backend_key,final,$(FINAL_INPUTS),$(BACKEND_SETTINGS))
+
+$(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
+	@echo "Backend: final database and GDS"
+	rm -f $@
+	$(BACKEND_ORFS) do-finish
+	$(BACKEND_ORFS) do-gds
+	cp $(BACKEND_RESULTS)/6_final.odb $@
+
+backend_clean:
+	rm -rf $(BACKEND_WORK) $(BACKEND_KEYS) $(BACKEND_REPORTS) \
+	  $(addprefix $(BACKEND_BUILD)/,scan.odb scan.v cts.odb grt.odb route.odb final.odb)

@@ -1,0 +1,13 @@
+// Scan twins of the mapped flops
+
+module DFFHQNx1_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFHx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(QN), .QN(QN));
+endmodule
+
+module DFFHQNx2_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFHx2_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(QN), .QN(QN));
+endmodule
+
+module DFFHQNx3_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFHx3_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(QN), .QN(QN));
+endmodule
