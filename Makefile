@@ -17,6 +17,7 @@ ci-function:
 
 # Case files equal what their generator writes
 ci-cases:
+	mkdir -p build
 	python3 tests/cases/gen_cases.py > build/cases.log
 	git diff --exit-code --stat -- tests/cases
 
