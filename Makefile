@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/enamel_tmu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-cases ci-early ci-floorplan signoff-full xcheck
+.PHONY: all ci ci-function ci-cases ci-early ci-floorplan xcheck picture
 
 all: place
 
@@ -45,3 +45,11 @@ ci:
 	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Layout picture of the placed block for the README (runs/placed.png)
+picture: place
+	mkdir -p build/picture
+	echo "read_db build/flow/placed.odb" > build/picture/def.tcl
+	echo "write_def build/picture/placed.def" >> build/picture/def.tcl
+	openroad -exit -no_init build/picture/def.tcl > build/picture/def.log
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/placed.def runs/placed.png

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build directory. ``place-1`` is the first run of the whole RTL at full size. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps, SS)
+     - TNS (ps, SS)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cells, area
+     - Record
+   * - ``place-1``
+     - 1a7bc62
+     - Global and detailed placement
+     - -50.1
+     - -120.3
+     - -14.8 (ideal clocks, before hold repair)
+     - not routed
+     - not routed
+     - 52,423 cells, 7,419 um2 at synthesis, die 338.04 x 83.95 um
+     - :doc:`place-1`
+
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-1``.

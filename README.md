@@ -1,0 +1,57 @@
+# ENAMEL-TMU
+
+ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message headers from the receive packet parser against posted receives from the host command engine, keeps unexpected messages and unmatched posts in per-communicator lists in a pool of 2,048 entries, and returns one completion per post, in posting order, to the completion-queue writer. It is one flat ASAP7 block, `enamel_tmu`, with one 900 MHz clock, four list-walk engines and 20 SRAM macros, laid out as a 4:1 strip.
+
+![Placed layout](runs/placed.png)
+
+The picture shows the placed block (run `place-1`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables and completion-window regfiles in the middle of the south band, and the standard cells around them.
+
+The block is **not signed off**. It has been taken through global placement. Clock tree, routing, GDS and the full sign-off run are still open, and so is every check that needs them.
+
+## Targets and results
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Clock, functional mode | 1.111 ns (900 MHz) | placed setup slack at SS -50.1 ps (target at placement -55 ps), not yet routed | 1a7bc62, `place-1` |
+| Clock, scan shift | 10 ns | constrained, not yet timed after the tree | 1a7bc62, `place-1` |
+| Sustained throughput | at most 5 cycles per match | 3.433 cycles per match (4 engines) | 1a7bc62, bench `test=workload` |
+| Throughput at 3 and 6 engines | scales with engines | 4.422 and 2.656 cycles per match | b0af209, `make throughput` |
+| Uncontended hop, every bank | at most 8 cycles | 5 cycles at each of the 8 banks | 1a7bc62, bench `test=hop` |
+| Cells | about 50,000 (ceiling 100,000) | 49,120 at synthesis, 52,423 placed | 1a7bc62, `place-1` |
+| SLVT share | at most 25% of cells | 2.7% (1,436 cells) after placement | 1a7bc62, `place-1` |
+| Starting utilization | 50% of the area left after macros and halos | 0.500, outline 338.04 x 83.95 um (aspect 4.03) | 1a7bc62, `place-1` |
+| Setup and hold, both modes, SS and FF, 5% OCV | no violation | not run (needs the routed database) | open |
+| Static IR drop per rail | at most 3% | not run | open |
+| DRC and LVS | no class of error beyond a stock block's | not run | open |
+| Testbench, coverage, mutants | signoff bars | pass: 11 runs, coverage pass, mutants pass with 4 survivors listed in runs/ | 1a7bc62, CI |
+
+The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
+
+## Building and testing
+
+The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and Rumur for the protocol models (`apt-get install rumur`).
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command. It checks the case files against their generator, runs `signoff run signoff/enamel_tmu.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation in Icarus, the flow through global placement, `signoff run --early` on the placed database, and the floorplan target check, and prints a count of passed and failed steps |
+| `make place` | Synthesis, floorplan, pins, taps, power grid and global placement into build/flow/ |
+| `make bench-run` | Every testbench run outside signoff |
+| `make throughput` | The workload at 3 and 6 engines |
+| `make model` | The Murphi models and their failing variants (outside CI, about 8 minutes) |
+
+`.ci/run` installs what is missing and calls `make ci`.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with its derivations, floorplan and clocking
+- `doc/interface.rst`: what is seen at the ports and registers
+- `doc/integration.rst`: notes for chip integration
+- `doc/design_review.rst`: the review findings and what covers each
+- `doc/models.rst`: the protocol models
+- `runs/`: the run table and the records of the runs that decided something
+
+## Open items
+
+- Clock tree, scan stitching, routing, fill and GDS, and with them the full sign-off run in both modes at SS and FF, IR drop, DRC, LVS, the scan flush, the clock slew measurement and the per-bank slack table.
+- The register block's 32-bit counters are ripple incrementers and hold the worst placed path (-50.1 ps). Three long paths (command queue head to the engine job register, allocator bank pointer to the engine's end entry, engine job to its request phase) are hidden by six minutes of repair at placement and should be pipelined in the RTL before freeze.
+- RTL freeze is not declared yet.
