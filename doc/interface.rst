@@ -194,7 +194,7 @@ Headers may not use the last 192 free entries. These are kept for posts: 128 for
 - The header ingress holds at most four headers, counting the header in its input register and a header that waits at the head of the queue. Once it holds four, ``hdr_ready`` stays low. No header is dropped.
 - The command queue works in the same way, and the two queues never block each other.
 
-The only state in which nothing can move is a pool whose free entries are all kept for posts, a header at the queue head that matches no post, and a window full of posts that match no stored header. No port can then accept anything that ends the state, so the block stays in it until it is reset. The watchdog reports it.
+The only state in which nothing can move is a pool whose free entries are all kept for posts, a header at the queue head that can't reserve and matches no stored post, and 128 outstanding posts of which the oldest has not matched. Later posts may have matched, but their completions wait behind the oldest, so the window stays full. No port can then accept anything that ends the state, so the block stays in it until it is reset. The watchdog reports it.
 
 Each interface registers its ready. The sender sees a fall of ready one cycle after the block decides to stop, so one more transfer can arrive after that decision, and the input register holds it (see UCIe, Module 13, Backpressure, section 6).
 

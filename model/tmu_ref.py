@@ -116,7 +116,7 @@ class Tmu:
         self.header_waiting = None
         self.counts = dict(header=0, post=0, match=0, completion=0, unexpected=0)
 
-    # list helpers
+    # list operations
     def _list(self, bin_index, kind):
         return self.lists.setdefault((bin_index, kind), [])
 

@@ -28,7 +28,7 @@ module tmu_bench #(
   input  logic [15:0]  scan_out
 );
 
-  localparam int STREAM_DEPTH = 8192;
+  localparam int STREAM_DEPTH = 32768;
   localparam int CONTROL_DEPTH = 4096;
   localparam int WINDOW = 128;
   localparam int RESET_LENGTH = 4;
@@ -560,7 +560,7 @@ module tmu_bench #(
     end
   end
 
-  // control thread helpers
+  // control thread tasks
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask

@@ -9,8 +9,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from tmu_ref import (Header, Post, Tmu, bin_of, POOL_ENTRIES, POST_RESERVE,  # noqa: E402
-                     WINDOW, QUEUE_DEPTH)
+from tmu_ref import (Header, Post, Tmu, bin_of, BINS, POOL_ENTRIES, POST_RESERVE,  # noqa: E402
+                     QUEUE_DEPTH, ROWS, WINDOW)
 
 # register map
 REG_ID = 0x000
@@ -444,6 +444,131 @@ def case_order(seed):
     return case
 
 
+# bin-lock races on bin 0, with bins 1 and 2 as background
+BACKGROUND_COMMS = (1, 2)
+RACE_GAPS = range(25)
+
+
+def store_background(case, handles, tag_base, count=4):
+    headers = []
+    for index in range(count):
+        for comm in BACKGROUND_COMMS:
+            header = Header(comm, 3, tag_base + index, handles())
+            case.header(header, gap=1)
+            headers.append(header)
+    return headers
+
+
+def take_background(case, handles, headers):
+    for header in headers:
+        case.post(Post(header.comm, header.source, header.tag, handles()))
+
+
+def store_walks(case, handles, busy):
+    """Lists of 24 headers on bins 8 and up, one for each engine to keep busy."""
+    last = []
+    for target in range(8, 8 + busy):
+        for index in range(24):
+            header = Header(target, 4, 0x500 + index, handles())
+            case.header(header)
+        last.append(header)
+    return last
+
+
+def start_walks(case, handles, last):
+    for header in last:
+        case.post(Post(header.comm, header.source, header.tag, handles()))
+
+
+def race_post_then_header(case, handles, gap, background, busy=0):
+    """Post P and header H of one key, H gap cycles later, from reset.
+
+    Guards the bin lock held until every acknowledge of P's writes is back. A lock
+    released when the engine posts its last write lets H read bin 0's PRQ valid bit
+    before P's row write lands, so H misses P and both are stored. Long walks on
+    busy engines move P to another engine and load the banks.
+    """
+    case.reset()
+    case.begin_segment()
+    stored = []
+    last = []
+    if background or busy:
+        case.next_phase()
+        stored = store_background(case, handles, 0x100) if background else []
+        last = store_walks(case, handles, busy)
+        case.op("WAIT_SENT", 20000)
+        case.op("IDLE", 60)
+    case.read(REG_POOL_STATUS, case.tmu.pool.free)
+    before = case.tmu.pool.free + len(last)
+
+    # race the pair while the background loads bin table A and the banks
+    case.next_phase()
+    start_walks(case, handles, last)
+    post = case.post(Post(0, 0, 0, handles()))
+    take_background(case, handles, stored)
+    header = case.header(Header(0, 0, 0, handles()), gap=gap + busy)
+    fresh = store_background(case, handles, 0x200) if background else []
+    assert case.headers[header].outcome[:2] == ("match", case.post_index(post))
+    case.op("WAIT_SENT", 20000)
+    case.op("WAIT_CPL", len(case.tmu.completions()), 20000)
+    case.op("IDLE", 40)
+
+    # The order of a header and a post is free, so H may be stored first and taken
+    # by P. The count may then hold H, but the pool and the completion are the same.
+    assert case.tmu.pool.free == before - 1
+    case.read(REG_POOL_STATUS, before - 1)
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"], 0xFFFFFFFE)
+    case.read(REG_MATCH_COUNT, case.tmu.counts["match"])
+    case.next_phase()
+    take_background(case, handles, fresh)
+    case.end_segment(quiet=16)
+
+
+def race_two_posts(case, handles, gap, background, busy=0):
+    """Posts P0 and P1 of bin 0, gap cycles apart, then their headers, from reset.
+
+    Guards the same lock. Released early, it lets P1 see bin 0's PRQ as unused and
+    write a new PRQ row over P0's, which loses P0 and its two entries.
+    """
+    case.reset()
+    case.begin_segment()
+    stored = []
+    last = []
+    if background or busy:
+        case.next_phase()
+        stored = store_background(case, handles, 0x300) if background else []
+        last = store_walks(case, handles, busy)
+        case.op("WAIT_SENT", 20000)
+        case.op("IDLE", 60)
+    before = case.tmu.pool.free + len(last)
+
+    # store both posts while the background headers flow
+    case.next_phase()
+    start_walks(case, handles, last)
+    first = case.post(Post(0, 0, 0, handles()))
+    second = case.post(Post(0, 0, 1, handles()), gap=gap)
+    take_background(case, handles, stored)
+    fresh = store_background(case, handles, 0x400) if background else []
+    case.op("WAIT_SENT", 20000)
+    case.op("WAIT_CPL", len(case.tmu.completions()), 20000)
+    case.op("IDLE", 60)
+    assert case.tmu.pool.free == before - 3
+    case.read(REG_POOL_STATUS, before - 3)
+
+    # one header for each post, in posting order
+    case.next_phase()
+    header_first = case.header(Header(0, 0, 0, handles()))
+    header_second = case.header(Header(0, 0, 1, handles()))
+    take_background(case, handles, fresh)
+    assert case.headers[header_first].outcome[1] == case.post_index(first)
+    assert case.headers[header_second].outcome[1] == case.post_index(second)
+    case.end_segment(quiet=16)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
+    if not background and not busy:
+        assert case.tmu.pool.free == POOL_ENTRIES - 1 and case.tmu.counts["unexpected"] == 0
+
+
 def case_races(seed):
     """A post and its header back to back under load, and twin headers on a one-entry PRQ."""
     case = Case("races", seed)
@@ -521,6 +646,20 @@ def case_races(seed):
     case.read(REG_MATCH_COUNT, case.tmu.counts["match"])
     case.read(REG_COMPLETION_COUNT, len(words))
     case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"], 0)
+
+    # lock races of the pipeline model at every gap, alone and under load
+    for background in (False, True):
+        for gap in RACE_GAPS:
+            race_post_then_header(case, handles, gap, background)
+    for background in (False, True):
+        for gap in RACE_GAPS:
+            race_two_posts(case, handles, gap, background)
+
+    # the same races on the last free engine, three more walking long lists
+    for gap in RACE_GAPS:
+        race_post_then_header(case, handles, gap, True, busy=3)
+    for gap in RACE_GAPS:
+        race_two_posts(case, handles, gap, True, busy=3)
     return case
 
 
@@ -573,6 +712,411 @@ def case_backpressure(seed):
     case.read(REG_POST_COUNT, case.tmu.counts["post"])
     case.read(REG_COMPLETION_COUNT, len(words))
     return case
+
+
+# pool cases of the matching model at full size, each from reset
+RESERVE_FILL = POOL_ENTRIES - POST_RESERVE - 1
+HEADER_WAIT = 1 << 16
+
+
+def pool_search_without_reserve(case, handles):
+    """A header that cannot reserve is still searched and completes post P0.
+
+    Guards the search of a header without a reservation. Left at the queue head
+    unsearched, H would never free P0's entry, and with the window full behind P0
+    and the pool kept for posts nothing could move again.
+    """
+    case.reset()
+    case.begin_segment()
+
+    # Store the headers on bin 5 and not with the posts on bin 0, because 128 posts
+    # that each walk 1,855 headers would take over a million cycles. The pool
+    # figures are the same.
+    case.next_phase()
+    for _ in range(RESERVE_FILL):
+        case.header(Header(5, 1, 1, handles()))
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 200)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL)
+
+    # P0 starts bin 0's PRQ, then 127 posts fill the window
+    case.next_phase()
+    case.post(Post(0, 1, 0, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 60)
+    case.read(REG_POOL_STATUS, POST_RESERVE - 2)
+    case.next_phase()
+    for _ in range(WINDOW - 1):
+        case.post(Post(0, 1, 2, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    assert case.tmu.pool.free == 63
+    case.read(REG_POOL_STATUS, 63)
+    case.read(REG_WINDOW_STATUS, 0x180)
+    case.op("CHECK_READY", 2, 0, 50)
+
+    # H hits P0 without a reservation
+    case.next_phase()
+    header = case.header(Header(0, 1, 0, handles()))
+    assert case.headers[header].outcome[:2] == ("match", 0)
+    case.op("WAIT_CPL", 1, 20000)
+    case.op("IDLE", 40)
+    case.read(REG_POOL_STATUS, 64)
+    case.read(REG_WINDOW_STATUS, WINDOW - 1)
+    case.op("CHECK_READY", 2, 1, 20)
+    case.end_segment(complete=False)
+
+
+def pool_reserve_for_posts(case, handles):
+    """The 192 entries kept from headers cover every post down to an empty pool.
+
+    Guards the size of the reserve and the single entry that a post on a used PRQ
+    reserves. With two entries reserved per post, or a reserve one entry short, a
+    post of the last step could not reserve and the command queue would stop.
+    The stall that the interface admits follows on from the filled state.
+    """
+    limit = 64
+    case.reset()
+    case.begin_segment()
+    case.next_phase()
+    for _ in range(RESERVE_FILL):
+        case.header(Header(0, 1, 1, handles()))
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 200)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL)
+
+    # X waits without a reservation
+    case.next_phase()
+    case.header(Header(0, 1, 1, handles()))
+    case.op("IDLE", 100)
+    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
+    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL)
+
+    # Y frees the oldest header, which wakes X
+    case.next_phase()
+    case.post(Post(0, 1, 1, handles()))
+    case.op("WAIT_CPL", 1, 20000)
+    case.op("IDLE", 60)
+    assert case.tmu.header_waiting is None
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL + 1)
+
+    # a new PRQ on every bin
+    case.write(REG_WATCHDOG_LIMIT, limit)
+    case.next_phase()
+    first = None
+    for comm in range(BINS):
+        index = case.post(Post(comm, 1, 0, handles()))
+        first = index if first is None else first
+    case.op("WD_EXPECT", SOURCE_RETIRE, SOURCE_COMMAND | SOURCE_HEADER, limit, limit + 4, 1,
+            first)
+    case.op("WAIT_SENT", 20000)
+    case.op("POLL", REG_POOL_STATUS, 64, 0xFFFFFFFF, 6000)
+    case.read(REG_POOL_STATUS, 64)
+
+    # posts take the last entries
+    case.next_phase()
+    for _ in range(BINS):
+        case.post(Post(1, 1, 0, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 200)
+    assert case.tmu.pool.free == 0 and case.tmu.outstanding == WINDOW
+    case.read(REG_WINDOW_STATUS, 0x180)
+    case.read(REG_POOL_STATUS, 0)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_RETIRE, SOURCE_RETIRE | SOURCE_COMMAND | SOURCE_HEADER)
+
+    # The retire monitor fired in its present wait and stays clear after the clear.
+    case.write(REG_IRQ_STATUS, 1)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+
+    # admitted stall behind Z, which matches no post
+    case.next_phase()
+    stuck = case.header(Header(0, 1, 1, handles()))
+    for _ in range(2 * QUEUE_DEPTH):
+        case.header(Header(0, 1, 0, handles()))
+    case.op("WD_EXPECT", SOURCE_HEADER, ENGINES | MISSING_ENGINES | SOURCE_COMMAND | SOURCE_RETIRE,
+            limit, limit + 4, 0, stuck)
+    case.op("WAIT_STALL", 100, 20000)
+    case.read(REG_POOL_STATUS, HEADER_WAIT)
+    case.op("NO_CPL", 200)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_HEADER)
+    case.read(REG_IRQ_STATUS, 1)
+    case.read(REG_HEADER_COUNT, RESERVE_FILL + 1 + QUEUE_DEPTH)
+    case.op("COUNTER_CHECK", REG_HEADER_COUNT, 0, 2)
+    case.op("CHECK_READY", 3, 0, 50)
+    case.end_segment(complete=False)
+
+
+def pool_wake_during_search(case, handles, offset):
+    """X is searched while P frees an entry, offset cycles after P.
+
+    Guards the wait that is decided when the search ends. Had X waited for the
+    next append or free after its miss, it would wait for ever with room in the pool.
+    """
+    case.reset()
+    case.begin_segment()
+    case.next_phase()
+    for _ in range(8):
+        case.post(Post(1, 0, 5, handles()))
+    for _ in range(RESERVE_FILL - 10):
+        case.header(Header(0, 1, 1, handles()))
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 200)
+    assert case.tmu.pool.free == POST_RESERVE + 1
+    case.read(REG_POOL_STATUS, POST_RESERVE + 1)
+    case.write(REG_WATCHDOG_LIMIT, 64)
+
+    # P reserves for bin 0's PRQ and takes the oldest header, X walks bin 1's posts
+    case.next_phase()
+    post = Post(0, 1, 1, handles())
+    header = Header(1, 2, 2, handles())
+    if offset < 0:
+        case.header(header)
+        case.post(post, gap=-offset)
+    else:
+        case.post(post)
+        case.header(header, gap=offset)
+    case.op("IDLE", 200)
+    assert case.tmu.header_waiting is None and case.tmu.pool.free == POST_RESERVE
+    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL - 9)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+    case.read(REG_MATCH_COUNT, 1)
+    case.read(REG_WATCHDOG_SOURCE, 0, SOURCE_HEADER)
+    case.end_segment(complete=False)
+
+
+def pool_drop_on_empty_prq(case, handles):
+    """D cannot reserve and misses on bin 5's PRQ, which holds only its end entry.
+
+    Guards the drop of a search-only miss at the end entry. The engine must write
+    nothing, go idle and leave D at the queue head, so that the next post of bin 5
+    is appended and wakes D. E, behind D, must not be served before D.
+    """
+    case.reset()
+    case.begin_segment()
+    case.next_phase()
+    case.post(Post(5, 0, 0, handles()))
+    case.post(Post(7, 3, 3, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 60)
+    case.next_phase()
+    case.header(Header(5, 0, 0, handles()))
+    case.op("WAIT_CPL", 1, 20000)
+
+    # fill to the reserve over the other bins
+    case.next_phase()
+    bins = [index for index in range(BINS) if index not in (5, 7)]
+    count = 0
+    while True:
+        target = bins[count % len(bins)]
+        need = 1 if (target, "umq") in case.tmu.used_lists else 2
+        if case.tmu.pool.free - need < POST_RESERVE:
+            break
+        case.header(Header(target, 1, count, handles()))
+        count += 1
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 300)
+    free = case.tmu.pool.free
+    unexpected = case.tmu.counts["unexpected"]
+    case.read(REG_POOL_STATUS, free)
+    case.write(REG_WATCHDOG_LIMIT, 100)
+    case.write(REG_IRQ_STATUS, 1)
+
+    # D waits at the head and E behind it
+    case.next_phase()
+    dropped = case.header(Header(5, 2, 2, handles()))
+    case.header(Header(7, 3, 3, handles()))
+    assert case.tmu.header_waiting is not None
+    case.op("WD_EXPECT", SOURCE_HEADER, ENGINES | MISSING_ENGINES | SOURCE_COMMAND, 100, 104, 0,
+            dropped)
+    case.read(REG_POOL_STATUS, free | HEADER_WAIT)
+    case.read(REG_ENGINE_STATUS, 0)
+    case.read(REG_UNEXPECTED_COUNT, unexpected)
+    case.read(REG_MATCH_COUNT, 1)
+    case.read(REG_HEADER_COUNT, len(case.headers) - case.header_base)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_IRQ_STATUS, 1)
+
+    # a post of bin 5 is appended and wakes D, then E takes the post of bin 7
+    case.next_phase()
+    case.post(Post(5, 2, 2, handles()))
+    words = case.end_segment()
+    assert len(words) == 3 and case.tmu.header_waiting is None
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_UNEXPECTED_COUNT, unexpected)
+    case.read(REG_MATCH_COUNT, 3)
+
+
+def pool_single_bank(case, handles, bank):
+    """Allocations back to back into the one bank that still has free rows.
+
+    Guards the allocator's wait for a bank's new lowest free row after each take.
+    A row given out from the stale view would hold two entries and break a list.
+    """
+    case.reset()
+    case.begin_segment()
+    stored_bins = range(BINS - 8, BINS)
+    empty_bins = range(BINS - 8)
+
+    # fill eight bins to the reserve
+    case.next_phase()
+    count = 0
+    while True:
+        target = stored_bins[count % len(stored_bins)]
+        need = 1 if (target, "umq") in case.tmu.used_lists else 2
+        if case.tmu.pool.free - need < POST_RESERVE:
+            break
+        case.header(Header(target, 5, count, handles()))
+        count += 1
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 300)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+
+    # free 16 rows of one bank, spread over its row range
+    case.next_phase()
+    candidates = sorted((entry, header.tag, header)
+                        for target in stored_bins
+                        for entry, header in case.tmu.lists[(target, "umq")]
+                        if entry // ROWS == bank)
+    step = len(candidates) // 16
+    for _, _, header in candidates[::step][:16]:
+        case.post(Post(header.comm, header.source, header.tag, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("WAIT_CPL", 16, 20000)
+    case.op("IDLE", 60)
+    case.read(REG_POOL_STATUS, POST_RESERVE + 16)
+
+    # headers take 16 entries again, two from every bank
+    case.next_phase()
+    for index in range(16):
+        case.header(Header(stored_bins[index % 8], 5, 0x10000 + index, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+
+    # new PRQs on the stored bins
+    case.next_phase()
+    for target in stored_bins:
+        case.post(Post(target, 6, 0x100 + target, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("POLL", REG_POOL_STATUS, POST_RESERVE - 16, 0xFFFFFFFF, 2000)
+
+    # posts without a walk take all but 16 entries
+    case.next_phase()
+    first_bins = empty_bins[:-8]
+    for target in first_bins:
+        case.post(Post(target, 6, 0x200 + target, handles()))
+    for index in range(WINDOW - BINS):
+        case.post(Post(first_bins[index % len(first_bins)], 6, 0x300 + index, handles()))
+    assert [len(rows) for rows in case.tmu.pool.free_rows] == [16 * (index == bank)
+                                                              for index in range(8)]
+    case.op("WAIT_SENT", 20000)
+    case.op("POLL", REG_POOL_STATUS, 16, 0xFFFFFFFF, 2000)
+
+    # eight new PRQs from the one bank with free rows
+    case.next_phase()
+    for target in empty_bins[-8:]:
+        case.post(Post(target, 6, 0x200 + target, handles()))
+    assert case.tmu.pool.free == 0 and case.tmu.outstanding == WINDOW
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 200)
+    case.read(REG_POOL_STATUS, 0)
+    case.read(REG_WINDOW_STATUS, 0x180)
+
+    # every post is found again by its header
+    case.next_phase()
+    for seq in case.tmu.unmatched_posts():
+        post = case.tmu.posts[seq]
+        case.header(Header(post.comm, post.source, post.tag, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("WAIT_CPL", case.tmu.retired, 20000)
+    case.op("IDLE", 100)
+
+    # A row given out twice is seen only once both lists write it, so every PRQ
+    # appends into its end entry once more.
+    case.next_phase()
+    for target in range(BINS):
+        case.post(Post(target, 7, 0x400 + target, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 200)
+    case.next_phase()
+    for target in range(BINS):
+        case.header(Header(target, 7, 0x400 + target, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("WAIT_CPL", case.tmu.retired, 20000)
+
+    # every stored header is still on its list
+    case.next_phase()
+    stored = {target: [header for _, header in case.tmu.lists[(target, "umq")]]
+              for target in stored_bins}
+    while any(stored.values()):
+        for target in stored_bins:
+            if stored[target]:
+                header = stored[target].pop(0)
+                case.post(Post(header.comm, header.source, header.tag, handles()))
+    case.end_segment()
+    assert case.tmu.pool.free == POOL_ENTRIES - BINS - len(stored_bins)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_churn_then_empty(case, handles):
+    """Many frees from every engine, then posts that take the pool down to empty.
+
+    Guards the path of each free back to its bank. A free that is lost or given back
+    as the wrong row leaves the count above the rows that the banks hold, and one of
+    the last posts then finds no row.
+    """
+    case.reset()
+    case.begin_segment()
+    stored_bins = range(8, BINS)
+
+    # fill 56 bins to the reserve
+    case.next_phase()
+    count = 0
+    while True:
+        target = stored_bins[count % len(stored_bins)]
+        need = 1 if (target, "umq") in case.tmu.used_lists else 2
+        if case.tmu.pool.free - need < POST_RESERVE:
+            break
+        case.header(Header(target, 8, count, handles()))
+        count += 1
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 300)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+
+    # take the oldest header of a bin and store a new one, 512 times
+    case.next_phase()
+    for index in range(512):
+        target = stored_bins[index % len(stored_bins)]
+        oldest = case.tmu.lists[(target, "umq")][0][1]
+        case.post(Post(oldest.comm, oldest.source, oldest.tag, handles()))
+        case.header(Header(target, 8, count + index, handles()))
+    case.op("WAIT_SENT", 100000)
+    case.op("WAIT_CPL", case.tmu.retired, 100000)
+    case.op("IDLE", 200)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+
+    # posts take every entry
+    case.next_phase()
+    for target in range(BINS):
+        case.post(Post(target, 9, target, handles()))
+    for index in range(WINDOW - BINS):
+        case.post(Post(index % 8, 9, 0x100 + index, handles()))
+    assert case.tmu.pool.free == 0 and case.tmu.outstanding == WINDOW
+    case.op("WAIT_SENT", 100000)
+    case.op("POLL", REG_POOL_STATUS, 0, 0xFFFFFFFF, 2000)
+    case.read(REG_WINDOW_STATUS, 0x180)
+
+    # release the window
+    case.next_phase()
+    for seq in case.tmu.unmatched_posts():
+        post = case.tmu.posts[seq]
+        case.header(Header(post.comm, post.source, post.tag, handles()))
+    case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
 
 
 def case_pool(seed):
@@ -731,6 +1275,15 @@ def case_pool(seed):
     case.read(REG_POOL_STATUS, case.tmu.pool_status())
     case.read(REG_WINDOW_STATUS, 0)
     case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
+
+    # pool cases of the matching model, then drops, refills and frees
+    pool_search_without_reserve(case, handles)
+    pool_reserve_for_posts(case, handles)
+    for offset in range(-2, 5):
+        pool_wake_during_search(case, handles, offset)
+    pool_drop_on_empty_prq(case, handles)
+    pool_single_bank(case, handles, 0)
+    pool_churn_then_empty(case, handles)
     return case
 
 
