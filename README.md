@@ -23,7 +23,7 @@ The block is **not signed off**. It has been taken through global placement. Clo
 | Setup and hold, both modes, SS and FF, 5% OCV | no violation | not run (needs the routed database) | open |
 | Static IR drop per rail | at most 3% | not run | open |
 | DRC and LVS | no class of error beyond a stock block's | not run | open |
-| Testbench, coverage, mutants | signoff bars | pass: 11 runs, coverage pass, mutants pass with 4 survivors listed in runs/ | 1a7bc62, CI |
+| Testbench, coverage, mutants | signoff bars | 11 runs pass; lines 100%, branches 99.65%; mutants 29/30 and 19/20 (default draw), see runs/mutants-1.rst | 4f1a889, `mutants-1` |
 
 The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
 
