@@ -339,7 +339,7 @@ The watchdog has one monitor for each engine, for the head of each input queue, 
      - At least one post is outstanding
      - A completion is accepted on the completion port
 
-With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. The fire is seen at the register port within *L* + 4 cycles of the start of the wait. A monitor fires once per wait, and counts again after progress or after its wait ends. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes.
+With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. The fire is seen at the register port within *L* + 4 cycles of the start of the wait. A monitor fires once per wait, and counts again after progress or after its wait ends. While ``WATCHDOG_LIMIT`` is 0, every monitor's count is held at zero, so a wait that began earlier is counted only from the cycle in which a non-zero limit takes effect. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes.
 
 Reset
 -----

@@ -1409,6 +1409,17 @@ def case_watchdog(seed):
     case.op("IDLE", 300)
     case.read(REG_IRQ_STATUS, 0)
     case.op("EXPECT_IRQ", 0)
+
+    # a wait under limit 0 counts only from the new limit, so no fire at once
+    case.write(REG_WATCHDOG_LIMIT, limit)
+    case.read(REG_IRQ_STATUS, 0)
+    case.op("IDLE", 2 * limit)
+    case.read(REG_IRQ_STATUS, 1)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_RETIRE)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_IRQ_STATUS, 1)
+    case.read(REG_IRQ_STATUS, 0)
+    case.next_phase()
     case.header(Header(comms[2], 1, 0x12, handles()))
     case.op("WAIT_CPL", 3, 20000)
     case.op("IDLE", 20)
