@@ -28,3 +28,7 @@ Each row is one run of the flow from a clean build directory. ``place-1`` is the
      - :doc:`place-1`
 
 ``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-1``.
+
+Other records:
+
+- :doc:`mutants-1`: the mutant draws on the RTL testbench and every survivor with its reason.
