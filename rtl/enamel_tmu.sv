@@ -47,10 +47,12 @@ module enamel_tmu
 
   logic                                 hdr_head_valid;
   op_t                                  hdr_head;
+  logic [BINS-1:0]                      hdr_head_bins;
   logic                                 hdr_pop;
   logic                                 hdr_accepted;
   logic                                 cmd_head_valid;
   op_t                                  cmd_head;
+  logic [BINS-1:0]                      cmd_head_bins;
   logic                                 cmd_pop;
   logic                                 cmd_accepted;
   logic [7:0]                           outstanding;
@@ -151,6 +153,7 @@ module enamel_tmu
     // verilator lint_on PINCONNECTEMPTY
     .head_valid(hdr_head_valid),
     .head(hdr_head),
+    .head_bins(hdr_head_bins),
     .head_pop(hdr_pop),
     .accepted(hdr_accepted)
   );
@@ -171,6 +174,7 @@ module enamel_tmu
     .window_full(window_full),
     .head_valid(cmd_head_valid),
     .head(cmd_head),
+    .head_bins(cmd_head_bins),
     .head_pop(cmd_pop),
     .accepted(cmd_accepted)
   );
@@ -183,9 +187,11 @@ module enamel_tmu
     .rst(rst[RESET_CORE]),
     .hdr_head_valid(hdr_head_valid),
     .hdr_head(hdr_head),
+    .hdr_head_bins(hdr_head_bins),
     .hdr_pop(hdr_pop),
     .cmd_head_valid(cmd_head_valid),
     .cmd_head(cmd_head),
+    .cmd_head_bins(cmd_head_bins),
     .cmd_pop(cmd_pop),
     .row_valid(row_valid),
     .read_request(read_request),

@@ -32,10 +32,15 @@ module tmu_alloc
   logic [BANKS-1:0]         view_free;
   logic [7:0]               view_row [BANKS];
   logic [1:0]               stale [BANKS];
-  logic [2:0]               bank_pointer;
-  logic [2:0]               bank;
+  logic [BANKS-1:0]         bank_mask;
+  logic [BANKS-1:0]         stale_bank;
+  logic [BANKS-1:0]         candidate;
+  logic [BANKS-1:0]         upper;
+  logic [BANKS-1:0]         search;
+  logic [BANKS-1:0]         below;
+  logic [BANKS-1:0]         chosen;
   logic [2:0]               chosen_bank;
-  logic                     bank_found;
+  logic [7:0]               chosen_row;
   logic                     bank_ready;
   logic [INDEX_BITS-1:0]    alloc_pointer;
   logic [INDEX_BITS-1:0]    alloc_winner;
@@ -68,18 +73,31 @@ module tmu_alloc
   end
 
   // find the next bank with a free row or a stale view
+  // The pointer is kept as a mask of the banks from the pointer up, and the
+  // choice as a one-hot vector, so the search is a priority pick and an
+  // AND-OR select rather than a chain of rotated compares.
   always_comb begin
-    chosen_bank = '0;
-    bank_found = 1'b0;
-    bank_ready = 1'b0;
-    for (int offset = 0; offset < BANKS; offset++) begin
-      bank = bank_pointer + 3'(offset);
-      if (!bank_found && (stale[bank] != 2'd0 || view_free[bank])) begin
-        chosen_bank = bank;
-        bank_found = 1'b1;
-        bank_ready = stale[bank] == 2'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      stale_bank[b] = stale[b] != 2'd0;
+    end
+    candidate = stale_bank | view_free;
+    upper = candidate & bank_mask;
+    search = upper != '0 ? upper : candidate;
+    chosen = '0;
+    below = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      chosen[b] = search[b] & !below[b];
+      if (b < BANKS - 1) begin
+        below[b+1] = below[b] | search[b];
       end
     end
+    chosen_bank = '0;
+    chosen_row = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      chosen_bank = chosen_bank | ({3{chosen[b]}} & 3'(b));
+      chosen_row = chosen_row | ({8{chosen[b]}} & view_row[b]);
+    end
+    bank_ready = candidate != '0 && (chosen & stale_bank) == '0;
   end
 
   // pick a requesting engine round robin
@@ -99,7 +117,7 @@ module tmu_alloc
   end
 
   assign granted = alloc_found && bank_ready;
-  assign alloc_entry = {chosen_bank, view_row[chosen_bank]};
+  assign alloc_entry = {chosen_bank, chosen_row};
 
   always_comb begin
     alloc_grant = '0;
@@ -109,7 +127,7 @@ module tmu_alloc
   // take the row and wait for the bank's new view
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_pointer <= '0;
+      bank_mask <= '1;
       alloc_pointer <= '0;
       take_valid <= '0;
       for (int b = 0; b < BANKS; b++) begin
@@ -123,7 +141,7 @@ module tmu_alloc
         end
       end
       if (granted) begin
-        bank_pointer <= chosen_bank + 3'd1;
+        bank_mask <= below;
         alloc_pointer <= (alloc_winner == INDEX_BITS'(NUM_ENGINES - 1)) ? '0 : alloc_winner + 1'b1;
         take_valid[chosen_bank] <= 1'b1;
         stale[chosen_bank] <= STALE_CYCLES;
@@ -132,7 +150,7 @@ module tmu_alloc
   end
 
   always_ff @(posedge clk) begin
-    take_row <= view_row[chosen_bank];
+    take_row <= chosen_row;
   end
 
   // pick a pending free round robin

@@ -9,9 +9,11 @@ module tmu_dispatch
   input  logic                                 rst,
   input  logic                                 hdr_head_valid,
   input  op_t                                  hdr_head,
+  input  logic [BINS-1:0]                      hdr_head_bins,
   output logic                                 hdr_pop,
   input  logic                                 cmd_head_valid,
   input  op_t                                  cmd_head,
+  input  logic [BINS-1:0]                      cmd_head_bins,
   output logic                                 cmd_pop,
   input  logic [BINS-1:0]                      row_valid [2],
   output logic [1:0]                           read_request,
@@ -36,6 +38,9 @@ module tmu_dispatch
 
   logic [BINS-1:0]         lock;
   logic [BINS-1:0]         unlock_mask;
+  logic [BINS-1:0]         prq_valid;
+  logic [BINS-1:0]         umq_valid;
+  logic [BINS-1:0]         start_bins;
   logic [11:0]             unreserved;
   logic [1:0]              reserving;
   logic [11:0]             available;
@@ -85,9 +90,17 @@ module tmu_dispatch
     end
   end
 
-  // check the header, whose PRQ row is in table bin[0]
-  assign header_search_valid = row_valid[hdr_head.bin[0]][hdr_head.bin];
-  assign header_target_valid = row_valid[!hdr_head.bin[0]][hdr_head.bin];
+  // sort the valid rows by list, the PRQ row of a bin being in table bin[0]
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      prq_valid[b] = row_valid[b % 2][b];
+      umq_valid[b] = row_valid[1 - b % 2][b];
+    end
+  end
+
+  // check the header
+  assign header_search_valid = (prq_valid & hdr_head_bins) != '0;
+  assign header_target_valid = (umq_valid & hdr_head_bins) != '0;
   assign header_need = header_target_valid ? 2'd1 : 2'd2;
   assign header_demand = 3'(header_need) + 3'(reserving);
   assign header_search_only = !header_room[header_demand];
@@ -98,12 +111,12 @@ module tmu_dispatch
     header_tables[!hdr_head.bin[0]] = header_target_valid && !header_search_only;
   end
 
-  assign header_go = hdr_head_valid && !lock[hdr_head.bin] && !header_flight && !header_wait
+  assign header_go = hdr_head_valid && (lock & hdr_head_bins) == '0 && !header_flight && !header_wait
                    && engine_found && (header_tables & ~tables_free) == 2'b00;
 
-  // check the post, whose UMQ row is in table !bin[0]
-  assign post_search_valid = row_valid[!cmd_head.bin[0]][cmd_head.bin];
-  assign post_target_valid = row_valid[cmd_head.bin[0]][cmd_head.bin];
+  // check the post
+  assign post_search_valid = (umq_valid & cmd_head_bins) != '0;
+  assign post_target_valid = (prq_valid & cmd_head_bins) != '0;
   assign post_need = post_target_valid ? 2'd1 : 2'd2;
 
   always_comb begin
@@ -114,7 +127,7 @@ module tmu_dispatch
 
   // Posts never wait for the pool: headers leave them 192 entries, which
   // cover the 128 posts of the window and the 64 PRQ end entries.
-  assign post_go = cmd_head_valid && !lock[cmd_head.bin]
+  assign post_go = cmd_head_valid && (lock & cmd_head_bins) == '0
                  && engine_found && (post_tables & ~tables_free) == 2'b00;
 
   // alternate when both queues can go
@@ -129,6 +142,7 @@ module tmu_dispatch
     start_job.target_valid = pick_post ? post_target_valid : header_target_valid;
     start_job.reserve = pick_post ? post_need : (header_search_only ? 2'd0 : header_need);
     select_tables = pick_post ? post_tables : header_tables;
+    start_bins = pick_post ? cmd_head_bins : hdr_head_bins;
     search_table = start_job.op.bin[0] ^ pick_post;
   end
 
@@ -184,10 +198,7 @@ module tmu_dispatch
     if (rst) begin
       lock <= '0;
     end else begin
-      lock <= lock & ~unlock_mask;
-      if (select) begin
-        lock[start_job.op.bin] <= 1'b1;
-      end
+      lock <= (lock & ~unlock_mask) | (select ? start_bins : '0);
     end
   end
 

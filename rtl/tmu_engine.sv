@@ -94,6 +94,7 @@ module tmu_engine
   logic            walk_ready;
   logic            issue;
   entry_t          issue_entry;
+  logic            issue_phase;
   access_t         issue_kind;
   logic            issue_write;
   link_t           issue_link;
@@ -175,8 +176,10 @@ module tmu_engine
   assign search_empty = !job.search_valid || search_now.head == search_now.tail;
 
   // compare under the mask and select the next entry
-  assign mask = job.is_post ? wildcard_mask(job.op.any_source, job.op.any_tag)
-                            : wildcard_mask(return_word.link.any_source, return_word.link.any_tag);
+  // Headers carry no wildcards, so the mask of a pair is taken from both
+  // sides at once, which keeps the job kind off the compare.
+  assign mask = wildcard_mask(job.op.any_source || return_word.link.any_source,
+                              job.op.any_tag || return_word.link.any_tag);
   assign match = ((return_word.key ^ job.op.key) & ~mask) == 64'd0;
   assign next = return_word.link.next;
   assign at_end = next == search_row.tail;
@@ -209,9 +212,13 @@ module tmu_engine
   // choose the bank request
   // The access kinds carry their package name because Icarus resolves
   // them wrongly through the wildcard import and reads them as unknown.
+  // The branches belong to states that exclude each other. The walk
+  // branches come last and each candidate's bank phase is looked up ahead,
+  // so the compare result enters only at the last selects.
   always_comb begin
     issue = 1'b0;
     issue_entry = next;
+    issue_phase = !phase[next[10:8]];
     issue_kind = tmu_pkg::ACCESS_READ;
     issue_write = 1'b0;
     issue_link = '0;
@@ -223,23 +230,28 @@ module tmu_engine
     if (state == STATE_ROWS && search_ready && !search_empty && walk_ready) begin
       issue = 1'b1;
       issue_entry = search_now.head;
-    end
-    if (hop) begin
-      issue = 1'b1;
-    end
-    if (hit_post && previous_valid) begin
-      issue = 1'b1;
-      issue_entry = previous_entry;
-      issue_kind = tmu_pkg::ACCESS_LINK;
-      issue_write = 1'b1;
-      issue_link = previous_link;
-      issue_link.next = next;
+      issue_phase = !phase[search_now.head[10:8]];
     end
     if (append_post) begin
       issue = 1'b1;
       issue_entry = append_address;
+      issue_phase = !phase[append_address[10:8]];
       issue_kind = tmu_pkg::ACCESS_ENTRY;
       issue_write = 1'b1;
+    end
+    if (hop) begin
+      issue = 1'b1;
+      issue_entry = next;
+      issue_phase = !phase[next[10:8]];
+    end
+    if (hit_post && previous_valid) begin
+      issue = 1'b1;
+      issue_entry = previous_entry;
+      issue_phase = !phase[previous_entry[10:8]];
+      issue_kind = tmu_pkg::ACCESS_LINK;
+      issue_write = 1'b1;
+      issue_link = previous_link;
+      issue_link.next = next;
     end
   end
 
@@ -258,7 +270,7 @@ module tmu_engine
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      request_phase <= !phase[issue_entry[10:8]];
+      request_phase <= issue_phase;
       request_kind <= issue_kind;
       request_row <= issue_entry[7:0];
     end
@@ -533,5 +545,9 @@ module tmu_engine
   outputs_free_at_hit: assert property (@(posedge clk) disable iff (rst) !hit_post || walk_ready);
   search_fill_when_pending: assert property (@(posedge clk) disable iff (rst) !search_fill || search_pending);
   target_fill_when_pending: assert property (@(posedge clk) disable iff (rst) !target_fill || target_pending);
+  header_without_wildcards: assert property (@(posedge clk) disable iff (rst)
+    idle || job.is_post || (!job.op.any_source && !job.op.any_tag));
+  stored_header_without_wildcards: assert property (@(posedge clk) disable iff (rst)
+    !(state == STATE_WALK && return_valid && job.is_post) || (!return_word.link.any_source && !return_word.link.any_tag));
 
 endmodule

@@ -5,24 +5,25 @@ module tmu_ingress
 #(
   parameter bit IS_CMD = 0
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         rst_n,
-  input  logic         port_enable,
-  input  logic         scan_en,
-  input  logic         in_valid,
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            rst_n,
+  input  logic            port_enable,
+  input  logic            scan_en,
+  input  logic            in_valid,
   // Reserved data bits are not read, and the header queue has no window.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [127:0] in_data,
-  output logic         in_ready,
-  input  logic         release_valid,
+  input  logic [127:0]    in_data,
+  output logic            in_ready,
+  input  logic            release_valid,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [7:0]   outstanding,
-  output logic         window_full,
-  output logic         head_valid,
-  output op_t          head,
-  input  logic         head_pop,
-  output logic         accepted
+  output logic [7:0]      outstanding,
+  output logic            window_full,
+  output logic            head_valid,
+  output op_t             head,
+  output logic [BINS-1:0] head_bins,
+  input  logic            head_pop,
+  output logic            accepted
 );
 
   localparam int DEPTH = 4;
@@ -43,6 +44,10 @@ module tmu_ingress
   logic [2:0]             count;
   logic [2:0]             fill;
   logic                   queue_room;
+  op_t                    head_stay;
+  op_t                    head_next;
+  logic [BINS-1:0]        head_stay_bins;
+  logic [BINS-1:0]        head_next_bins;
 
   // input register
   assign transfer = in_valid & in_ready;
@@ -133,7 +138,22 @@ module tmu_ingress
   end
 
   assign head_valid = count != 3'd0;
-  assign head = entry[read_pointer];
+
+  // head register
+  // The head is loaded one cycle ahead from the entry after it, so the
+  // queue select stays off the dispatch paths. An operation that arrives
+  // at a queue that is empty, or is left empty by the pop, goes straight in.
+  // The head's bin is also held one-hot, so that dispatch looks up its
+  // rows and lock with an AND-OR rather than a 64:1 select.
+  assign head_stay = count == 3'd0 ? incoming : head;
+  assign head_next = count > 3'd1 ? entry[read_pointer + 2'd1] : incoming;
+  assign head_stay_bins = BINS'(1) << head_stay.bin;
+  assign head_next_bins = BINS'(1) << head_next.bin;
+
+  always_ff @(posedge clk) begin
+    head <= head_pop ? head_next : head_stay;
+    head_bins <= head_pop ? head_next_bins : head_stay_bins;
+  end
 
   // Ready and the input register are two registered boundaries ahead of
   // the queue, so at one transfer per cycle two more can arrive after the
@@ -150,5 +170,9 @@ module tmu_ingress
       in_ready <= port_enable & queue_room & window_room;
     end
   end
+
+  // check the head register
+  head_is_oldest: assert property (@(posedge clk) disable iff (rst) !head_valid || head == entry[read_pointer]);
+  head_bins_of_head: assert property (@(posedge clk) disable iff (rst) !head_valid || head_bins == BINS'(1) << head.bin);
 
 endmodule

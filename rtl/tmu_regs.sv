@@ -160,6 +160,9 @@ module tmu_regs
   end
 
   // counters
+  // Each count steps as two 16-bit halves, both incremented from their own
+  // flops, to keep the carry chain at 16 bits. The event only enables the
+  // halves, and the upper half steps when the lower half wraps.
   always_ff @(posedge clk) begin
     if (rst) begin
       header_count <= '0;
@@ -168,11 +171,36 @@ module tmu_regs
       completion_count <= '0;
       unexpected_count <= '0;
     end else begin
-      header_count <= header_count + 32'(header_event);
-      post_count <= post_count + 32'(post_event);
-      match_count <= match_count + 32'(match_event);
-      completion_count <= completion_count + 32'(release_event);
-      unexpected_count <= unexpected_count + 32'(unexpected_event);
+      if (header_event) begin
+        header_count[15:0] <= header_count[15:0] + 16'd1;
+      end
+      if (header_event && header_count[15:0] == 16'hFFFF) begin
+        header_count[31:16] <= header_count[31:16] + 16'd1;
+      end
+      if (post_event) begin
+        post_count[15:0] <= post_count[15:0] + 16'd1;
+      end
+      if (post_event && post_count[15:0] == 16'hFFFF) begin
+        post_count[31:16] <= post_count[31:16] + 16'd1;
+      end
+      if (match_event) begin
+        match_count[15:0] <= match_count[15:0] + 16'd1;
+      end
+      if (match_event && match_count[15:0] == 16'hFFFF) begin
+        match_count[31:16] <= match_count[31:16] + 16'd1;
+      end
+      if (release_event) begin
+        completion_count[15:0] <= completion_count[15:0] + 16'd1;
+      end
+      if (release_event && completion_count[15:0] == 16'hFFFF) begin
+        completion_count[31:16] <= completion_count[31:16] + 16'd1;
+      end
+      if (unexpected_event) begin
+        unexpected_count[15:0] <= unexpected_count[15:0] + 16'd1;
+      end
+      if (unexpected_event && unexpected_count[15:0] == 16'hFFFF) begin
+        unexpected_count[31:16] <= unexpected_count[31:16] + 16'd1;
+      end
     end
   end
 
