@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build directory. ``place-1`` is the first run of the whole RTL at full size. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+Each row is one run of the flow from a clean build directory. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. Overflow and DRC count need global and detailed routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,18 @@ Each row is one run of the flow from a clean build directory. ``place-1`` is the
      - not routed
      - 52,423 cells, 7,419 um2 at synthesis, die 338.04 x 83.95 um
      - :doc:`place-1`
+   * - ``place-2``
+     - 2bd3e0b
+     - Global and detailed placement
+     - -28.1
+     - -46.4
+     - -14.8 (ideal clocks, before hold repair)
+     - not routed
+     - not routed
+     - 52,778 cells, 49,403 at synthesis, die 338.04 x 83.95 um
+     - :doc:`place-2`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-1``.
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-2``.
 
 Other records:
 

@@ -4,7 +4,7 @@ ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message head
 
 ![Placed layout](runs/placed.png)
 
-The picture shows the placed block (run `place-1`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables and completion-window regfiles in the middle of the south band, and the standard cells around them.
+The picture shows the placed block (run `place-2`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables and completion-window regfiles in the middle of the south band, and the standard cells around them.
 
 The block is **not signed off**. It has been taken through global placement. Clock tree, routing, GDS and the full sign-off run are still open, and so is every check that needs them.
 
@@ -12,14 +12,14 @@ The block is **not signed off**. It has been taken through global placement. Clo
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Clock, functional mode | 1.111 ns (900 MHz) | placed setup slack at SS -50.1 ps (target at placement -55 ps), not yet routed | 1a7bc62, `place-1` |
-| Clock, scan shift | 10 ns | constrained, not yet timed after the tree | 1a7bc62, `place-1` |
-| Sustained throughput | at most 5 cycles per match | 3.433 cycles per match (4 engines) | 1a7bc62, bench `test=workload` |
+| Clock, functional mode | 1.111 ns (900 MHz) | placed setup slack at SS -28.1 ps, TNS -46.4 ps (target at placement -55 ps), not yet routed | 2bd3e0b, `place-2` |
+| Clock, scan shift | 10 ns | constrained (`signoff run --early` passes), not yet timed after the tree | 2bd3e0b, `place-2` |
+| Sustained throughput | at most 5 cycles per match | 3.433 cycles per match (4 engines) | 2bd3e0b, bench `test=workload` |
 | Throughput at 3 and 6 engines | scales with engines | 4.422 and 2.656 cycles per match | b0af209, `make throughput` |
-| Uncontended hop, every bank | at most 8 cycles | 5 cycles at each of the 8 banks | 1a7bc62, bench `test=hop` |
-| Cells | about 50,000 (ceiling 100,000) | 49,120 at synthesis, 52,423 placed | 1a7bc62, `place-1` |
-| SLVT share | at most 25% of cells | 2.7% (1,436 cells) after placement | 1a7bc62, `place-1` |
-| Starting utilization | 50% of the area left after macros and halos | 0.500, outline 338.04 x 83.95 um (aspect 4.03) | 1a7bc62, `place-1` |
+| Uncontended hop, every bank | at most 8 cycles | 5 cycles at each of the 8 banks | 2bd3e0b, bench `test=hop` |
+| Cells | about 50,000 (ceiling 100,000) | 49,403 at synthesis, 52,778 placed | 2bd3e0b, `place-2` |
+| SLVT share | at most 25% of cells | 2.4% (1,244 cells) after placement | 2bd3e0b, `place-2` |
+| Starting utilization | 50% of the area left after macros and halos | 0.500, outline 338.04 x 83.95 um (aspect 4.03) | 2bd3e0b, `place-2` |
 | Setup and hold, both modes, SS and FF, 5% OCV | no violation | not run (needs the routed database) | open |
 | Static IR drop per rail | at most 3% | not run | open |
 | DRC and LVS | no class of error beyond a stock block's | not run | open |
@@ -53,5 +53,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 ## Open items
 
 - Clock tree, scan stitching, routing, fill and GDS, and with them the full sign-off run in both modes at SS and FF, IR drop, DRC, LVS, the scan flush, the clock slew measurement and the per-bank slack table.
-- The register block's 32-bit counters are ripple incrementers and hold the worst placed path (-50.1 ps). Three long paths (command queue head to the engine job register, allocator bank pointer to the engine's end entry, engine job to its request phase) are hidden by six minutes of repair at placement and should be pipelined in the RTL before freeze.
+- The worst placed path is the one-cycle update of a bank's lowest free row (-28.1 ps in bank 7, run `place-2`).
 - RTL freeze is not declared yet.
