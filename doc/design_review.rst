@@ -18,31 +18,31 @@ Before design work the plan was reviewed by working concrete cases through it an
      - Serious
      - The bin stays locked until every bank and bin table that the operation wrote has acknowledged. Only unlocked bins are prefetched, and the engine is still freed when it posts its writes.
      - Testbench run ``test=races``, and the pipeline model in ``doc/models.rst``
-     - Passes at 1a7bc62 (``test=races``). The pipeline model passes, and its variant without the rule fails
+     - Passes at 2bd3e0b (``test=races``). The pipeline model passes, and its variant without the rule fails
    * - R2
      - Unexpected headers of one communicator fill the pool. The next header misses and waits in its engine for an entry with its bin locked, so the post that would match an older header and free an entry never gets the bin.
      - Serious
      - Entries are reserved at dispatch before the bin is locked, and an operation that cannot reserve waits at its queue head with no bin and no engine. Headers may not use the last 192 entries, so posts never wait.
      - Run ``test=pool``, and the message model in ``doc/models.rst``
-     - Passes at 1a7bc62 (``test=pool``). The message model passes
+     - Passes at 2bd3e0b (``test=pool``). The message model passes
    * - R3
      - The first macro row also held the header ingress and the bin tables in a 25 um gap, which made it 340.5 um wide. The 50% rule gives a die about 330 um wide with the planned cell area, and less with three engines, so the row did not fit.
      - Serious
      - Only the 16 bank macros are in the row, abutted on their pinless sides (315.5 um). The header ingress and bin tables are in the south band, and the header pins cross the row on M5 and M7. The outline uses the halos that the floorplan script draws.
      - The floorplan check ``scripts/check_floorplan.tcl`` in CI
-     - Passes on the placed database of run ``place-1``
+     - Passes on the placed database of run ``place-2``
    * - R4
      - With one bin table for each list, a match takes 3 or 4 accesses on the PRQ table's single port, which caps the block at 3 to 4 cycles per match whatever the number of engines.
      - Serious
      - The two tables are split by bin parity and only valid rows are read. A match then costs each table at most 2.5 accesses on average.
      - ``make throughput`` (3 and 6 engines), and ``cycles_per_match`` of ``test=workload``
-     - 3.433 cycles per match at 4 engines (1a7bc62), 4.422 at 3 and 2.656 at 6 (b0af209)
+     - 3.433 cycles per match at 4 engines (2bd3e0b), 4.422 at 3 and 2.656 at 6 (b0af209)
    * - R5
      - With the ready flip-flops cleared from a leaf of the reset tree, each port stays open for the depth of the tree after ``rst_n`` falls. Neighbours complete transfers that the reset then discards, and a register write can be acknowledged and lost.
      - Serious
      - Every ready and ``reg_ack`` is cleared by raw ``rst_n`` and held low until the leaves have left reset. The one transfer on the first edge with ``rst_n`` low is stated in the interface.
      - Runs ``test=reset`` (seeds 1 and 2)
-     - Both seeds pass at 1a7bc62
+     - Both seeds pass at 2bd3e0b
    * - R6
      - Holding ``scan_en`` at 0 in ``func`` and at 1 in ``scan_shift`` leaves the scan-enable network to every flip-flop and clock gate untimed in both modes.
      - Serious
@@ -54,13 +54,13 @@ Before design work the plan was reviewed by working concrete cases through it an
      - Minor
      - ``hop_cycles`` and the per-bank hop figures come from a directed run with one engine active that reaches every bank. Contended hops are reported under their own name.
      - Run ``test=hop``
-     - 5 cycles at every bank at 1a7bc62
+     - 5 cycles at every bank at 2bd3e0b
    * - R8
      - A synchronous reset reaches a gated flip-flop only while its gate is open, so a valid bit in a gated group, such as ``cpl_valid``, can stay high after a reset from a random start.
      - Minor
      - Valid and state bits are never gated.
      - Runs ``test=reset``, and the four-state reset simulation
-     - Reset runs and the four-state simulation pass at 1a7bc62
+     - Reset runs and the four-state simulation pass at 2bd3e0b
    * - R9
      - The plan gave the farthest bank's leg as 165 um. Counted from bank 0's channel along the channel and the band to the farthest engine it is about 250 um, or about 560 ps of the cycle with arbitration and select.
      - Minor
@@ -84,10 +84,10 @@ Before design work the plan was reviewed by working concrete cases through it an
      - Serious
      - A header that cannot reserve is searched anyway. A hit completes, and a miss writes nothing and is searched again after the next PRQ append or free.
      - Run ``test=pool``, and the message model in ``doc/models.rst``
-     - Passes at 1a7bc62 (``test=pool``). The message model passes, and its variant without the rule hangs
+     - Passes at 2bd3e0b (``test=pool``). The message model passes, and its variant without the rule hangs
    * - C2
      - While every post reserved two entries, the 192-entry reserve was one short. With all 64 PRQ end entries present and 127 posts stored, a single entry could be left, and the 128th post could not reserve and deadlocked even when it matched a stored header.
      - Serious
      - A post reserves exactly what its miss needs, one entry when its list already has its end entry and two when it does not.
      - Run ``test=pool``, and the message model in ``doc/models.rst``
-     - Passes at 1a7bc62 (``test=pool``). The message model passes, and both variants of the old reserve fail
+     - Passes at 2bd3e0b (``test=pool``). The message model passes, and both variants of the old reserve fail
