@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include tb/bench.mk
 include model/murphi/model.mk
+include flow/backend.mk
 
 # Testbench, coverage and mutants on the RTL
 ci-function:

@@ -1,11 +1,11 @@
-# Macro clock taps and repair after the clock tree
+# Clock gates and macro clock taps after the clock tree
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set root [[$block findBTerm clk] getNet]
 set early_target $::env(TMU_MACRO_EARLY_PS)
-set early_tolerance 15.0
 set report_dir $::env(TMU_REPORT_DIR)
 file mkdir $report_dir
 
@@ -47,209 +47,342 @@ proc net_driver { net } {
   return NULL
 }
 
+# Arrival at the driver of a net, taking the clock port as time zero
+proc net_arrival { net } {
+  set driver [net_driver $net]
+  if { $driver eq "NULL" } {
+    return 0.0
+  }
+  return [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" max]
+}
+
+# Mean latest arrival at a list of clock pins
+proc pins_arrival { pins } {
+  return [mean [lmap pin $pins { clock_arrival $pin max }]]
+}
+
+# Halve a list of {item x y} along its longer side until each part fits the limit
+proc split_by_location { items limit } {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# Centre of a list of {item x y}
+proc centre_of { items } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  return [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
+}
+
 # Collect the ungated part of the tree, from the clock port through buffers
-set root [[$block findBTerm clk] getNet]
-set tree_nets [list $root]
-set pending [list $root]
-while { [llength $pending] > 0 } {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } { continue }
-    set inst [$iterm getInst]
-    if { ![string match BUF* [[$inst getMaster] getName]] } { continue }
-    set output [[$inst findITerm Y] getNet]
-    if { $output ne "NULL" } {
-      lappend tree_nets $output
-      lappend pending $output
+proc ungated_tree { root } {
+  set nets [list $root]
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      if { ![string match BUF* [[$inst getMaster] getName]] } { continue }
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend nets $output
+        lappend pending $output
+      }
     }
   }
+  return $nets
 }
-puts "Clock tree: [llength $tree_nets] ungated tree nets"
 
-# Leaf nets of that part, which clock registers directly
-set leaves {}
-foreach net $tree_nets {
-  set driver [net_driver $net]
-  if { $driver eq "NULL" } { continue }
+# Rebuild the chain of delay buffers ahead of a clock input, from a tree net
+# Only the chain buffers that this script made are removed.
+proc build_chain { input origin stages } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set net [$input getNet]
+  while { $net ne "NULL" && $net ne $origin } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![string match clock_delay* [[$driver getInst] getName]] } { break }
+    set previous [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    set net $previous
+  }
+  lassign [lrange [$input getAvgXY] 1 2] x y
+  set chain [list $origin]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL clock_delay]]
+    set output [odb::dbNet_create $block [$block makeNewNetName NULL clock_delay]]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $chain end]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend chain $output
+  }
+  if { [$input getNet] ne "NULL" } {
+    $input disconnect
+  }
+  $input connect [lindex $chain end]
+  return $chain
+}
+
+# Add or remove chain stages by the offset that was measured
+set ::stage_delay 22.0
+proc correct_chain { input chain miss } {
+  set stages [expr {[llength $chain] - 1}]
+  set corrected [expr {max(0, $stages + round($miss / $::stage_delay))}]
+  if { $corrected == $stages } {
+    return $chain
+  }
+  return [build_chain $input [lindex $chain 0] $corrected]
+}
+
+# Rebuild the tree below each clock gate as one level of leaf buffers
+# The builder gives each gate a tree of three or four levels, with dummy
+# loads, and clocks the gate that much ahead of the free registers, which
+# costs the enable path into the gate up to 200 ps. One level of BUFx8 leaves
+# by location takes less, and a chain of delay buffers ahead of each gate then
+# makes up the difference, so that the gate takes the clock later.
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set leaf_size 20
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  }
+}
+set removed_count 0
+set leaf_count 0
+set gate_sinks {}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set removed {}
+  set dead_nets {}
+  set pending [list $gated]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      if { [string match SDFH* [[$inst getMaster] getName]] } {
+        lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+      lappend removed $inst
+    }
+    if { $net ne $gated } {
+      lappend dead_nets $net
+    }
+  }
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  foreach inst $removed {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $dead_nets {
+    odb::dbNet_destroy $net
+  }
+  incr removed_count [llength $removed]
+  $gate swapMaster $gate_master
+
+  foreach group [split_by_location $sinks $leaf_size] {
+    set leaf [odb::dbInst_create $block $leaf_master [$block makeNewInstName NULL gated_leaf]]
+    set leaf_net [odb::dbNet_create $block [$block makeNewNetName NULL gated_leaf]]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated
+    [$leaf findITerm Y] connect $leaf_net
+    foreach sink $group {
+      [lindex $sink 0] connect $leaf_net
+    }
+    $leaf setLocation {*}[centre_of $group]
+    $leaf setPlacementStatus PLACED
+    incr leaf_count
+  }
+  lappend gate_sinks [list $gate [lmap sink $sinks { string cat [[[lindex $sink 0] getInst] getName] /CLK }]]
+}
+global_connect
+detailed_placement
+puts "Clock tree: [llength $gates] gates rebuilt with $leaf_count leaf buffers, $removed_count tree cells removed"
+
+# Delay each gate by a chain of buffers until its registers meet the free ones
+update_clock_timing
+set free_registers {}
+foreach net [ungated_tree $root] {
   foreach iterm [$net getITerms] {
     if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
-      lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
-      break
+      lappend free_registers "[[$iterm getInst] getName]/CLK"
     }
   }
 }
-
-# Hang the bin tables and the window regfiles on the nearest leaf
-# These macros are clocked with the registers around them.
-set taps {}
-foreach entry $::tmu_macro_clocks {
-  lassign $entry inst_name pin_name
-  if { [string match *u_bank.* $inst_name] } { continue }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if { $best eq "" || $distance < [lindex $best 1] } {
-      set best [list $net $distance]
-    }
-  }
-  $iterm connect [lindex $best 0]
-  puts [format "Clock tree: %s/%s on leaf %s, %.1f um from its driver" $inst_name $pin_name \
-    [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
-}
-
-# Tap each bank's macros ahead of its channel registers
-# A buffer in the channel drives both macro clock pins of the bank. Its input
-# goes on the ungated tree net within reach whose arrival, plus the buffer's
-# own delay, puts the macros TMU_MACRO_EARLY_PS ahead of the registers.
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set tap_reach [expr {100 * $dbu}]
-set tap_delay 25.0
-set banks {}
-for { set bank 0 } { $bank < 8 } { incr bank } {
-  set key [$block findInst "g_bank\\\[$bank\\\].u_bank.u_key.u_macro"]
-  set link [$block findInst "g_bank\\\[$bank\\\].u_bank.u_link.u_macro"]
-  if { $key eq "NULL" || $link eq "NULL" } {
-    error "Clock tree: bank $bank is missing a macro"
-  }
-
-  # Registers in the channel between the two macros
-  set west [[$key getBBox] xMax]
-  set east [[$link getBBox] xMin]
-  set registers {}
-  foreach inst [$block getInsts] {
-    if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
-    set box [$inst getBBox]
-    if { [$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= [[$key getBBox] yMin] } {
-      lappend registers "[$inst getName]/CLK"
-    }
-  }
-  if { [llength $registers] == 0 } {
-    error "Clock tree: no registers in the channel of bank $bank"
-  }
-
-  # Tree nets whose driver lies within reach of the macro clock pins
-  lassign [lrange [[$key findITerm clk] getAvgXY] 1 2] pin_x pin_y
-  set candidates {}
-  foreach net $tree_nets {
-    set driver [net_driver $net]
-    if { $driver eq "NULL" } { continue }
-    lassign [lrange [$driver getAvgXY] 1 2] x y
-    if { abs($x - $pin_x) + abs($y - $pin_y) <= $tap_reach } {
-      lappend candidates [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    }
-  }
-  if { [llength $candidates] == 0 } {
-    error "Clock tree: no tree net within reach of bank $bank"
-  }
-
-  set buffer [odb::dbInst_create $block $tap_master "clock_tap_bank_$bank"]
-  set tap_net [odb::dbNet_create $block "clock_tap_bank_$bank"]
-  $tap_net setSigType CLOCK
-  [$buffer findITerm Y] connect $tap_net
-  [$key findITerm clk] connect $tap_net
-  [$link findITerm clk] connect $tap_net
-  [$buffer findITerm A] connect [lindex $candidates 0 0]
-  $buffer setLocation [expr {($west + $east) / 2}] $pin_y
-  $buffer setPlacementStatus PLACED
-  lappend banks [list $bank $buffer $candidates $registers $tap_delay]
+set free_mean [pins_arrival $free_registers]
+set chains {}
+foreach entry $gate_sinks {
+  lassign $entry gate sinks
+  set input [$gate findITerm CLK]
+  set stages [expr {max(0, round(($free_mean - [pins_arrival $sinks]) / $::stage_delay))}]
+  dict set chains [$gate getName] [build_chain $input [$input getNet] $stages]
 }
 global_connect
 detailed_placement
 
-# Pick each tap, then pick again with the buffer delay that was measured
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  update_clock_timing
-  set moved 0
-  set updated {}
-  foreach entry $banks {
-    lassign $entry bank buffer candidates registers delay
-    set target [expr {[mean [lmap pin $registers { clock_arrival $pin max }]] - $early_target}]
-    set input [$buffer findITerm A]
-    if { $pass > 0 } {
-      set current [lsearch -inline -index 0 $candidates [$input getNet]]
-      set delay [expr {[clock_arrival "g_bank\\\[$bank\\\].u_bank.u_key.u_macro/clk" max] \
-        - [clock_arrival [lindex $current 1] max]}]
+# Correct each chain once by the offset that was measured
+update_clock_timing
+foreach entry $gate_sinks {
+  lassign $entry gate sinks
+  set chain [dict get $chains [$gate getName]]
+  dict set chains [$gate getName] [correct_chain [$gate findITerm CLK] $chain [expr {$free_mean - [pins_arrival $sinks]}]]
+}
+global_connect
+detailed_placement
+update_clock_timing
+set spread [lmap entry $gate_sinks { expr {[pins_arrival [lindex $entry 1]] - $free_mean} }]
+puts [format "Clock tree: free registers at %.1f ps, gated registers %.1f to %.1f ps from them" \
+  $free_mean [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+
+# Tap every macro through a buffer of its own beside its clock pins
+# A bank's macros hang on the delay chain of the bank's access gate, at the
+# net that puts them TMU_MACRO_EARLY_PS ahead of the channel registers. The
+# bin tables and the window regfiles hang where the nearest free leaf buffer
+# takes the clock, so that they are clocked with the registers around them.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macros {}
+foreach entry $::tmu_macro_clocks {
+  lassign $entry inst_name pin_name
+  dict lappend macros $inst_name $pin_name
+}
+update_clock_timing
+set leaves {}
+foreach net [ungated_tree $root] {
+  set driver [net_driver $net]
+  if { $driver eq "NULL" } { continue }
+  foreach iterm [$net getITerms] {
+    if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+      lappend leaves [list [[[$driver getInst] findITerm A] getNet] {*}[lrange [$driver getAvgXY] 1 2]]
+      break
     }
-    set best ""
-    foreach candidate $candidates {
-      set miss [expr {abs([clock_arrival [lindex $candidate 1] max] + $delay - $target)}]
-      if { $best eq "" || $miss < [lindex $best 1] } {
-        set best [list [lindex $candidate 0] $miss]
+  }
+}
+set taps {}
+dict for {inst_name pins} $macros {
+  set inst [$block findInst $inst_name]
+  set buffer [odb::dbInst_create $block $tap_master [$block makeNewInstName NULL clock_tap]]
+  set tap_net [odb::dbNet_create $block [$block makeNewNetName NULL clock_tap]]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tap_net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $tap_net
+  }
+  lassign [lrange [[$inst findITerm [lindex $pins 0]] getAvgXY] 1 2] pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  if { [regexp {g_bank\\\[(\d)\\\]} $inst_name -> bank] } {
+    set key [$block findInst "g_bank\\\[$bank\\\].u_bank.u_key.u_macro"]
+    set link [$block findInst "g_bank\\\[$bank\\\].u_bank.u_link.u_macro"]
+    set west [[$key getBBox] xMax]
+    set east [[$link getBBox] xMin]
+    set registers {}
+    foreach flop [$block getInsts] {
+      if { ![string match SDFH* [[$flop getMaster] getName]] } { continue }
+      set box [$flop getBBox]
+      if { [$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= [[$key getBBox] yMin] } {
+        lappend registers "[$flop getName]/CLK"
       }
     }
-    if { [lindex $best 0] ne [$input getNet] } {
-      $input disconnect
-      $input connect [lindex $best 0]
-      incr moved
+    if { [llength $registers] == 0 } {
+      error "Clock tree: no registers in the channel of bank $bank"
     }
-    lappend updated [list $bank $buffer $candidates $registers $delay]
+
+    # The access gate that clocks most of the channel, a copy made by repair included
+    set chain ""
+    set most 0
+    foreach entry $gate_sinks {
+      lassign $entry gate sinks
+      if { ![string match "*g_bank?$bank?.u_bank.u_access_gate*" [string map {\\ {}} [$gate getName]]] } { continue }
+      if { [llength $sinks] > $most } {
+        set most [llength $sinks]
+        set chain [dict get $chains [$gate getName]]
+      }
+    }
+    if { $chain eq "" } {
+      error "Clock tree: no access gate found for bank $bank"
+    }
+    set early $early_target
+  } else {
+    set registers $free_registers
+    set nearest ""
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if { $nearest eq "" || $distance < [lindex $nearest 1] } {
+        set nearest [list $net $distance]
+      }
+    }
+    set chain [list [lindex $nearest 0]]
+    set early 0.0
   }
-  set banks $updated
-  puts "Clock tree: tap pass $pass moved $moved bank taps"
-  if { $moved == 0 } { break }
+  [$buffer findITerm A] connect [lindex $chain 0]
+  lappend taps [list $inst_name [lindex $pins 0] $buffer $registers $early $chain]
+}
+global_connect
+detailed_placement
+
+# Move each bank tap along its chain to the net nearest its target
+update_clock_timing
+foreach entry $taps {
+  lassign $entry inst_name pin buffer registers early chain
+  if { $early == 0.0 } { continue }
+  set input [$buffer findITerm A]
+  set delay [expr {[clock_arrival "[$buffer getName]/Y" max] - [net_arrival [$input getNet]]}]
+  set target [expr {[pins_arrival $registers] - $early - $delay}]
+  set best [lindex $chain 0]
+  foreach net $chain {
+    if { abs([net_arrival $net] - $target) < abs([net_arrival $best] - $target) } {
+      set best $net
+    }
+  }
+  if { $best ne [$input getNet] } {
+    $input disconnect
+    $input connect $best
+  }
 }
 update_clock_timing
 
-# Report each macro's clock against its neighbouring registers
+# Report each macro's clock against its registers
 set table [open $report_dir/clock_taps.txt w]
-puts $table [format "%-40s %-28s %9s %9s %9s %9s" macro tap "SS ps" "SS early" "FF ps" "FF early"]
-foreach entry $banks {
-  lassign $entry bank buffer candidates registers
-  set register_max [mean [lmap pin $registers { clock_arrival $pin max }]]
-  set register_min [mean [lmap pin $registers { clock_arrival $pin min }]]
-  foreach part {key link} {
-    set pin "g_bank\\\[$bank\\\].u_bank.u_$part.u_macro/clk"
-    set late [clock_arrival $pin max]
-    set early [clock_arrival $pin min]
-    puts $table [format "%-40s %-28s %9.1f %9.1f %9.1f %9.1f" "bank $bank $part" \
-      [[[$buffer findITerm A] getNet] getName] $late [expr {$register_max - $late}] \
-      $early [expr {$register_min - $early}]]
-  }
+puts $table [format "%-44s %-20s %9s %9s %9s %9s" macro tap "SS ps" "SS early" "FF ps" "FF early"]
+foreach entry $taps {
+  lassign $entry inst_name pin buffer registers early chain
+  set late [clock_arrival "$inst_name/$pin" max]
+  set soon [clock_arrival "$inst_name/$pin" min]
+  puts $table [format "%-44s %-20s %9.1f %9.1f %9.1f %9.1f" [string map {\\ {}} $inst_name] [[[$buffer findITerm A] getNet] getName] \
+    $late [expr {[pins_arrival $registers] - $late}] \
+    $soon [expr {[mean [lmap register $registers { clock_arrival $register min }]] - $soon}]]
 }
 close $table
-puts "Clock tree: macro clock taps (SS late and FF early arrivals, offset to the channel registers)"
+puts "Clock tree: macro clock taps, SS late and FF early arrivals against their registers"
 set table [open $report_dir/clock_taps.txt]
 puts [read $table]
 close $table
-
-# Read the constraints again, with port budgets from the built tree
-# SDC_FILE is no longer set at this stage, so the flow passes the path itself.
-source $::env(TMU_FUNC_SDC)
-set_propagated_clock [all_clocks]
-
-# Leave scan_en out of setup repair at the functional clock
-# The flow keeps scan_en free for hold repair of the shift paths. It switches
-# only in scan shift, whose 10 ns period sign-off times, so the 1.111 ns setup
-# paths into every scan flop and clock gate are not real.
-set_false_path -setup -from [get_ports scan_en]
-
-# Repair slew, setup and hold at SS and FF, then legalize
-estimate_parasitics -placement
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report the repaired tree
-proc worst_slack_ps { delay scene } {
-  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
-  if { [llength $paths] == 0 } {
-    error "Clock tree: no $delay path at $scene"
-  }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
-}
-set summary [format "Clock tree: setup WNS %.1f ps at SS, hold WNS %.1f ps at SS and %.1f ps at FF" \
-  [worst_slack_ps max slow] [worst_slack_ps min slow] [worst_slack_ps min fast]]
-puts $summary
-report_tns -digits 1
 report_clock_skew -digits 1
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay max -digits 1
-set file [open $report_dir/cts_summary.txt w]
-puts $file $summary
-close $file

@@ -69,16 +69,22 @@ proc port_net { name } {
 }
 
 # Stitch each chain from scan_in to scan_out
-# The tie cell that held scan_out low is removed, and a buffer next to the
-# last flop drives the port.
-set out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# A buffer at the scan_in pin drives the first flop. The tie cell that held
+# scan_out low is removed, and a buffer next to the last flop drives the port.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set summary [open $report_dir/scan_chains.txt w]
 set wire_total 0.0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [lindex $chains $chain]
-  set previous [port_net "scan_in\[$chain\]"]
+  set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
   set previous_x [[$block getDieArea] xMax]
-  set previous_y [expr {[[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]}]
+  set previous_y [$pin_box yMin]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation [expr {$previous_x - 2 * $dbu}] $previous_y
+  $buffer setPlacementStatus PLACED
   set length 0.0
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -102,7 +108,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     $iterm disconnect
     odb::dbInst_destroy $tie
   }
-  set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation $previous_x $previous_y

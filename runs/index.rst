@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build directory. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+Each row is one run of the flow from a clean build directory. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. No run has reached detailed routing yet, so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,16 @@ Each row is one run of the flow from a clean build directory. ``place-1`` is the
      - not routed
      - 52,778 cells, 49,403 at synthesis, die 338.04 x 83.95 um
      - :doc:`place-2`
+   * - ``route-1``
+     - 1a7bc62 (from ``place-1``)
+     - Clock tree, global route stopped
+     - -63.2 (after the tree)
+     - -1,356
+     - -20.0 at SS, -15.8 at FF
+     - about 45,000, not converging
+     - not routed
+     - 60,641 cells, 21,163 um2
+     - :doc:`route-1`
 
 ``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-2``.
 

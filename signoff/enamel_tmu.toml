@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/work/results/asap7/enamel_tmu/base/6_final.odb"
-gds = "build/flow/work/results/asap7/enamel_tmu/base/6_final.gds"
+odb = "build/backend/orfs/results/asap7/enamel_tmu/base/6_final.odb"
+gds = "build/backend/orfs/results/asap7/enamel_tmu/base/6_final.gds"
 
 # macros, with simulation models written for this block
 [[macro]]

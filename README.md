@@ -6,7 +6,7 @@ ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message head
 
 The picture shows the placed block (run `place-2`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables and completion-window regfiles in the middle of the south band, and the standard cells around them.
 
-The block is **not signed off**. It has been taken through global placement. Clock tree, routing, GDS and the full sign-off run are still open, and so is every check that needs them.
+The block is **not signed off**. It has been taken through global placement, and a first pass through scan stitching, the clock tree and global routing (run `route-1`) stopped on routing congestion. Detailed routing, GDS and the full sign-off run are still open, and so is every check that needs them.
 
 ## Targets and results
 
@@ -38,6 +38,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make bench-run` | Every testbench run outside signoff |
 | `make throughput` | The workload at 3 and 6 engines |
 | `make model` | The Murphi models and their failing variants (outside CI, about 8 minutes) |
+| `make scan cts grt` | Scan stitching, clock tree and global route into build/backend/ (`make route final` follow, not yet run to the end) |
+| `make scan_flush` | The scan flush simulation through every chain of the stitched netlist |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
@@ -52,6 +54,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items
 
-- Clock tree, scan stitching, routing, fill and GDS, and with them the full sign-off run in both modes at SS and FF, IR drop, DRC, LVS, the scan flush, the clock slew measurement and the per-bank slack table.
+- Global routing does not converge (about 45,000 overflow in `route-1`). The two window regfiles in the middle of the south band block M1 to M4 where about 2,000 nets cross, and moving them still leaves overflow over the middle of the bank row. The floorplan needs more east-west capacity there, which is a change to the plan and goes through the review first.
+- Detailed routing, fill and GDS, and with them the full sign-off run in both modes at SS and FF, IR drop, DRC, LVS, the scan flush on the final netlist and the per-bank slack table.
 - The worst placed path is the one-cycle update of a bank's lowest free row (-28.1 ps in bank 7, run `place-2`).
 - RTL freeze is not declared yet.
