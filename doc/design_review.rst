@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault below was shown with such a case, and the plan was fixed. R1 to R11 come from that review. C1 and C2 were found on a second reading of the pool rules. The last column records whether the covering test or run has been run and passed.
+Before design work the plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault below was shown with such a case, and the plan was fixed. R1 to R11 come from that review. C1 and C2 were found on a second reading of the pool rules, and R12 from the first global route. The last column records whether the covering test or run has been run and passed.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,12 @@ Before design work the plan was reviewed by working concrete cases through it an
      - Minor
      - ``cpl_ready`` is named as the one exception, with 576 ps left inside the block, and the completion-queue writer drives it from a flip-flop.
      - The port budgets in the signoff timing check
+     - Not run yet
+   * - R12
+     - The plan stood the two regfiles at the south edge of the middle, where they block M1 to M4 over 33.6 of the band's 42 um. About 1,800 nets cross x = 195 um east to west, counted from the placed netlist, nearly all of them bank buses. Past the regfiles they had 8 um of band or M6, and the global route of run ``route-1`` overflowed by 23,603 at placement and did not converge after the clock tree.
+     - Serious
+     - The regfiles stand at the south edge under the east end of the row, where only bank 7's buses pass. Global routing reserves less of the horizontal layers (0.10 on M4 and M6, 0.15 elsewhere), because the vertical layers stay below a quarter used.
+     - Global route of the rebuilt floorplan with no overflow, then a clean detailed route
      - Not run yet
    * - C1
      - Every unreserved free entry is within the post reserve, and a header arrives that matches a stored post. Under the first rule it waited at its queue head for entries that only a miss needs, for ever if no post arrived and nothing was freed.

@@ -398,7 +398,7 @@ The outline and the pin edges are fixed at RTL freeze and do not change after it
 
 The 16 bank macros form one row flush with the north edge, banks 0 to 3 west of the middle and 4 to 7 east of it. Each bank has its key macro in MY and its link macro in R0, so that both face their pins into a shared channel of 6 um. The channel holds the bank's input and output registers and runs the macro pins south. Neighbouring banks abut on their pinless sides. The row is 16 x 16.72 + 8 x 6 = 315.52 um wide and 42 um tall. A bank's input and output registers are about 270 scan flip-flops (address, both write words and control in, both read words and the acknowledge out), or about 100 um2 of ``SDFHx1_ASAP7_75t_L`` cells in a channel of 252 um2. The channel has room for these registers and little else. The free map (256 flip-flops) is therefore placed in the south band below its bank, and the halos on the channel side must be narrow enough to leave the channel placeable.
 
-The south band below the row is the die height minus 42 um, or 36.9 um at the smallest width that holds the row (78.9 - 42). Header ingress, dispatch, both bin tables, the allocator and the engines sit at its middle. The retire unit and the command ingress sit south of them, next to their pins. The two regfiles are 33.6 um tall, nearly the height of the band. They stand upright at the south edge of the middle, with their pins facing the retire logic between them, because a regfile turned by 90 degrees would bring its M4 supply pins parallel to the M5 straps. The register block sits at the west end of the band. The crossbar buses run east and west along the band on M2, M4 and M6, and over the macros on M6. Header pins spread over the north edge above banks 3 and 4 and cross the row on M5 and M7 to the header ingress, about 100 um away.
+The south band below the row is the die height minus 42 um, or 36.9 um at the smallest width that holds the row (78.9 - 42). Header ingress, dispatch, both bin tables, the allocator and the engines sit at its middle. The retire unit and the command ingress sit south of them, next to their pins. The two regfiles are 33.6 um tall, nearly the height of the band. They stand upright at the south edge under the east end of the bank row, 8 um apart with their pins facing each other, because a regfile turned by 90 degrees would bring its M4 supply pins parallel to the M5 straps. In the middle of the band they would block M1 to M4 where the bank buses of the whole east half cross (see R12 in the design review). At the east end only bank 7's buses pass them, and the retire logic sits between and west of them, about 100 um from the completion pins. The register block sits at the west end of the band. The crossbar buses run east and west along the band on M2, M4 and M6, and over the macros on M6. Header pins spread over the north edge above banks 3 and 4 and cross the row on M5 and M7 to the header ingress, about 100 um away.
 
 .. list-table:: Pins
    :header-rows: 1

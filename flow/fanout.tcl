@@ -35,10 +35,11 @@ proc split_loads { loads limit } {
     [split_loads [lrange $sorted $half end] $limit]]
 }
 
-# Collect the nets over the trigger that carry no clock
+# Collect the nets over the trigger that carry no clock, and release them
 set nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND CLOCK} } { continue }
+  $net setDoNotTouch 0
   set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
   if { [llength $loads] <= $trigger } { continue }
   set clocked 0

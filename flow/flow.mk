@@ -24,7 +24,7 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SETUP) $(addprefix $(FLOW_ROOT)/flow/,synth.mk
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.v $(FLOW_SETUP) \
   $(addprefix $(FLOW_ROOT)/flow/,floorplan.mk outline.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_pins.tcl)
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.odb $(FLOW_SETUP) $(FLOW_ROOT)/constraints/scan_shift.sdc \
-  $(addprefix $(FLOW_ROOT)/flow/,place.mk fanout.tcl place_repair.tcl place_checks.tcl sdc_names.tcl)
+  $(addprefix $(FLOW_ROOT)/flow/,place.mk place_prepare.tcl fanout.tcl place_repair.tcl place_checks.tcl sdc_names.tcl)
 
 # Write a stage key from the content of its inputs, touching it only on a change
 # A stage then restarts when the content of its inputs changed, and not when

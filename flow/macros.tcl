@@ -81,11 +81,13 @@ set bin_y [expr {0.048 * round(($bank_y - 10.0 - $bin_height) / 0.048)}]
 place_macro_at [macro_named $bin_macros {bin_a}] [expr {$middle - $bin_gap / 2 - $bin_width}] $bin_y MY
 place_macro_at [macro_named $bin_macros {bin_b}] [expr {$middle + $bin_gap / 2}] $bin_y R0
 
-# Place the completion window on the south edge, east of the bin tables
+# Place the completion window on the south edge under the east end of the row
+# Standing in the middle of the band, the regfiles blocked M1 to M4 where the
+# bank buses of the whole east half cross, and global routing overflowed there.
 set window_macros [macros_of fakeregfile_128x64 2]
 set window_master [[lindex $window_macros 0] getMaster]
 set window_width [expr {double([$window_master getWidth]) / $dbu}]
 set window_gap 8.0
-set window_x [expr {$middle + 22.0}]
+set window_x [expr {$bank_origin_x + $bank_row_width - 2 * $window_width - $window_gap}]
 place_macro_at [macro_named $window_macros {window_lo}] $window_x 0 MY
 place_macro_at [macro_named $window_macros {window_hi}] [expr {$window_x + $window_width + $window_gap}] 0 R0

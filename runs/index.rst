@@ -47,7 +47,28 @@ Each row is one run of the flow from a clean build directory. ``place-1`` is the
      - 60,641 cells, 21,163 um2
      - :doc:`route-1`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-2``.
+   * - ``place-3``
+     - 2bd3e0b, floorplan of review R12
+     - Setup repair, stopped by hand
+     - -67.2 (repair stopped; -893.0 before it)
+     - not finished
+     - not finished
+     - not routed
+     - not routed
+     - die 339.66 x 84.288 um
+     - :doc:`place-3`
+   * - ``place-4``
+     - 2bd3e0b, floorplan of review R12, timing-driven placement
+     - Global and detailed placement
+     - +0.1
+     - 0.0
+     - -15.0 (ideal clocks, before hold repair)
+     - 0 in a global route of the identical scratch database
+     - not routed
+     - 51,954 cells, 49,403 at synthesis, die 339.66 x 84.288 um
+     - :doc:`place-4`
+
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``.
 
 Other records:
 

@@ -4,7 +4,7 @@ ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message head
 
 ![Placed layout](runs/placed.png)
 
-The picture shows the placed block (run `place-2`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables and completion-window regfiles in the middle of the south band, and the standard cells around them.
+The picture shows the placed block (run `place-4`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables in the middle of the south band, the completion-window regfiles at its east end, and the standard cells around them.
 
 The block is **not signed off**. It has been taken through global placement, and a first pass through scan stitching, the clock tree and global routing (run `route-1`) stopped on routing congestion. Detailed routing, GDS and the full sign-off run are still open, and so is every check that needs them.
 
