@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/enamel_tmu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-cases ci-early ci-floorplan xcheck picture
+.PHONY: all ci ci-function ci-cases ci-early ci-floorplan xcheck picture signoff signoff-run \
+  check_final check_final_fails
 
 all: place
 
@@ -11,6 +12,10 @@ include flow/flow.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include flow/backend.mk
+include flow/views.mk
+
+# The final database and GDS come from the back end
+$(BACKEND_RESULTS)/6_final.odb: $(BACKEND_BUILD)/final.odb ;
 
 # Testbench, coverage and mutants on the RTL
 ci-function:
@@ -54,3 +59,33 @@ picture: place
 	echo "write_def build/picture/placed.def" >> build/picture/def.tcl
 	openroad -exit -no_init build/picture/def.tcl > build/picture/def.log
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/placed.def runs/placed.png
+
+# Floorplan, scan chain and Vt targets on the final database
+FINAL_ODB := build/backend/orfs/results/asap7/enamel_tmu/base/6_final.odb
+check_final: final
+	TMU_ODB=$(FINAL_ODB) openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+# The same check must fail with one chain cut and every LVT cell swapped to SLVT
+check_final_fails: final
+	if TMU_ODB=$(FINAL_ODB) TMU_CUT_CHAIN=1 TMU_SWAP_SLVT=1 openroad -exit -no_splash -threads 4 \
+	  scripts/check_floorplan.tcl; then \
+	  echo "Final check: passed with a cut chain and SLVT cells"; exit 1; \
+	else echo "Final check: failed on the cut chain and the SLVT cells, as it must"; fi
+
+# Every sign-off check, in both modes, on the database rebuilt to GDS
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+# The sign-off run and the project's own checks, with a count at the end
+SIGNOFF_STEPS := signoff-run xcheck scan_flush_final check_final check_final_fails bank_slack
+signoff:
+	@mkdir -p build
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

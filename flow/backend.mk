@@ -10,10 +10,10 @@ BACKEND_DESIGN ?= $(BACKEND_ROOT)/design.json
 BACKEND_PLACED ?= $(BACKEND_ROOT)/build/flow/placed.odb
 BACKEND_PLACED_SDC ?= $(BACKEND_ROOT)/build/flow/placed.sdc
 
-# Six threads on six fixed cores
+# Eight threads on eight fixed cores
 # Every run keeps to the same cores, so that runs repeat exactly.
-BACKEND_THREADS := 6
-BACKEND_CPUS := 9-14
+BACKEND_THREADS := 8
+BACKEND_CPUS := 7-14
 
 BACKEND_ORFS = cd $(BACKEND_WORK) && env -u MAKEFLAGS -u MFLAGS taskset -c $(BACKEND_CPUS) \
   $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -47,10 +47,9 @@ BACKEND_SETTINGS += SKIP_REPORT_METRICS=1
 
 # Judge global routing before detailed routing
 # Detailed routing starts only with no overflow and setup within this figure.
-# The 32-bit event counters of u_regs ripple through HAxp5 half adders from
-# synthesis and miss by about 50 ps even with ideal clocks, which no sizing
-# repairs, so the limit leaves room for them and nothing else.
-BACKEND_GRT_SETUP_PS ?= -70
+# Setup at global route reads pessimistic wire estimates, and on this kit it
+# has come out 20 to 45 ps better once the routed wires are extracted.
+BACKEND_GRT_SETUP_PS ?= -40
 
 # Write a stage key from the content of its inputs, touching it only on a change
 define backend_key

@@ -342,8 +342,74 @@ foreach inst [$block getInsts] {
 if { $stitched == 0 } {
   puts "SKIP scan chains: not stitched yet, every SI holds its own QN until stitching after placement"
 } else {
-  result 0 "scan chains" "$stitched flops stitched, but this check does not trace chains yet"
+  # Cut one chain in memory when TMU_CUT_CHAIN is set, so that the walk can be seen to fail
+  if { [info exists ::env(TMU_CUT_CHAIN)] } {
+    foreach inst [$block getInsts] {
+      if { [string match SDF* [[$inst getMaster] getName]] && [source_of [$inst findITerm SI]] ne $inst } {
+        [$inst findITerm SI] disconnect
+        puts "Floorplan check: cut the chain at [$inst getName] for this run"
+        break
+      }
+    }
+  }
+
+  # Walk each chain back from its scan_out port to a scan_in port
+  set visited [dict create]
+  set lengths {}
+  set broken {}
+  foreach bterm [$block getBTerms] {
+    if { ![string match scan_out* [$bterm getName]] } { continue }
+    set driver [driver_of [$bterm getNet]]
+    set source [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if { $source ne "NULL" && [regexp {^(BUF|HB)} [[$source getMaster] getName]] } {
+      set source [source_of [$source findITerm A]]
+    }
+    set length 0
+    while { $source ne "NULL" && ![string match scan_* $source] } {
+      if { ![string match SDF* [[$source getMaster] getName]] || [dict exists $visited $source] } {
+        set source NULL
+        break
+      }
+      dict set visited $source 1
+      incr length
+      set source [source_of [$source findITerm SI]]
+    }
+    if { [string match scan_in* $source] } {
+      lappend lengths $length
+    } else {
+      lappend broken [$bterm getName]
+    }
+  }
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+  result [expr {[llength $lengths] == 16 && [dict size $visited] == $flops && [llength $broken] == 0}] \
+    "scan chains" [format "%d chains from scan_in to scan_out, %d to %d flops, %d of %d flops, broken at %s" \
+    [llength $lengths] $shortest $longest [dict size $visited] $flops [expr {[llength $broken] ? $broken : "none"}]]
 }
+
+# Vt share: SLVT at most 25% of the standard cells
+# TMU_SWAP_SLVT swaps every LVT cell for its SLVT twin in memory, so that the
+# share can be seen to fail.
+if { [info exists ::env(TMU_SWAP_SLVT)] } {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if { ![string match *_L $name] } { continue }
+    set twin [[ord::get_db] findMaster [regsub {_L$} $name _SL]]
+    if { $twin ne "NULL" && [$inst swapMaster $twin] } { incr swapped }
+  }
+  puts "Floorplan check: swapped $swapped LVT cells to SLVT for this run"
+}
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} } { continue }
+  incr cells
+  if { [string match *_SL [$master getName]] } { incr slvt }
+}
+result [expr {$cells > 0 && $slvt <= 0.25 * $cells}] "SLVT share" \
+  [format "%d of %d standard cells, %.1f%%, limit 25%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 
 if { $failed > 0 } {
   puts "Floorplan check: FAIL, $failed items failed"
