@@ -35,11 +35,21 @@ proc split_loads { loads limit } {
     [split_loads [lrange $sorted $half end] $limit]]
 }
 
-# Collect the nets over the trigger that carry no clock, and release them
+# Release the nets that global placement held from the resizer
+if { [info exists ::tmu_held_nets] } {
+  foreach name $::tmu_held_nets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "Fanout: held net $name is gone"
+    }
+    $net setDoNotTouch 0
+  }
+}
+
+# Collect the nets over the trigger that carry no clock
 set nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND CLOCK} } { continue }
-  $net setDoNotTouch 0
   set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
   if { [llength $loads] <= $trigger } { continue }
   set clocked 0
