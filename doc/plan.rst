@@ -375,26 +375,29 @@ The die is a 4:1 strip with its long axis east-west, between the receive packet 
 
 The macro row is 315.52 um wide, so the die holds it only when core_area >= 315.52^2 / 4 = 24,888 um2, that is when halo_area + 2 x standard_cell_area >= 12,915 um2. The floorplan script must print the width that it derives and fail when the row does not fit.
 
-.. list-table:: Outline, entered at RTL freeze
+.. list-table:: Outline at RTL freeze (RTL of commit 2bd3e0b)
    :header-rows: 1
 
    * - Quantity
      - Value
      - Source
    * - Macro area
-     - 11,973 um2
+     - 11,973.2 um2
      - Kit abstracts, as above
    * - Halo area
-     - Entered at RTL freeze
+     - 1,372.6 um2
      - Printed by the floorplan script (``make floorplan``)
    * - Standard-cell area
-     - Entered at RTL freeze
-     - Synthesis report of ``make synth``
-   * - Core area, width, height
-     - Entered at RTL freeze
-     - The formula above, printed by the floorplan script
+     - 7,538.6 um2 (49,403 cells)
+     - The synthesized netlist with its scan flip-flops, as the floorplan script reads it
+   * - Core area
+     - 11,973.2 + 1,372.6 + 7,538.6 / 0.5 = 28,423 um2
+     - The formula above
+   * - Die
+     - 339.66 x 84.288 um (aspect 4.03), core 339.66 x 83.70 um from y = 0.54 um
+     - Height on the 0.048 um M4 pitch, the core in whole rows above two empty rows, the width in whole sites once it moves by less than 1.5 sites between passes
 
-The outline and the pin edges are fixed at RTL freeze and do not change after it.
+The halo area includes the two regfiles' halos at the die edge (review item R12). The rows hold 15,083.7 um2, so the starting utilization is 7,538.6 / 15,083.7 = 0.500. The outline and the pin edges are frozen with the RTL and do not change after it. A later change of the RTL needs a reason from a report, a review item or a failing test.
 
 The 16 bank macros form one row flush with the north edge, banks 0 to 3 west of the middle and 4 to 7 east of it. Each bank has its key macro in MY and its link macro in R0, so that both face their pins into a shared channel of 6 um. The channel holds the bank's input and output registers and runs the macro pins south. Neighbouring banks abut on their pinless sides. The row is 16 x 16.72 + 8 x 6 = 315.52 um wide and 42 um tall. A bank's input and output registers are about 270 scan flip-flops (address, both write words and control in, both read words and the acknowledge out), or about 100 um2 of ``SDFHx1_ASAP7_75t_L`` cells in a channel of 252 um2. The channel has room for these registers and little else. The free map (256 flip-flops) is therefore placed in the south band below its bank, and the halos on the channel side must be narrow enough to leave the channel placeable.
 

@@ -66,8 +66,10 @@ CTS_INPUTS = $(BACKEND_BUILD)/scan.odb $(BACKEND_ROOT)/constraints/func.sdc \
 GRT_INPUTS = $(BACKEND_BUILD)/cts.odb $(addprefix $(BACKEND_ROOT)/flow/,route.tcl route_judge.tcl)
 ROUTE_INPUTS = $(BACKEND_BUILD)/grt.odb
 FINAL_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_ROOT)/flow/final_prepare.tcl
+ECO_INPUTS = $(BACKEND_BUILD)/final.odb $(BACKEND_ROOT)/constraints/func.sdc $(BACKEND_ROOT)/flow/eco.tcl
+ECO_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/eco
 
-.PHONY: scan cts grt route final scan_flush scan_flush_fails scan_flush_final bank_slack \
+.PHONY: scan cts grt route final eco scan_flush scan_flush_fails scan_flush_final bank_slack \
   bank_slack_fails backend_clean FORCE
 FORCE:
 
@@ -76,6 +78,7 @@ cts: $(BACKEND_BUILD)/cts.odb
 grt: $(BACKEND_BUILD)/grt.odb
 route: $(BACKEND_BUILD)/route.odb
 final: $(BACKEND_BUILD)/final.odb
+eco: $(BACKEND_BUILD)/eco.odb
 
 # Scan chains, stitched by location into the placed design
 $(BACKEND_KEYS)/scan.key: FORCE
@@ -136,6 +139,24 @@ $(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
 	$(BACKEND_ORFS) do-gds
 	cp $(BACKEND_RESULTS)/6_final.odb $@
 
+# Timing ECO on the routed database, with its own report and GDS
+# The ECO runs as a flow variant of its own, so that the routed database of the
+# base variant stays as it was.
+$(BACKEND_KEYS)/eco.key: $(BACKEND_BUILD)/final.odb FORCE
+	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS))
+
+$(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
+	@echo "Backend: timing ECO"
+	rm -rf $@ $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
+	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
+	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.odb $@
+
 # Shift a random pattern through every chain of the scan-inserted netlist
 scan_flush: $(BACKEND_BUILD)/scan.odb
 	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py $(BACKEND_BUILD)/scan.v \
@@ -150,6 +171,7 @@ scan_flush_fails: $(BACKEND_BUILD)/scan.odb
 
 # Flush the final netlist, with its clock tree and hold buffers
 scan_flush_final: $(BACKEND_BUILD)/final.odb
+eco: $(BACKEND_BUILD)/eco.odb
 	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py $(BACKEND_RESULTS)/6_final.v \
 	  $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush_final
 

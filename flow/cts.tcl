@@ -84,6 +84,37 @@ proc centre_of { items } {
     [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
 }
 
+# Clock pins of the registers that drive a macro's data inputs, through logic
+proc input_registers { macro } {
+  set seen [dict create]
+  set registers {}
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" } {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while { [llength $pending] > 0 && [dict size $seen] < 20000 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } { continue }
+    set inst [$driver getInst]
+    if { [dict exists $seen [$inst getName]] } { continue }
+    dict set seen [$inst getName] 1
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      lappend registers "[$inst getName]/CLK"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return $registers
+}
+
 # Collect the ungated part of the tree, from the clock port through buffers
 proc ungated_tree { root } {
   set nets [list $root]
@@ -263,8 +294,9 @@ puts [format "Clock tree: free registers at %.1f ps, gated registers %.1f to %.1
 # Tap every macro through a buffer of its own beside its clock pins
 # A bank's macros hang on the delay chain of the bank's access gate, at the
 # net that puts them TMU_MACRO_EARLY_PS ahead of the channel registers. The
-# bin tables and the window regfiles hang where the nearest free leaf buffer
-# takes the clock, so that they are clocked with the registers around them.
+# bin tables and the window regfiles hang on the free tree, first at the
+# nearest leaf buffer and then at the net that clocks them with the registers
+# that drive their inputs.
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set macros {}
 foreach entry $::tmu_macro_clocks {
@@ -330,7 +362,10 @@ dict for {inst_name pins} $macros {
     }
     set early $early_target
   } else {
-    set registers $free_registers
+    set registers [input_registers $inst]
+    if { [llength $registers] == 0 } {
+      error "Clock tree: no registers drive the inputs of $inst_name"
+    }
     set nearest ""
     foreach leaf $leaves {
       lassign $leaf net x y
@@ -347,6 +382,39 @@ dict for {inst_name pins} $macros {
 }
 global_connect
 detailed_placement
+
+# Move each other macro's tap to the free tree net that clocks it with the registers that drive it
+# The east end of the free tree is up to 100 ps later than its middle, so the
+# nearest leaf clocked the window regfiles that much after the registers that
+# write them, and their inputs missed hold by as much. Nets within 80 um of the
+# macro are candidates, and the choice is measured again once, because the
+# wire to the chosen net adds to the tap's delay.
+set tree_nets [ungated_tree $root]
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  update_clock_timing
+  foreach entry $taps {
+    lassign $entry inst_name pin buffer registers early chain
+    if { $early != 0.0 } { continue }
+    set input [$buffer findITerm A]
+    set delay [expr {[clock_arrival "[$buffer getName]/Y" max] - [net_arrival [$input getNet]]}]
+    set target [expr {[pins_arrival $registers] - $delay}]
+    lassign [lrange [$input getAvgXY] 1 2] tap_x tap_y
+    set best [$input getNet]
+    foreach net $tree_nets {
+      set driver [net_driver $net]
+      if { $driver eq "NULL" } { continue }
+      lassign [lrange [$driver getAvgXY] 1 2] x y
+      if { abs($x - $tap_x) + abs($y - $tap_y) > 80 * $dbu } { continue }
+      if { abs([net_arrival $net] - $target) < abs([net_arrival $best] - $target) } {
+        set best $net
+      }
+    }
+    if { $best ne [$input getNet] } {
+      $input disconnect
+      $input connect $best
+    }
+  }
+}
 
 # Move each bank tap along its chain to the net nearest its target
 update_clock_timing

@@ -1,6 +1,9 @@
 include = "signoff/enamel_tmu.limits.toml"
 design = "design.json"
 
+# a flat block of about 60,000 placed cells
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/backend/orfs/results/asap7/enamel_tmu/base/6_final.odb"

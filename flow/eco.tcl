@@ -1,0 +1,116 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_input.odb 6_eco_input.sdc
+set block [ord::get_db_block]
+set report_dir $::env(TMU_REPORT_DIR)
+
+# Read the constraints with port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(TMU_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Leave scan_en out of setup repair at the functional clock
+# The flow keeps scan_en free for hold repair of the shift paths. It switches
+# only in scan shift, whose 10 ns period sign-off times, so the 1.111 ns setup
+# paths into every scan flop and clock gate are not real.
+set_false_path -setup -from [get_ports scan_en]
+
+# Extract the routed wires and read them at both corners
+# The kit has one set of extraction rules, so both corners take the same RC.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco_input.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Report slack at each corner
+proc worst_slack_ps { delay scene } {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    error "ECO: no $delay path at $scene"
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+proc report_slack { stage } {
+  set line [format "ECO: %s, setup WNS %.1f ps at SS, hold WNS %.1f ps at SS and %.1f ps at FF" $stage \
+    [worst_slack_ps max slow] [worst_slack_ps min slow] [worst_slack_ps min fast]]
+  puts $line
+  return $line
+}
+set before [report_slack "routed database"]
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+
+# Record every instance with its master and place
+proc instance_states { } {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Repair setup and hold on the extracted wires
+remove_fillers
+set start [instance_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net that touches a new, resized or moved cell
+set changed {}
+set rerouted [dict create]
+dict for {name state} [instance_states] {
+  if { [dict exists $start $name] && [dict get $start $name] eq $state } { continue }
+  lappend changed $name
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] } { continue }
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed] cells added or changed, [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Route the changed nets and refill the rows
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+if { $violations > 0 } {
+  error "ECO: detailed routing left $violations violations"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Time the result on freshly extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set after [report_slack "after the ECO"]
+report_tns -digits 1
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+set file [open $report_dir/eco_summary.txt w]
+puts $file $before
+puts $file $after
+puts $file "[llength $changed] cells added or changed, [dict size $rerouted] nets routed again"
+close $file
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
