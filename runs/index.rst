@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build directory. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. No run has reached detailed routing yet, so there is no DRC count.
+Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,17 @@ Each row is one run of the flow from a clean build directory. ``place-1`` is the
      - not routed
      - 51,954 cells, 49,403 at synthesis, die 339.66 x 84.288 um
      - :doc:`place-4`
+
+   * - ``route-2``
+     - ce052d5 (from ``place-4``)
+     - Global route judged ready, detailed routing started
+     - +0.9 after the tree, -21.8 at global route
+     - -297.8 at global route
+     - +8.4 at SS, +2.1 at FF at global route
+     - 0 after 18 extra iterations
+     - detailed route not finished
+     - 1,583 hold buffers after the tree and at global route
+     - :doc:`route-2`
 
 ``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``.
 

@@ -6,26 +6,32 @@ ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message head
 
 The picture shows the placed block (run `place-4`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables in the middle of the south band, the completion-window regfiles at its east end, and the standard cells around them.
 
-The block is **not signed off**. It has been taken through global placement, and a first pass through scan stitching, the clock tree and global routing (run `route-1`) stopped on routing congestion. Detailed routing, GDS and the full sign-off run are still open, and so is every check that needs them.
+The block is **not signed off**. Run `route-2` took it from the placed database through scan stitching, the clock tree and global routing with no overflow, and into detailed routing. GDS and the full sign-off run depend on that route, and the open items below say what is still missing.
 
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Clock, functional mode | 1.111 ns (900 MHz) | placed setup slack at SS -28.1 ps, TNS -46.4 ps (target at placement -55 ps), not yet routed | 2bd3e0b, `place-2` |
-| Clock, scan shift | 10 ns | constrained (`signoff run --early` passes), not yet timed after the tree | 2bd3e0b, `place-2` |
+| Clock, functional mode | 1.111 ns (900 MHz) | setup WNS at SS +0.1 ps placed (ideal clocks), +0.9 ps after the tree, -21.8 ps at global route; hold WNS +8.4 ps at SS and +2.1 ps at FF at global route (flow figures, not sign-off) | ce052d5, `route-2` |
+| Clock, scan shift | 10 ns | constrained (`signoff run --early` passes); shift hold repaired by the flow, not yet timed by sign-off | ce052d5, `place-4`, `route-2` |
 | Sustained throughput | at most 5 cycles per match | 3.433 cycles per match (4 engines) | 2bd3e0b, bench `test=workload` |
 | Throughput at 3 and 6 engines | scales with engines | 4.422 and 2.656 cycles per match | b0af209, `make throughput` |
 | Uncontended hop, every bank | at most 8 cycles | 5 cycles at each of the 8 banks | 2bd3e0b, bench `test=hop` |
-| Cells | about 50,000 (ceiling 100,000) | 49,403 at synthesis, 52,778 placed | 2bd3e0b, `place-2` |
-| SLVT share | at most 25% of cells | 2.4% (1,244 cells) after placement | 2bd3e0b, `place-2` |
-| Starting utilization | 50% of the area left after macros and halos | 0.500, outline 338.04 x 83.95 um (aspect 4.03) | 2bd3e0b, `place-2` |
-| Setup and hold, both modes, SS and FF, 5% OCV | no violation | not run (needs the routed database) | open |
+| Cells | about 50,000 (ceiling 100,000) | 49,403 at synthesis, 51,954 placed | c160b06, `place-4` |
+| SLVT share | at most 25% of cells | 0.1% (26 cells) placed; 2.5% on the trial clock-tree database | c160b06, `place-4` |
+| Starting utilization | 50% of the area left after macros and halos | 0.500, outline 339.66 x 84.288 um (aspect 4.03) | c160b06, `place-4` |
+| Routing | no overflow, no violation | global route 0 overflow; detailed route not finished | ce052d5, `route-2` |
+| Setup and hold, both modes, SS and FF, 5% OCV | no violation | not run by sign-off (needs the routed database) | open |
 | Static IR drop per rail | at most 3% | not run | open |
 | DRC and LVS | no class of error beyond a stock block's | not run | open |
+| Scan chains | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on 16 chains of 655 and 656; flush passes on the stitched netlist and fails on a cut chain | ce052d5, `route-2` |
 | Testbench, coverage, mutants | signoff bars | 11 runs pass; lines 100%, branches 99.65%; mutants 29/30 and 19/20 (default draw), see runs/mutants-1.rst | 4f1a889, `mutants-1` |
 
 The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit 2bd3e0b, and no RTL file has changed since. Its synthesized cell area is 7,538.6 um2 (49,403 cells, with scan flip-flops). The outline follows from 50% utilization of the area left after the macros (11,973.2 um2) and their halos (1,372.6 um2): a core of 11,973.2 + 1,372.6 + 7,538.6 / 0.5 = 28,423 um2 in a 4:1 strip, or a die of 339.66 x 84.288 um. `doc/plan.rst` gives the arithmetic. The outline and the pin edges stay as frozen, and a later RTL change needs a reason from a report, a review item or a failing test.
 
 ## Building and testing
 
@@ -38,8 +44,11 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make bench-run` | Every testbench run outside signoff |
 | `make throughput` | The workload at 3 and 6 engines |
 | `make model` | The Murphi models and their failing variants (outside CI, about 8 minutes) |
-| `make scan cts grt` | Scan stitching, clock tree and global route into build/backend/ (`make route final` follow, not yet run to the end) |
-| `make scan_flush` | The scan flush simulation through every chain of the stitched netlist |
+| `make final` | Scan stitching, clock tree, repair at SS and FF, global route (judged before detailed routing), detailed route, fill, GDS into build/backend/ (about 2 hours on 8 cores) |
+| `make eco` | A timing ECO on the routed database, with its own report and GDS (flow variant `eco`) |
+| `make signoff` | `make final`, then `signoff run signoff/enamel_tmu.toml` on every check in both modes, the four-state reset simulation, the scan flush on the final netlist, the floorplan, chain and SLVT check on the final database with its own failure, and the per-bank slack table, with a count at the end |
+| `make views` | The hand-off views from the final database into build/views/: GDS, abstract LEF, netlist, SPEF and a Liberty model at SS and FF, SDC (`make views_check` holds their ports to the database) |
+| `make scan_flush` | The scan flush simulation through every chain of the stitched netlist (`scan_flush_fails` cuts one chain) |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
@@ -54,7 +63,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items
 
-- Global routing does not converge (about 45,000 overflow in `route-1`). The two window regfiles in the middle of the south band block M1 to M4 where about 2,000 nets cross, and moving them still leaves overflow over the middle of the bank row. The floorplan needs more east-west capacity there, which is a change to the plan and goes through the review first.
-- Detailed routing, fill and GDS, and with them the full sign-off run in both modes at SS and FF, IR drop, DRC, LVS, the scan flush on the final netlist and the per-bank slack table.
-- The worst placed path is the one-cycle update of a bank's lowest free row (-28.1 ps in bank 7, run `place-2`).
-- RTL freeze is not declared yet.
+- Detailed routing of `route-2` had not finished when this was written, so fill, GDS and every sign-off check that needs the layout (timing in both modes at SS and FF with extracted parasitics, clocks, electrical, routing, antenna, power, IR drop, DRC, LVS, equivalence, gate-level simulation) are unrun, as are the scan flush on the final netlist and the per-bank slack table. signoff/pending has no rows yet, because no full run has printed its misses.
+- The worst path at global route is the dispatch loop, from a bin table's valid bit through the dispatch decision to an engine's job register (-21.8 ps in `route-2`). It is the candidate for the next RTL change, if sign-off confirms it.
+- The free clock tree arrives up to 100 ps later at the east end of the band than at its middle, which cost about 1,600 hold buffers. The tree builder's settings were not changed for it.
+- The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
+- CI takes about 30 minutes, most of it in placement (global placement is timing-driven since `place-4`).
