@@ -91,7 +91,7 @@ The block's static IR budget is 3% of 0.63 V (18.9 mV) on each rail, counted fro
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the signed-off database. The block is not signed off yet, and none of the views below has been built.
+``make views`` builds the hand-off views into ``build/views/`` from the final database, and ``make views_check`` holds every port of the database to the LEF and to both Liberty models. The block is not signed off yet. The scripts have run on a trial clock-tree database with placement parasitics, but no view has been built from a routed database of the block.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,5 @@ The Makefile builds the hand-off views from the signed-off database. The block i
      - Not built
 
 The LEF gives every pin's layer and position. The pin edges do not change after RTL freeze.
+
+The Liberty models are written at one corner in each session, because a session with both corners loaded gives the fast model the slow clock-to-output and would hide hold misses at the chip level. They are written from a copy of the functional SDC without a driving cell on ``clk``, since the chip drives the clock from its own tree. The models leave out the 5% on-chip variation and the macro derates, which chip timing must apply. The kit has one set of extraction rules, so both SPEF files carry the same RC and differ from the slow and fast corners only in their cells. The handed-off SDC counts the port budgets from the mean clock arrival at the block's registers through a procedure of the sign-off installation, so a chip flow without it must replace those lines with the latency that the Liberty model gives.

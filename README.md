@@ -67,4 +67,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 - The worst path at global route is the dispatch loop, from a bin table's valid bit through the dispatch decision to an engine's job register (-21.8 ps in `route-2`). It is the candidate for the next RTL change, if sign-off confirms it.
 - The free clock tree arrives up to 100 ps later at the east end of the band than at its middle, which cost about 1,600 hold buffers. The tree builder's settings were not changed for it.
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI takes about 30 minutes, most of it in placement (global placement is timing-driven since `place-4`).
+- CI takes about 21 minutes on 7 cores (a clean clone of commit ce052d5 with an empty home directory, `6 passed, 0 failed`), most of it in placement.
