@@ -70,12 +70,12 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
 
    * - ``route-2``
      - ce052d5 (from ``place-4``)
-     - Global route judged ready, detailed routing started
+     - Detailed routing, iteration 6 running
      - +0.9 after the tree, -21.8 at global route
      - -297.8 at global route
      - +8.4 at SS, +2.1 at FF at global route
      - 0 after 18 extra iterations
-     - detailed route not finished
+     - 826 router violations after iteration 5, not finished
      - 1,583 hold buffers after the tree and at global route
      - :doc:`route-2`
 

@@ -61,4 +61,40 @@ The route converged after 18 extra iterations with the layer adjustments of revi
 Detailed route
 --------------
 
-The first pass of the detailed router took 27.6 minutes and left 43,628 violations, and the first repair iteration was still running when this record was written.
+The detailed router ran on 8 threads with 19 to 24 GB of memory. It was still running when this record was written, so the run has no routed database, fill, GDS or sign-off run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time
+   * - 0 (first pass)
+     - 43,628
+     - 27.6 min
+   * - 1
+     - 12,371
+     - about 40 min, with a CI run on the other 7 cores
+   * - 2
+     - 11,154
+     - 35.2 min
+   * - 3
+     - 2,562
+     - 25.5 min
+   * - 4
+     - 1,326
+     - about 12 min
+   * - 5
+     - 826
+     - about 10 min
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      207    282      0   1268      0    481      0     49      0    132      0      4
+   Short                2    819     49    335     14    653      7     33      1     25      0      0
+   eolKeepOut           0   2151      0    820      0   1407      0    147      0     60      0      3
+
+The table above is after iteration 2. Nearly all violations are on M2 to M4, and the report after iteration 5 puts every one of its 826 markers in the south band between x = 160 and 280 um, 475 of them between 200 and 240 um. That is where timing-driven placement packed the engines and the crossbar (their centroids lie at x = 226 to 233 um), and where global routing had the least room left on the horizontal layers, whose adjustments review item R12 lowered to 0.10 on M4 and M6 and 0.15 on M2. The router converges, but slowly, and the whole route will take well over three hours at this density.
+
+The next run should spread the cells of that hub before routing (a lower target density for global placement there, or padding on its cells) rather than reserve still less of M2 to M4, and should be judged at global route by the congestion of that window and not by the total overflow alone.
