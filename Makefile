@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/enamel_tmu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-cases ci-early ci-floorplan xcheck picture signoff signoff-run \
+.PHONY: all ci ci-function ci-cases ci-early ci-floorplan xcheck picture picture_final signoff signoff-run \
   check_final check_final_fails
 
 all: place
@@ -63,6 +63,15 @@ picture: place
 
 # Floorplan, scan chain and Vt targets on the final database
 FINAL_ODB = $(SIGNED_RESULTS)/6_final.odb
+
+# Layout picture of the routed block (runs/routed.png)
+picture_final: $(SIGNED_ODB)
+	mkdir -p build/picture
+	echo "read_db $(FINAL_ODB)" > build/picture/final_def.tcl
+	echo "write_def build/picture/final.def" >> build/picture/final_def.tcl
+	openroad -exit -no_init build/picture/final_def.tcl > build/picture/final_def.log
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/final.def runs/routed.png
+
 check_final: $(SIGNED_ODB)
 	TMU_ODB=$(FINAL_ODB) openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 

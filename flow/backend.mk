@@ -15,11 +15,19 @@ BACKEND_PLACED_SDC ?= $(BACKEND_ROOT)/build/flow/placed.sdc
 BACKEND_THREADS := 8
 BACKEND_CPUS := 7-14
 
-BACKEND_ORFS = cd $(BACKEND_WORK) && env -u MAKEFLAGS -u MFLAGS taskset -c $(BACKEND_CPUS) \
+# Detailed routing, the longest stage, runs on twelve threads on twelve fixed
+# cores of the fifteen, and leaves three for other work. Its thread count is
+# part of its stage key, since the route depends on it.
+BACKEND_ROUTE_THREADS := 12
+BACKEND_ROUTE_CPUS := 3-14
+
+backend_orfs = cd $(BACKEND_WORK) && env -u MAKEFLAGS -u MFLAGS taskset -c $(1) \
   $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BACKEND_ROOT)/flow/config.mk DESIGN_JSON=$(BACKEND_DESIGN) \
-  WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_THREADS) \
+  WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(2) \
   $(if $(NUM_ENGINES),NUM_ENGINES=$(NUM_ENGINES)) $(BACKEND_SETTINGS) $(BACKEND_EXTRA)
+BACKEND_ORFS = $(call backend_orfs,$(BACKEND_CPUS),$(BACKEND_THREADS))
+BACKEND_ORFS_ROUTE = $(call backend_orfs,$(BACKEND_ROUTE_CPUS),$(BACKEND_ROUTE_THREADS))
 
 BACKEND_SETTINGS := TMU_REPORT_DIR=$(BACKEND_REPORTS)
 
@@ -127,21 +135,23 @@ $(BACKEND_BUILD)/grt.odb: $(BACKEND_KEYS)/grt.key
 	cp $(BACKEND_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing and fill cells
-# Detailed routing stops after 30 iterations
-# In run route-2 the router left 25 markers after iteration 20, 19 after 25
-# and 2 after 30, both signal wires too close to a supply rail, at about 7
-# minutes an iteration. The stock limit of 64 would add about four hours for
-# those two. What is left goes on to fill and sign-off, where the routing
-# check lists it, and the ECO stage routes those nets again.
-BACKEND_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=30
+# Detailed routing stops after 12 iterations
+# In runs route-2 and route-3 (8 threads) the router left 43 markers after
+# iteration 12, about 3.8 hours from the global route, then 25 after 16, 19
+# after 25 and 2 after 30, at 6 to 13 minutes an iteration. The last 18
+# iterations would take about 2.5 hours more for those 41 markers, which does
+# not fit a session beside fill, GDS and sign-off. What is left goes on to fill
+# and sign-off, where the routing check lists it, and the ECO stage routes
+# those nets again.
+BACKEND_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=12
 
 $(BACKEND_KEYS)/route.key: $(BACKEND_BUILD)/grt.odb FORCE
-	$(call backend_key,route,$(ROUTE_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS))
+	$(call backend_key,route,$(ROUTE_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS))
 
 $(BACKEND_BUILD)/route.odb: $(BACKEND_KEYS)/route.key
 	@echo "Backend: detailed routing"
 	rm -f $@
-	$(BACKEND_ORFS) $(BACKEND_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(BACKEND_RESULTS)/5_route.odb $@
 
 # Final database, report and GDS
