@@ -169,7 +169,7 @@ $(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
 # The ECO runs as a flow variant of its own, so that the routed database of the
 # base variant stays as it was.
 $(BACKEND_KEYS)/eco.key: $(BACKEND_BUILD)/final.odb FORCE
-	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS))
+	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS))
 
 $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	@echo "Backend: timing ECO"
@@ -178,7 +178,8 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.odb $@

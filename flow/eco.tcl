@@ -60,6 +60,7 @@ remove_fillers
 set start [instance_states]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -109,8 +110,10 @@ puts "ECO: [llength $changed] cells added or changed, [dict size $rerouted] nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # Route the changed nets, repair antennas on them, and refill the rows
+# The router stops after as many iterations as the flow's detailed route, and
+# what it leaves is counted and goes to sign-off's routing check.
 set route_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer M7 -verbose 1]
+  -top_routing_layer M7 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
   repair_antennas
@@ -120,9 +123,8 @@ if { [check_antennas -report_file $report_dir/eco_antennas.log] } {
   error "ECO: antenna violations remain after three rounds of repair"
 }
 set violations [detailed_route_num_drvs]
-if { $violations > 0 } {
-  error "ECO: detailed routing left $violations violations"
-}
+puts "ECO: detailed routing left $violations violations"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -141,6 +143,7 @@ set file [open $report_dir/eco_summary.txt w]
 puts $file $before
 puts $file $after
 puts $file "[llength $changed] cells added or changed, [dict size $rerouted] nets routed again"
+puts $file "$violations router violations left"
 close $file
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

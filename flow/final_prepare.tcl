@@ -5,3 +5,24 @@
 # analysis of the final report (PSM-0021).
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Rename nets that carry an instance's name
+# The clock tree's delay buffers and their output nets draw their names from
+# one counter with one prefix, so some nets are named like another buffer. A
+# Verilog reader refuses such a netlist, and a SPEF reader takes the net's
+# nodes for that buffer's pins.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] eq "NULL" } { continue }
+  set suffix 0
+  while { [$block findNet "${name}_net$suffix"] ne "NULL" } {
+    incr suffix
+  }
+  if { ![$net rename "${name}_net$suffix"] } {
+    error "Final: net $name could not be renamed"
+  }
+  incr renamed
+}
+puts "Final: $renamed nets renamed apart from instances of the same name"

@@ -93,10 +93,10 @@ if { $property eq "NULL" } {
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] } { continue }
+  if { [$master isBlock] || [$master getType] eq "CORE_SPACER" } { continue }
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "INFO utilization: %.3f of the rows after placement, taps and buffers included" \
+puts [format "INFO utilization: %.3f of the rows after placement, taps and buffers included, fill left out" \
   [expr {$placed_area / $row_area}]]
 
 # Outline: a 4:1 strip
@@ -274,9 +274,10 @@ foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } { continue }
   set wire [$net getWire]
   if { $wire eq "NULL" } { continue }
-  foreach shape [$wire getShapes] {
-    if { [$shape isVia] } { continue }
-    if { [[$shape getTechLayer] getRoutingLevel] > $top_level } { incr wired_above }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { [[$decoder getLayer] getRoutingLevel] > $top_level } { incr wired_above }
   }
 }
 result [expr {$wired_above == 0}] "routing layers" "$wired_above signal wire shapes above $top_layer"
