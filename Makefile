@@ -70,7 +70,7 @@ picture_final: $(SIGNED_ODB)
 	echo "read_db $(FINAL_ODB)" > build/picture/final_def.tcl
 	echo "write_def build/picture/final.def" >> build/picture/final_def.tcl
 	openroad -exit -no_init build/picture/final_def.tcl > build/picture/final_def.log
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture/final.def runs/routed.png
+	$(PYTHON_EXE) scripts/layout_picture.py --wires build/picture/final.def runs/routed.png
 
 check_final: $(SIGNED_ODB)
 	TMU_ODB=$(FINAL_ODB) openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl

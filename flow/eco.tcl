@@ -112,8 +112,9 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # Route the changed nets, repair antennas on them, and refill the rows
 # The router stops after as many iterations as the flow's detailed route, and
 # what it leaves is counted and goes to sign-off's routing check.
-set route_args [list -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer M7 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set_routing_layers -signal M2-M7
+set route_args [list -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
   repair_antennas

@@ -7,9 +7,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 3:
-    sys.exit("usage: layout_picture.py DESIGN.def OUT.png")
-def_path, png_path = sys.argv[1], sys.argv[2]
+arguments = [argument for argument in sys.argv[1:] if argument != "--wires"]
+wires_only = "--wires" in sys.argv[1:]
+if len(arguments) != 2:
+    sys.exit("usage: layout_picture.py [--wires] DESIGN.def OUT.png")
+def_path, png_path = arguments
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # read the DEF with the technology, cell and macro LEFs
@@ -33,6 +35,16 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = layout.top_cell()
 view.add_missing_layers()
+
+# hide the cell outlines and implant layers, which cover the rows, to show the wires
+if wires_only:
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current().dup()
+        if properties.source.split()[0] in ("OUTLINE", "LVTN.OBS", "LVTP.OBS", "SLVTN.OBS", "SLVTP.OBS"):
+            properties.visible = False
+            view.set_layer_properties(layers, properties)
+        layers.next()
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_path, 1320, 400)
