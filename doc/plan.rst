@@ -455,26 +455,26 @@ Verification figures
      - 3.75
      - 5.0
      - Testbench run ``test=workload`` (``cycles_per_match``)
-     - Not yet run
+     - 3.433 (commit 2bd3e0b, and the sign-off run of ``route-4``)
    * - Cycles per match, 3 and 6 engines
      - 5.0 and 2.5
      - None, the figure shows scaling
      - ``make throughput``
-     - Not yet run
+     - 4.422 and 2.656 (commit b0af209)
    * - Longest uncontended hop
      - 5 cycles
      - 8 cycles
      - Testbench run ``test=hop`` (``hop_cycles`` and one figure per bank)
-     - Not yet run
+     - 5 cycles at every bank (commit 2bd3e0b)
    * - Worst setup slack, request and return path, per bank
      - About 1,111 - 35 - 560 = 516 ps on the farthest bank, before on-chip variation (estimate)
      - 0
      - Per-bank slack table from the signed-off database
-     - Not yet run
+     - From the routed database of ``route-4``, which is not signed off: request paths -72.6 ps at bank 0 and +34.8 to +177.1 ps at banks 1 to 7, return paths +119.4 to +294.1 ps, at SS
    * - Static IR drop per rail
      - Budget 18.9 mV
      - 3%
      - Full signoff run
-     - Not yet run
+     - 34.5 mV (5.48%) on VSS and 24.9 mV (3.95%) on VDD in the full run of ``route-4``
 
 :doc:`design_review` lists each hazard that the plan was checked against and the test or run that covers it.

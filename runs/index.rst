@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database.
+Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,18 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - as ``route-2``
      - :doc:`route-3`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``.
+   * - ``route-4``
+     - 6da5b7c, final stage at 4cf3063 (detailed route of ``route-2``'s global route)
+     - GDS and full sign-off run (SIGNOFF FAIL)
+     - -72.6 at sign-off, -81.1 at ``scan_out[14]``
+     - -5,209 (register paths)
+     - -19.7 at FF, -3.9 at SS
+     - as ``route-2``
+     - 43 router markers after iteration 12; DRC 124 M6.W.2 and 8 M4 markers in the windows drawn; 6 LVS shorts
+     - 61,847 cells, 8,881 um2
+     - :doc:`route-4`
+
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the final database of ``route-4``.
 
 Other records:
 

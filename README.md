@@ -2,31 +2,33 @@
 
 ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message headers from the receive packet parser against posted receives from the host command engine, keeps unexpected messages and unmatched posts in per-communicator lists in a pool of 2,048 entries, and returns one completion per post, in posting order, to the completion-queue writer. It is one flat ASAP7 block, `enamel_tmu`, with one 900 MHz clock, four list-walk engines and 20 SRAM macros, laid out as a 4:1 strip.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placed block (run `place-4`): the 16 bank macros in one row along the north edge with their pin channels, the bin tables in the middle of the south band, the completion-window regfiles at its east end, and the standard cells around them.
+The picture shows the routed block (run `route-4`, `make picture_final`): the 16 bank macros in one row along the north edge, the bin tables in the middle of the south band and the completion-window regfiles at its east end, with the wires of M2 to M9 over them and the standard cells. `runs/placed.png` shows the placed block of run `place-4`.
 
-The block is **not signed off**. Run `route-2` took it from the placed database through scan stitching, the clock tree and global routing with no overflow, and run `route-3` routed it again in detail from that global route. Neither route finished: after 30 iterations 2 router markers remained in `route-2`'s reports, and `route-3`, which repeats it, was at 19 markers after iteration 25 when the session landed. There is no routed database, fill, GDS or full sign-off run yet, and the open items below say what is still missing.
+The block is **not signed off**. Run `route-4` took it through detailed routing (stopped after 12 iterations with 43 router markers), fill and GDS, and the full sign-off run on that database printed `SIGNOFF FAIL`: 21 checks pass, and routing, DRC, LVS, slack, clocks, electrical and IR drop fail. signoff/pending lists each miss with its figure, and the open items below say what is still missing.
 
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Clock, functional mode | 1.111 ns (900 MHz) | setup WNS at SS +0.1 ps placed (ideal clocks), +0.9 ps after the tree, -21.8 ps at global route; hold WNS +8.4 ps at SS and +2.1 ps at FF at global route (flow figures, not sign-off) | ce052d5, `route-2` |
-| Clock, scan shift | 10 ns | constrained (`signoff run --early` passes); shift hold repaired by the flow, not yet timed by sign-off | ce052d5, `place-4`, `route-2` |
+| Clock, functional mode | 1.111 ns (900 MHz) | sign-off setup WNS -72.6 ps at SS (256 of 22,439 endpoints, -5.2 ns in all), +136 ps at TT; `scan_out[14]` output -81.1 ps at SS; hold WNS -19.7 ps at FF (94 endpoints) and -3.9 ps at SS; no ECO yet | 4cf3063, `route-4` |
+| Clock, scan shift | 10 ns | sign-off setup +5.0 ns at SS; hold as in functional mode (-19.7 ps at FF, -3.9 ps at SS) | 4cf3063, `route-4` |
 | Sustained throughput | at most 5 cycles per match | 3.433 cycles per match (4 engines) | 2bd3e0b, bench `test=workload` |
 | Throughput at 3 and 6 engines | scales with engines | 4.422 and 2.656 cycles per match | b0af209, `make throughput` |
 | Uncontended hop, every bank | at most 8 cycles | 5 cycles at each of the 8 banks | 2bd3e0b, bench `test=hop` |
-| Cells | about 50,000 (ceiling 100,000) | 49,403 at synthesis, 51,954 placed | c160b06, `place-4` |
-| SLVT share | at most 25% of cells | 0.1% (26 cells) placed; 2.5% on the trial clock-tree database | c160b06, `place-4` |
-| Starting utilization | 50% of the area left after macros and halos | 0.500, outline 339.66 x 84.288 um (aspect 4.03) | c160b06, `place-4` |
-| Routing | no overflow, no violation | global route 0 overflow; detailed route not finished: 19 markers after iteration 25 (`route-3`), 2 after iteration 30 (`route-2`'s reports), about 6 hours on 8 threads | ce052d5, `route-2`; c705963, `route-3` |
-| Setup and hold, both modes, SS and FF, 5% OCV | no violation | not run by sign-off (needs the routed database) | open |
-| Static IR drop per rail | at most 3% | not run | open |
-| DRC and LVS | no class of error beyond a stock block's | not run | open |
-| Scan chains | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on 16 chains of 655 and 656; flush passes on the stitched netlist and fails on a cut chain | ce052d5, `route-2` |
-| Testbench, coverage, mutants | signoff bars | 11 runs pass; lines 100%, branches 99.65%; mutants 29/30 and 19/20 (default draw), see runs/mutants-1.rst | 4f1a889, `mutants-1` |
-| Sign-off checks without the layout | pass | lock, design, bench, coverage, mutants, size and goals pass (3.433 cycles per match, 5-cycle hops); levels and faults not applicable; `signoff run --only` on the RTL and the synthesized netlist | c705963, `route-3` |
+| Setup slack per bank, request and return | no miss | request -72.6 ps at bank 0, +34.8 to +177.1 ps at banks 1 to 7; return +119.4 to +294.1 ps (SS, `make bank_slack`) | 520b5f9, `route-4` |
+| Cells | about 50,000 (ceiling 100,000) | 49,403 at synthesis, 51,954 placed, 61,847 routed (45,485 logic cells by sign-off's count) | c160b06, `place-4`; 4cf3063, `route-4` |
+| SLVT share | at most 25% of cells | 0.1% (26 cells) placed; 0.5% (290 of 61,847) routed | c160b06, `place-4`; 4cf3063, `route-4` |
+| Starting utilization | 50% of the area left after macros and halos | 0.500, outline 339.66 x 84.288 um (aspect 4.03); 0.599 of the rows routed, fill left out | c160b06, `place-4`; 4cf3063, `route-4` |
+| Routing | no overflow, no violation | global route 0 overflow; detailed route stopped after 12 iterations with 43 router markers (sign-off counts 36 and 10 shorts) at x = 167 to 240 um, 3 hours on 12 threads; no antenna violation | ce052d5, `route-2`; 6da5b7c, `route-4` |
+| Setup and hold, both modes, SS and FF, 5% OCV | no violation | fail at SS and FF, see the two clock rows | 4cf3063, `route-4` |
+| Clock tree and electrical limits | clock-pin slew at most 60 ps at TT, port registers within 5% of the period, Liberty slew and capacitance | clock-pin slew 154.4 ps on 215 of 10,486 pins; port skew 83.5 ps (limit 55.6) on 2 of 563 port registers; slew over 0.32 ns on 167 pins at SS; 98.9 fF on one scan output buffer (limit 92.2) | 4cf3063, `route-4` |
+| Static IR drop per rail | at most 3% | 5.48% on VSS, 3.95% on VDD, worst at the bin table macro `u_bin_a` | 4cf3063, `route-4` |
+| DRC and LVS | no class of error beyond a stock block's | DRC fails: 124 M6.W.2 (M6 pads of the grid's M5-to-M8 via stacks, 62 of 306 windows drawn) and 8 M4 markers at the router's markers; LVS fails on the router's 6 shorts | 4cf3063, `route-4` |
+| Scan chains | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on 16 chains of 655 and 656; flush passes on the final netlist and fails on a cut chain | 4cf3063, `route-4` |
+| Testbench, coverage, mutants | signoff bars | 11 runs pass; lines 98.66%, branches 98.10%; mutants 96.7% and 95% (survivors 14 and 94, see runs/mutants-1.rst) | 4cf3063, `route-4` |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 pass; routing, drc, lvs, slack, clocks, electrical and ir fail, each in signoff/pending | 4cf3063, `route-4` |
 
 The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
 
@@ -45,9 +47,10 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make bench-run` | Every testbench run outside signoff |
 | `make throughput` | The workload at 3 and 6 engines |
 | `make model` | The Murphi models and their failing variants (outside CI, about 8 minutes) |
-| `make final` | Scan stitching, clock tree, repair at SS and FF, global route (judged before detailed routing), detailed route (at most 30 iterations), fill, GDS into build/backend/ (about 7.5 hours on 8 cores, 6 of them in detailed routing) |
+| `make final` | Scan stitching, clock tree, repair at SS and FF, global route (judged before detailed routing), detailed route (at most 12 iterations, on 12 threads), fill, GDS into build/backend/ (about 4.5 hours, 3 of them in detailed routing) |
 | `make eco` | A timing ECO on the routed database, with its own report and GDS (flow variant `eco`); `SIGNED_VARIANT=eco` makes sign-off and the project's own checks read it |
 | `make signoff` | `make final`, then `signoff run signoff/enamel_tmu.toml` on every check in both modes, the four-state reset simulation, the scan flush on the final netlist, the floorplan, chain and SLVT check on the final database with its own failure, and the per-bank slack table, with a count at the end |
+| `make picture_final` | The layout picture of the final database, runs/routed.png |
 | `make views` | The hand-off views from the final database into build/views/: GDS, abstract LEF, netlist, SPEF and a Liberty model at SS and FF, SDC (`make views_check` holds their ports to the database) |
 | `make scan_flush` | The scan flush simulation through every chain of the stitched netlist (`scan_flush_fails` cuts one chain) |
 
@@ -64,8 +67,10 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items
 
-- Detailed routing does not finish in a session. `route-3` repeated `route-2`'s route exactly, fell to 25 markers by iteration 16 and to 19 by iteration 25; `route-2`'s own reports reach 2 markers (signal wires too close to supply rails at x = 178 um) after iteration 30, about 6.2 hours from the global-route database. The flow now stops the router after 30 iterations and lets sign-off list what is left. `runs/route-3.rst` gives the cause as far as it was measured: the wires that cross x = 140 to 260 um, where a global route with near-stock reserve overflows by 14,788, and the dispatch cluster at the west edge, up to 200 um from the engines that it starts. Cell inflation in placement did not help (trial in the same record). Fill, GDS and every sign-off check that needs the layout (timing in both modes at SS and FF with extracted parasitics, clocks, electrical, routing, antenna, power, IR drop, DRC, LVS, equivalence, gate-level simulation) are unrun, as are the scan flush on the final netlist, the per-bank slack table and the ECO stage. signoff/pending has no rows yet, because no full run has printed its misses.
-- The worst path at global route is the dispatch loop, from a bin table's valid bit through the dispatch decision to an engine's job register (-21.8 ps in `route-2`). It is the candidate for the next RTL change, if sign-off confirms it.
-- The free clock tree arrives up to 100 ps later at the east end of the band than at its middle, which cost about 1,600 hold buffers. The tree builder's settings were not changed for it.
+- Routing: the detailed route stops after 12 iterations with 43 markers (36 markers and 10 shorts by sign-off's count), all in the south band at x = 167 to 240 um, where about 1,500 nets cross the middle, 800 to 900 of them the buses of banks 0 to 3 on their way to the crossbar and engines near x = 240 um. `route-2`'s reports show that 30 iterations leave 2, about 6 hours on 8 threads. The next placement should bring the crossbar and engines to the middle of the bank row. `runs/route-3.rst` and `runs/route-4.rst` give the measurements.
+- The dispatch cluster sits at the west edge because one reset net of 211 loads, held whole from the resizer during global placement, ties it to the reset flip-flops beside the west banks. A placement trial that leaves the held reset nets out of the placer's wire model moved it 120 um east and gave the dispatch loop +82 ps after placement, but did not relieve the congestion. It is not in the flow yet (`runs/route-4.rst`).
+- Timing on the routed database, before any ECO: setup -72.6 ps at SS on the engine-to-bank request paths of the west banks (bank 0 misses in the per-bank table), -81.1 ps at `scan_out[14]`, whose chain ends in bank 0 at the west end, and hold -19.7 ps at FF at the bank macros' write data. The ECO stage (`make eco`) is the next step on this database.
+- DRC: 124 M6.W.2 markers in the windows drawn come from the power grid, whose M5-to-M8 via stacks leave M6 pads as wide as the M8 straps (1.19 um against a limit of 0.64 um). The grid must change, and with it the drop, 5.48% on VSS and 3.95% on VDD against 3%, worst at the bin-table macro in the middle of the band.
+- Clock tree: the clock-pin slew reaches 154.4 ps at TT on 215 pins against sign-off's 60 ps, and two port registers of bank 1 are 83.5 ps from the mean arrival against 55.6 ps. The SDC sets no clock slew limit, so no own clock-slew script was written. The free tree arrives up to 100 ps later at the east end of the band than at its middle, which cost about 1,600 hold buffers.
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI takes about 21 minutes on 7 cores (a clean clone of commit ce052d5 with an empty home directory, `6 passed, 0 failed`), most of it in placement.
+- CI takes about 29 minutes on 3 cores (a clean clone of commit 6da5b7c with an empty home directory, `6 passed, 0 failed`), most of it in placement.
