@@ -100,7 +100,7 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - 61,847 cells, 8,881 um2
      - :doc:`route-4`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the final database of ``route-4``.
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the final database of ``route-4``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-4``.
 
 Other records:
 

@@ -6,7 +6,7 @@ The run routed the global-route database of ``route-2`` in detail (RTL of commit
 Detailed route
 --------------
 
-The route repeated ``route-2`` and ``route-3`` marker for marker on 12 threads as on 8, and took 3 hours in all with a peak of 25.9 GB.
+The route repeated the violation count of ``route-2`` and ``route-3`` after every iteration on 12 threads as on 8, and took 3 hours in all with a peak of 25.9 GB.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,13 @@ Each check's line as the run printed it:
    N/A   record       23 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL enamel_tmu (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+With the misses listed in signoff/pending, the same run again (``signoff run signoff/enamel_tmu.toml -D variant=base``, without ``--record``) printed:
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF OPEN enamel_tmu (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The M6.W.2 markers are 1.19 um tall and 54 nm wide, on the rows of the M8 straps all along the die: the M6 landing pads of the M5-to-M8 via stacks take the width of the M8 straps, which is above M6's limit. They come from the power grid, not from routing. The clock arrives at 370 ps on average at SS with 146 ps of skew.
 
 Worst setup paths at SS:
@@ -160,7 +167,7 @@ Worst setup paths at SS:
    g_engine[0].u_engine.request_phase$_DFFE_PP_/QN
      to g_bank[0].u_bank.access_link[0]$_DFF_P_/D                      -72.6 ps  (an engine at x = 238 um to bank 0 at the west end)
 
-Chain 14 ends in bank 0 at the west end, and its last flip-flop drives the east-edge port through one buffer placed beside it. The engine-to-bank request paths of the west banks cross most of the band.
+Chain 14 ends in bank 0 at the west end, and its last flip-flop drives the east-edge port through one buffer with 0.55 ns of wire after it. The engine-to-bank request paths of the west banks cross most of the band.
 
 Project checks
 --------------
@@ -197,6 +204,23 @@ The request slack falls with the bank's distance from the engines near x = 240 u
 
 ``runs/routed.png`` (``make picture_final``, from the final database) shows the routed wires on M2 to M9 over the bank row and the band, with the cells' outlines and implant layers hidden.
 
+ECO on the routed database
+--------------------------
+
+``make eco`` at commit 520b5f9 read the final database of the base variant, extracted it and timed it at both corners, and repaired it on 12 threads. Its figures before repair lie within 0.4 ps of sign-off's.
+
+.. code-block:: text
+
+   ECO: routed database, setup WNS -81.5 ps at SS, hold WNS -3.9 ps at SS and -19.7 ps at FF
+   [INFO RSZ-0034] Found 50 slew violations.
+   [INFO RSZ-0038] Inserted 37 buffers in 46 nets.
+   [INFO RSZ-0051] Resized 96 instances: 27 up, 0 up match, 0 down, 69 VT
+   [INFO RSZ-0032] Inserted 740 hold buffers.
+   ECO: 61763 cells held in place during legalization
+   ECO: 863 cells added or changed, 1732 nets to route again
+
+Repair met setup (+0.6 ps) and hold (+10.0 ps, the margin) on the extracted wires. The first attempt then stopped at once, because this OpenROAD refuses the router's layer options (DRT-0509), and ``set_routing_layers`` now names M2 to M7. In the second attempt the detailed router reported pins that the guides do not reach on 12,917 nets, most of which the ECO had not touched, and 2,699 broken connections, and crashed with a segmentation fault about 15 minutes in. No ECO database, report or GDS exists, so sign-off has read only the base variant. The database carries a guide for 63,284 of its 63,408 nets and no metal fill. Why the router finds the guides short after the incremental global route was not found. The next attempt should keep the guides of the untouched nets out of the incremental route, or destroy every wire and route again from the guides, which the routed database of a new placement will need anyway.
+
 Why the dispatch cluster sits at the west edge
 ----------------------------------------------
 
@@ -211,4 +235,4 @@ Next
 - Power grid: M8 straps no wider than M6's limit, or via stacks from M5 to M8 that split their M6 pads, for M6.W.2; more strength near the bin-table macros for the drop.
 - Clock tree: a slew target that meets 60 ps at TT on every clock pin, which the current buffer set and cluster settings miss on 215 pins.
 - Scan: chains that end near the east edge, so that no scan output crosses the die.
-- ECO on this database: setup, hold, slew and capacitance, with the router's markers.
+- ECO: find why the incremental route leaves 12,917 nets with guides that miss their pins, and run the ECO on the next routed database.
