@@ -183,6 +183,8 @@ Project checks
      - pass: outline 339.660 x 84.288 um (4.03), pin edges, macro row, 16 chains over all 10,486 flip-flops, every scan and test enable from ``scan_en``, 290 SLVT cells of 61,847 (0.5%), no signal wire above M7; it failed, as it must, with a cut chain and every LVT cell swapped to SLVT (``make check_final_fails``)
    * - Per-bank setup slack (``make bank_slack``)
      - fail, bank 0's request paths miss by 72.6 ps, table below
+   * - Hand-off views (``make views views_check``, 3 threads)
+     - pass: abstract LEF with 507 pins, netlist of 61,867 cells (taps, fill and decaps left out), SPEF of 63,284 nets at each corner, Liberty models at SS and FF with 701 timing arc sets each (181 clock-to-output, 259 setup and 259 hold arcs), every port in the LEF and both models. The 64 reserved inputs reach no register. These views come from a database that is not signed off and are not for hand-off
 
 The first ``make check_final`` on this database stopped at its routing-layer item, which called a method that odb's wires do not have and had never run on a routed database. It now decodes each wire.
 
