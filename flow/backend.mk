@@ -178,6 +178,7 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	cp $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
 	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report

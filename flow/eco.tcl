@@ -16,14 +16,12 @@ set_propagated_clock [all_clocks]
 # paths into every scan flop and clock gate are not real.
 set_false_path -setup -from [get_ports scan_en]
 
-# Extract the routed wires and read them at both corners
-# The kit has one set of extraction rules, so both corners take the same RC.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_eco_input.spef
-write_spef $spef
+# Read the final stage's extraction at both corners
+# Extraction in this session would rewrite every routed wire as one ordered
+# path, which the detailed router reads back wrongly, so the ECO takes the
+# SPEF that the final stage wrote from the same database.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
 }
 
 # Report slack at each corner
@@ -130,8 +128,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database ahead of extraction, which reorders every wire
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Time the result on freshly extracted wires
+# The kit has one set of extraction rules, so both corners take the same RC.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_eco.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -146,6 +151,3 @@ puts $file $after
 puts $file "[llength $changed] cells added or changed, [dict size $rerouted] nets routed again"
 puts $file "$violations router violations left"
 close $file
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

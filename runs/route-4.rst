@@ -221,7 +221,11 @@ ECO on the routed database
    ECO: 61763 cells held in place during legalization
    ECO: 863 cells added or changed, 1732 nets to route again
 
-Repair met setup (+0.6 ps) and hold (+10.0 ps, the margin) on the extracted wires. The first attempt then stopped at once, because this OpenROAD refuses the router's layer options (DRT-0509), and ``set_routing_layers`` now names M2 to M7. In the second attempt the detailed router reported pins that the guides do not reach on 12,917 nets, most of which the ECO had not touched, and 2,699 broken connections, and crashed with a segmentation fault about 15 minutes in. No ECO database, report or GDS exists, so sign-off has read only the base variant. The database carries a guide for 63,284 of its 63,408 nets and no metal fill. Why the router finds the guides short after the incremental global route was not found. The next attempt should keep the guides of the untouched nets out of the incremental route, or destroy every wire and route again from the guides, which the routed database of a new placement will need anyway.
+Repair met setup (+0.6 ps) and hold (+10.0 ps, the margin) on the extracted wires. The first attempt then stopped at once, because this OpenROAD refuses the router's layer options (DRT-0509), and ``set_routing_layers`` now names M2 to M7. In the second attempt the detailed router reported pins that the guides do not reach on 12,917 nets, most of which the ECO had not touched, and 2,699 broken connections, and crashed with a segmentation fault about 15 minutes in. No ECO database, report or GDS exists, so sign-off has read only the base variant.
+
+The guides were not at fault. Before the ECO every net's guides cover its pins, and after the repair and the incremental global route the 62,328 nets that were not routed again keep the same guides and pins, but every one of them has a different wire. ``extract_parasitics`` alone rewrites a routed wire as one ordered path with its vias inline (net ``_21847_`` goes from 35 opcodes and 15 shapes to 19 and 3), and the detailed router then reads those wires wrongly. 11,397 of the 11,713 nets that the router named lie in that group. The same sequence on the flow's small example design (every tenth wire removed, then one router iteration) gave the same errors and crash after an extraction in the session or on a database written after one, and routed cleanly with no extraction or with a SPEF read from another session. The final stage of the flow writes its database before it extracts, so the routed database itself is sound.
+
+``flow/eco.tcl`` now reads the SPEF that the final stage wrote from the same database (its extraction gives exactly the ECO's own figures: 746,040 segments, 1,249,741 coupling capacitances, -81.5 ps setup, -3.9 and -19.7 ps hold), and writes its database before it extracts the result. With that change the router was at 0 violations and printed no warning at 20% of its first pass on this database, where the failed run had printed 145 warnings, and the trial was then stopped at its memory limit. A whole ECO with the change has not run. The repair commands also printed EST-0027 (no estimated parasitics), so new buffers were sized without wire RC.
 
 Why the dispatch cluster sits at the west edge
 ----------------------------------------------
@@ -237,4 +241,4 @@ Next
 - Power grid: M8 straps no wider than M6's limit, or via stacks from M5 to M8 that split their M6 pads, for M6.W.2; more strength near the bin-table macros for the drop.
 - Clock tree: a slew target that meets 60 ps at TT on every clock pin, which the current buffer set and cluster settings miss on 215 pins.
 - Scan: chains that end near the east edge, so that no scan output crosses the die.
-- ECO: find why the incremental route leaves 12,917 nets with guides that miss their pins, and run the ECO on the next routed database.
+- ECO: run it whole with the extraction taken out of its session, on this database or the next one (it needs about 25 to 33 GB for routing).

@@ -48,7 +48,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make throughput` | The workload at 3 and 6 engines |
 | `make model` | The Murphi models and their failing variants (outside CI, about 8 minutes) |
 | `make final` | Scan stitching, clock tree, repair at SS and FF, global route (judged before detailed routing), detailed route (at most 12 iterations, on 12 threads), fill, GDS into build/backend/ (about 4.5 hours, 3 of them in detailed routing) |
-| `make eco` | A timing ECO on the routed database, with its own report and GDS (flow variant `eco`); `SIGNED_VARIANT=eco` makes sign-off and the project's own checks read it. Its router crashed on the database of `route-4` |
+| `make eco` | A timing ECO on the routed database, with its own report and GDS (flow variant `eco`); `SIGNED_VARIANT=eco` makes sign-off and the project's own checks read it. Its router crashed on the database of `route-4` before the extraction was taken out of its session, and it has not run whole since |
 | `make signoff` | `make final`, then `signoff run signoff/enamel_tmu.toml` on every check in both modes, the four-state reset simulation, the scan flush on the final netlist, the floorplan, chain and SLVT check on the final database with its own failure, and the per-bank slack table, with a count at the end |
 | `make picture_final` | The layout picture of the final database, runs/routed.png |
 | `make views` | The hand-off views from the final database into build/views/: GDS, abstract LEF, netlist, SPEF and a Liberty model at SS and FF, SDC (`make views_check` holds their ports to the database) |
@@ -69,7 +69,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 - Routing: the detailed route stops after 12 iterations with 43 markers (36 markers and 10 shorts by sign-off's count), all in the south band at x = 167 to 240 um, where about 1,500 nets cross the middle, 800 to 900 of them the buses of banks 0 to 3 on their way to the crossbar and engines near x = 240 um. `route-2`'s reports show that 30 iterations leave 2, about 6 hours on 8 threads. The next placement should bring the crossbar and engines to the middle of the bank row. `runs/route-3.rst` and `runs/route-4.rst` give the measurements.
 - The dispatch cluster sits at the west edge because one reset net of 211 loads, held whole from the resizer during global placement, ties it to the reset flip-flops beside the west banks. A placement trial that leaves the held reset nets out of the placer's wire model moved it 120 um east and gave the dispatch loop +82 ps after placement, but did not relieve the congestion. It is not in the flow yet (`runs/route-4.rst`).
-- Timing on the routed database, before any ECO: setup -72.6 ps at SS on the engine-to-bank request paths of the west banks (bank 0 misses in the per-bank table), -81.1 ps at `scan_out[14]`, whose chain ends in bank 0 at the west end, and hold -19.7 ps at FF at the bank macros' write data. The ECO stage (`make eco`) met setup and hold on this database's extracted wires (740 hold buffers, 37 slew buffers, 96 cells resized), but its detailed router found guides that miss their pins on 12,917 nets and crashed, so there is no ECO database (`runs/route-4.rst`).
+- Timing on the routed database, before any ECO: setup -72.6 ps at SS on the engine-to-bank request paths of the west banks (bank 0 misses in the per-bank table), -81.1 ps at `scan_out[14]`, whose chain ends in bank 0 at the west end, and hold -19.7 ps at FF at the bank macros' write data. The ECO stage (`make eco`) met setup and hold on this database's extracted wires (740 hold buffers, 37 slew buffers, 96 cells resized), but its detailed router misread the wires that the ECO's own extraction had rewritten (12,917 nets) and crashed, so there is no ECO database. The ECO now reads the final stage's SPEF instead, which routed cleanly through a fifth of the first pass in a trial; a whole ECO with it has not run (`runs/route-4.rst`).
 - DRC: 124 M6.W.2 markers in the windows drawn come from the power grid, whose M5-to-M8 via stacks leave M6 pads as wide as the M8 straps (1.19 um against a limit of 0.64 um). The grid must change, and with it the drop, 5.48% on VSS and 3.95% on VDD against 3%, worst at the bin-table macro in the middle of the band.
 - Clock tree: the clock-pin slew reaches 154.4 ps at TT on 215 pins against sign-off's 60 ps, and two port registers of bank 1 are 83.5 ps from the mean arrival against 55.6 ps. The SDC sets no clock slew limit, so no own clock-slew script was written. The free tree arrives up to 100 ps later at the east end of the band than at its middle, which cost about 1,600 hold buffers.
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
