@@ -73,4 +73,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 - DRC: 124 M6.W.2 markers in the windows drawn come from the power grid, whose M5-to-M8 via stacks leave M6 pads as wide as the M8 straps (1.19 um against a limit of 0.64 um). The grid must change, and with it the drop, 5.48% on VSS and 3.95% on VDD against 3%, worst at the bin-table macro in the middle of the band.
 - Clock tree: the clock-pin slew reaches 154.4 ps at TT on 215 pins against sign-off's 60 ps, and two port registers of bank 1 are 83.5 ps from the mean arrival against 55.6 ps. The SDC sets no clock slew limit, so no own clock-slew script was written. The free tree arrives up to 100 ps later at the east end of the band than at its middle, which cost about 1,600 hold buffers.
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI takes about 29 minutes on 3 cores (clean clones of commits 6da5b7c and 59567b3 with an empty home directory, `6 passed, 0 failed`), most of it in placement.
+- CI takes about 21 minutes on 7 cores (a clean clone of commit 9a1d5db with an empty home directory, `6 passed, 0 failed`), most of it in placement.
