@@ -283,6 +283,8 @@ The clock pins of the 16 bank macros are tapped from the tree ahead of their ban
 
 Wide data registers are clock gated through ``tmu_clock_gate``. These are the queue entries, the engine probe and held words, the bank input and output registers, the crossbar return registers and the retire output data. Valid bits and state bits are never gated, because a synchronous reset reaches a gated flip-flop only while its gate is open. The test enable of each gate is ``scan_en``, which opens the gates for scan shift.
 
+The clock tree keeps every clock net short, so that clock-pin slew stays within the specification's 60 ps at TT. ``route-4`` reached 154 ps on 215 register clock pins, through three kinds of long net: one clock gate driving registers spread over up to 240 um, leaf buffers of 20 registers grouped by count alone over up to 166 um, and the builder's last H-tree level driving up to 15 cluster buffers over about 100 um. The flow now clones each clock gate before the tree is built, so that each clone clocks the registers of one region at most 30 um wide and tall and stands at their centre. Below each gate or clone, leaf buffers take at most 16 registers within 20 um. Every net of the built tree whose driver and loads spread more than 30 um is split into groups within 30 um, each with a ``BUFx12`` at its centre, and a group farther than 30 um from the driver is reached through repeaters. ``make clock_slew`` reads the slew at every clock-tree pin of the final layout at SS, TT and FF in both modes, and fails on any pin over 60 ps at TT.
+
 Reset
 -----
 
@@ -345,7 +347,7 @@ The units are in reset for as many edges as ``rst_n`` is low, two edges later. T
 Test
 ----
 
-Every flip-flop is scanned. The 16 chains are stitched by location after placement, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the east edge. The ASAP7 scan flip-flop has only a QN output, so the chains invert at each stage, and the shift pattern of a chain depends on the parity of its length. The chain lengths and their parities come from the scan stitching run. The macros are not on the chains.
+Every flip-flop is scanned. The 16 chains are stitched by location after placement, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the east edge. Each chain takes one of 16 bands of equal flop count, from south to north, runs west along the south half of its band and back east along its north half. Both ends of every chain therefore lie at the east edge beside its ports, and no link of a chain crosses the die. In ``route-4`` the chains took slabs from east to west, and the chain of the westmost slab drove ``scan_out[14]`` over about 320 um, 81 ps late at SS and over its output load limit. The ASAP7 scan flip-flop has only a QN output, so the chains invert at each stage, and the shift pattern of a chain depends on the parity of its length. The chain lengths and their parities come from the scan stitching run. The macros are not on the chains.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +438,7 @@ The 130 header pins over 78.9 um are one every 0.61 um, or about one every 12 M5
 Power grid
 ----------
 
-The grid is an M8 and M9 mesh whose M9 straps are the block's supply pins. The M1 and M2 rails of the standard-cell rows are joined to it by via stacks. Over each macro, M5 straps are joined to the macro's M4 supply pins and to the mesh above.
+The grid is an M8 and M9 mesh whose M9 straps are the block's supply pins. The M1 and M2 rails of the standard-cell rows are joined to it by via stacks. Over each macro, M5 straps are joined to the macro's M4 supply pins and to the mesh above. The M8 straps are 0.6 um wide at a pitch of 10 um, because the M6 landing pads of the M5-to-M8 via stacks take the strap's width and M6 may be at most 0.64 um wide across its direction (``route-4`` drew 1.2 um straps and failed M6.W.2 at 124 pads). The strap offset puts one VDD and one VSS strap across each bin table and three pairs across each window regfile. Over these four macros the M5 straps run at a quarter of the core pitch, 1.404 um, since ``route-4`` measured their drop as the block's worst (5.5% on VSS at ``u_bin_a``) with only two or three core straps over each.
 
 Static IR drop is budgeted at 3% of 0.63 V, or 18.9 mV, on each rail. The specification assumes 3 mW for each 256x64 macro and 1 mW for each other macro at full activity. That is 16 x 3 + 4 x 1 = 52 mW, or 82.5 mA at 0.63 V, and 4.8 mA into each bank macro through its M5 straps. These macro figures are estimates. The logic's share comes from the activity of the workload run, and the IR figure from the full signoff run.
 

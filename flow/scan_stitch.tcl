@@ -21,42 +21,54 @@ if { $flop_count < $chain_count } {
 }
 puts "Scan: $flop_count scan flops on $chain_count chains"
 
-# Cut the strip into slabs of equal flop count, from east to west
-# Each chain takes one slab, so that a chain spans about 21 um of the 338 um
-# strip and its only long wires are the two that reach the east edge.
-set by_x [lsort -integer -decreasing -index 1 $flops]
-set slabs {}
+# Cut the block into bands of equal flop count, from south to north
+# Each chain takes one band. It runs west along the south half of its band
+# and back east along the north half, so that both of its ends lie at the east
+# edge beside its ports and no link of the chain crosses the die. Chains that
+# ended in slabs west of the middle drove their scan_out over up to 320 um.
+set by_y [lsort -integer -increasing -index 2 $flops]
+set bands {}
 set start 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set size [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
-  lappend slabs [lrange $by_x $start [expr {$start + $size - 1}]]
+  lappend bands [lrange $by_y $start [expr {$start + $size - 1}]]
   incr start $size
 }
 
-# Order each slab as a serpentine over bands of ten rows
-# Bands of about 2.7 um balance the east-west runs of each band against the
-# north-south steps inside it for a slab of about 21 um.
-set band [expr {round(2.7 * $dbu)}]
-set chains {}
-foreach slab $slabs {
-  set rows {}
-  foreach flop $slab {
-    dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
+# Order a half band as a serpentine over columns of 2.7 um
+# Columns run westward or eastward, and the flops inside a column alternate
+# north and south, which keeps each link short in the bank channels too.
+set column [expr {round(2.7 * $dbu)}]
+proc serpentine { flops column westward } {
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [expr {[lindex $flop 1] / $column}] $flop
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  if { $westward } {
+    set keys [lreverse $keys]
   }
   set order {}
-  set westward 1
-  foreach row [lsort -integer [dict keys $rows]] {
-    if { $westward } {
-      set sorted [lsort -integer -decreasing -index 1 [dict get $rows $row]]
-    } else {
-      set sorted [lsort -integer -increasing -index 1 [dict get $rows $row]]
+  set northward 1
+  foreach key $keys {
+    set sorted [lsort -integer -index 2 [dict get $columns $key]]
+    if { !$northward } {
+      set sorted [lreverse $sorted]
     }
     foreach flop $sorted {
       lappend order [lindex $flop 0]
     }
-    set westward [expr {!$westward}]
+    set northward [expr {!$northward}]
   }
-  lappend chains $order
+  return $order
+}
+
+set chains {}
+foreach band $bands {
+  set half [expr {[llength $band] / 2}]
+  set out [serpentine [lrange $band 0 [expr {$half - 1}]] $column 1]
+  set back [serpentine [lrange $band $half end] $column 0]
+  lappend chains [concat $out $back]
 }
 
 # Find the net of a port, and fail if the port is missing
