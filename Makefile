@@ -87,7 +87,8 @@ signoff-run: $(SIGNED_ODB)
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNED_VARIANT) --out $(SIGNOFF_OUT)/full
 
 # The sign-off run and the project's own checks, with a count at the end
-SIGNOFF_STEPS := signoff-run xcheck scan_flush_final check_final check_final_fails bank_slack
+SIGNOFF_STEPS := signoff-run xcheck scan_flush_final check_final check_final_fails bank_slack clock_slew \
+  clock_slew_fails
 signoff:
 	@mkdir -p build
 	@passed=0; failed=0; failures=""; \

@@ -61,19 +61,23 @@ proc pins_arrival { pins } {
   return [mean [lmap pin $pins { clock_arrival $pin max }]]
 }
 
-# Halve a list of {item x y} along its longer side until each part fits the limit
-proc split_by_location { items limit } {
-  if { [llength $items] <= $limit } {
-    return [list $items]
-  }
+# Halve a list of {item x y} along its longer side until each part holds at
+# most limit items within span dbu
+proc split_by_location { items limit { span 0 } } {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $items] <= $limit && ($span == 0 || max($wide, $tall) <= $span) } {
+    return [list $items]
+  }
+  if { [llength $items] < 2 } {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 # Centre of a list of {item x y}
@@ -140,7 +144,7 @@ proc ungated_tree { root } {
 # Only the chain buffers that this script made are removed.
 proc build_chain { input origin stages } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set net [$input getNet]
   while { $net ne "NULL" && $net ne $origin } {
     set driver [net_driver $net]
@@ -154,7 +158,7 @@ proc build_chain { input origin stages } {
   set chain [list $origin]
   for { set stage 0 } { $stage < $stages } { incr stage } {
     set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL clock_delay]]
-    set output [odb::dbNet_create $block [$block makeNewNetName NULL clock_delay]]
+    set output [odb::dbNet_create $block [$block makeNewNetName NULL clock_delay_net]]
     $output setSigType CLOCK
     [$buffer findITerm A] connect [lindex $chain end]
     [$buffer findITerm Y] connect $output
@@ -180,15 +184,111 @@ proc correct_chain { input chain miss } {
   return [build_chain $input [lindex $chain 0] $corrected]
 }
 
+# Split the long nets of the built tree
+# The builder's last H-tree level drives up to 15 cluster buffers over about
+# 100 um, and its upper levels run single wires of 60 um and more. Routed on
+# M4 to M7, such nets reached 191 ps of slew at TT in route-4, against 60.
+# A net whose loads spread wider than split_span gets one buffer for each
+# group of loads within that span, at the group's centre, and a group farther
+# than split_span from the driver is reached through repeaters on the way.
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_span [expr {round(30.0 * $dbu)}]
+
+# A buffer at x y on a net, driving a new net, which it returns
+proc clock_buffer_at { master net x y prefix } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL $prefix]]
+  set output [odb::dbNet_create $block [$block makeNewNetName NULL ${prefix}_net]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Repeaters from a driver at x0 y0 towards x1 y1, one every span, ending
+# within span of the target; returns the net nearest the target
+proc repeater_count { x0 y0 x1 y1 span } {
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  return [expr {max(0, int(ceil(double($distance) / $span)) - 1)}]
+}
+proc clock_reach { master net x0 y0 x1 y1 span } {
+  set steps [repeater_count $x0 $y0 $x1 $y1 $span]
+  for { set step 1 } { $step <= $steps } { incr step } {
+    set f [expr {double($step) / ($steps + 1)}]
+    set net [clock_buffer_at $master $net [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}] clock_repeater]
+  }
+  return $net
+}
+
+set split_nets 0
+set split_buffers 0
+foreach net [ungated_tree $root] {
+  set driver [net_driver $net]
+  if { $driver eq "NULL" } {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [lrange [$driver getAvgXY] 1 2] dx dy
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if { [llength $loads] == 0 } { continue }
+  set xs [concat $dx [lmap load $loads { lindex $load 1 }]]
+  set ys [concat $dy [lmap load $loads { lindex $load 2 }]]
+  if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $split_span
+    && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $split_span } { continue }
+  # Every group takes as many stages as the farthest one, the missing ones
+  # beside the driver, so that the split keeps the net's loads in step
+  set groups [split_by_location $loads 16 $split_span]
+  set most 0
+  foreach group $groups {
+    lassign [centre_of $group] gx gy
+    set most [expr {max($most, [repeater_count $dx $dy $gx $gy $split_span])}]
+  }
+  foreach group $groups {
+    lassign [centre_of $group] gx gy
+    foreach load $group {
+      [lindex $load 0] disconnect
+    }
+    set reach $net
+    for { set pad [repeater_count $dx $dy $gx $gy $split_span] } { $pad < $most } { incr pad } {
+      set reach [clock_buffer_at $split_master $reach $dx $dy clock_repeater]
+    }
+    set reach [clock_reach $split_master $reach $dx $dy $gx $gy $split_span]
+    set output [clock_buffer_at $split_master $reach $gx $gy clock_split]
+    foreach load $group {
+      [lindex $load 0] connect $output
+    }
+  }
+  incr split_nets
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [regexp {^clock_(split|repeater)} [$inst getName]] } { incr split_buffers }
+}
+puts "Clock tree: $split_nets long tree nets split, with $split_buffers buffers and repeaters"
+
 # Rebuild the tree below each clock gate as one level of leaf buffers
 # The builder gives each gate a tree of three or four levels, with dummy
 # loads, and clocks the gate that much ahead of the free registers, which
 # costs the enable path into the gate up to 200 ps. One level of BUFx8 leaves
 # by location takes less, and a chain of delay buffers ahead of each gate then
 # makes up the difference, so that the gate takes the clock later.
+# A leaf takes at most 16 registers within 20 um: leaves of 20 registers
+# grouped by count alone spanned up to 166 um in route-4, at up to 142 ps of
+# slew at TT.
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set leaf_size 20
+set leaf_size 16
+set leaf_span [expr {round(20.0 * $dbu)}]
 set gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -237,9 +337,9 @@ foreach gate $gates {
   incr removed_count [llength $removed]
   $gate swapMaster $gate_master
 
-  foreach group [split_by_location $sinks $leaf_size] {
+  foreach group [split_by_location $sinks $leaf_size $leaf_span] {
     set leaf [odb::dbInst_create $block $leaf_master [$block makeNewInstName NULL gated_leaf]]
-    set leaf_net [odb::dbNet_create $block [$block makeNewNetName NULL gated_leaf]]
+    set leaf_net [odb::dbNet_create $block [$block makeNewNetName NULL gated_leaf_net]]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $gated
     [$leaf findITerm Y] connect $leaf_net
@@ -256,17 +356,72 @@ global_connect
 detailed_placement
 puts "Clock tree: [llength $gates] gates rebuilt with $leaf_count leaf buffers, $removed_count tree cells removed"
 
-# Delay each gate by a chain of buffers until its registers meet the free ones
-update_clock_timing
-set free_registers {}
-foreach net [ungated_tree $root] {
-  foreach iterm [$net getITerms] {
-    if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
-      lappend free_registers "[[$iterm getInst] getName]/CLK"
+# Registers on the ungated tree below a net
+proc free_registers_below { net } {
+  set registers {}
+  foreach tree_net [ungated_tree $net] {
+    foreach iterm [$tree_net getITerms] {
+      if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+        lappend registers "[[$iterm getInst] getName]/CLK"
+      }
     }
   }
+  return $registers
 }
+
+# Delay the free registers towards the gated ones
+# The builder gives the gates a tree of their own, and each gated register
+# follows one gate and one leaf later than the gate's clock. In a trial of
+# this flow the gated registers came -13 to +120 ps from the free ones, and
+# a chain can only delay a gate. The free registers' tree therefore takes a
+# chain at its root, up to the lateness of nine gates in ten, and the chains
+# of the gates then bring the rest up to the free registers.
+update_clock_timing
+set free_registers [free_registers_below $root]
 set free_mean [pins_arrival $free_registers]
+set lateness [lsort -real [lmap entry $gate_sinks { expr {[pins_arrival [lindex $entry 1]] - $free_mean} }]]
+set target [lindex $lateness [expr {int(0.9 * ([llength $lateness] - 1))}]]
+if { $target > $::stage_delay / 2 } {
+  # Walk down the single-load nets from the port to the first branch, and
+  # take the branch that holds the most free registers
+  set origin $root
+  while { 1 } {
+    set loads {}
+    foreach iterm [$origin getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 0 } {
+      error "Clock tree: no buffer below [$origin getName] to delay the free registers"
+    }
+    if { [llength $loads] > 1 } { break }
+    set origin [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set branch ""
+  set most -1
+  foreach iterm $loads {
+    set count [llength [free_registers_below [[[$iterm getInst] findITerm Y] getNet]]]
+    if { $count > $most } {
+      set most $count
+      set branch $iterm
+    }
+  }
+  set root_chain [build_chain $branch $origin [expr {round($target / $::stage_delay)}]]
+  global_connect
+  detailed_placement
+  update_clock_timing
+  set root_chain [correct_chain $branch $root_chain [expr {$target - ([pins_arrival $free_registers] - $free_mean)}]]
+  global_connect
+  detailed_placement
+  update_clock_timing
+  set delayed [expr {[pins_arrival $free_registers] - $free_mean}]
+  set free_mean [pins_arrival $free_registers]
+  puts [format "Clock tree: free registers delayed by %.1f ps in %d stages, for a target of %.1f ps" \
+    $delayed [expr {[llength $root_chain] - 1}] $target]
+}
+
+# Delay each gate by a chain of buffers until its registers meet the free ones
 set chains {}
 foreach entry $gate_sinks {
   lassign $entry gate sinks
@@ -297,7 +452,30 @@ puts [format "Clock tree: free registers at %.1f ps, gated registers %.1f to %.1
 # bin tables and the window regfiles hang on the free tree, first at the
 # nearest leaf buffer and then at the net that clocks them with the registers
 # that drive their inputs.
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Repeaters ahead of a tap, one every span from the point x y towards the tap
+# Returns the first of them, or the tap itself when it is within span.
+proc tap_feed { tap x y span } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  lassign [lrange [[$tap findITerm A] getAvgXY] 1 2] tx ty
+  set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+  set steps [expr {int(ceil(double($distance) / $span)) - 1}]
+  set head $tap
+  for { set step 1 } { $step <= $steps } { incr step } {
+    set f [expr {double($step) / ($steps + 1)}]
+    set repeater [odb::dbInst_create $block $master [$block makeNewInstName NULL clock_tap_repeater]]
+    set net [odb::dbNet_create $block [$block makeNewNetName NULL clock_tap_repeater_net]]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    [$head findITerm A] connect $net
+    $repeater setLocation [expr {round($tx + $f * ($x - $tx))}] [expr {round($ty + $f * ($y - $ty))}]
+    $repeater setPlacementStatus PLACED
+    set head $repeater
+  }
+  return $head
+}
+
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macros {}
 foreach entry $::tmu_macro_clocks {
   lassign $entry inst_name pin_name
@@ -319,7 +497,7 @@ set taps {}
 dict for {inst_name pins} $macros {
   set inst [$block findInst $inst_name]
   set buffer [odb::dbInst_create $block $tap_master [$block makeNewInstName NULL clock_tap]]
-  set tap_net [odb::dbNet_create $block [$block makeNewNetName NULL clock_tap]]
+  set tap_net [odb::dbNet_create $block [$block makeNewNetName NULL clock_tap_net]]
   $tap_net setSigType CLOCK
   [$buffer findITerm Y] connect $tap_net
   foreach pin $pins {
@@ -377,8 +555,20 @@ dict for {inst_name pins} $macros {
     set chain [list [lindex $nearest 0]]
     set early 0.0
   }
-  [$buffer findITerm A] connect [lindex $chain 0]
-  lappend taps [list $inst_name [lindex $pins 0] $buffer $registers $early $chain]
+  # Reach the tap from its registers through repeaters
+  # The bank macros' clock pins lie on their north edge, up to 55 um from
+  # the channel registers, and a single wire that long exceeded the clock
+  # slew limit in route-4.
+  set rxs {}
+  set rys {}
+  foreach register $registers {
+    set box [[$block findInst [string range $register 0 end-4]] getBBox]
+    lappend rxs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend rys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set head [tap_feed $buffer [mean $rxs] [mean $rys] $split_span]
+  [$head findITerm A] connect [lindex $chain 0]
+  lappend taps [list $inst_name [lindex $pins 0] $buffer $registers $early $chain $head]
 }
 global_connect
 detailed_placement
@@ -386,16 +576,17 @@ detailed_placement
 # Move each other macro's tap to the free tree net that clocks it with the registers that drive it
 # The east end of the free tree is up to 100 ps later than its middle, so the
 # nearest leaf clocked the window regfiles that much after the registers that
-# write them, and their inputs missed hold by as much. Nets within 80 um of the
-# macro are candidates, and the choice is measured again once, because the
-# wire to the chosen net adds to the tap's delay.
+# write them, and their inputs missed hold by as much. Nets within 40 um of the
+# macro are candidates, since a longer wire to the tap exceeds the clock slew
+# limit, and the choice is measured again once, because the wire to the chosen
+# net adds to the tap's delay.
 set tree_nets [ungated_tree $root]
 for { set pass 1 } { $pass <= 2 } { incr pass } {
   update_clock_timing
   foreach entry $taps {
-    lassign $entry inst_name pin buffer registers early chain
+    lassign $entry inst_name pin buffer registers early chain head
     if { $early != 0.0 } { continue }
-    set input [$buffer findITerm A]
+    set input [$head findITerm A]
     set delay [expr {[clock_arrival "[$buffer getName]/Y" max] - [net_arrival [$input getNet]]}]
     set target [expr {[pins_arrival $registers] - $delay}]
     lassign [lrange [$input getAvgXY] 1 2] tap_x tap_y
@@ -404,7 +595,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
       set driver [net_driver $net]
       if { $driver eq "NULL" } { continue }
       lassign [lrange [$driver getAvgXY] 1 2] x y
-      if { abs($x - $tap_x) + abs($y - $tap_y) > 80 * $dbu } { continue }
+      if { abs($x - $tap_x) + abs($y - $tap_y) > 40 * $dbu } { continue }
       if { abs([net_arrival $net] - $target) < abs([net_arrival $best] - $target) } {
         set best $net
       }
@@ -419,9 +610,9 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 # Move each bank tap along its chain to the net nearest its target
 update_clock_timing
 foreach entry $taps {
-  lassign $entry inst_name pin buffer registers early chain
+  lassign $entry inst_name pin buffer registers early chain head
   if { $early == 0.0 } { continue }
-  set input [$buffer findITerm A]
+  set input [$head findITerm A]
   set delay [expr {[clock_arrival "[$buffer getName]/Y" max] - [net_arrival [$input getNet]]}]
   set target [expr {[pins_arrival $registers] - $early - $delay}]
   set best [lindex $chain 0]
@@ -441,7 +632,7 @@ update_clock_timing
 set table [open $report_dir/clock_taps.txt w]
 puts $table [format "%-44s %-20s %9s %9s %9s %9s" macro tap "SS ps" "SS early" "FF ps" "FF early"]
 foreach entry $taps {
-  lassign $entry inst_name pin buffer registers early chain
+  lassign $entry inst_name pin buffer registers early chain head
   set late [clock_arrival "$inst_name/$pin" max]
   set soon [clock_arrival "$inst_name/$pin" min]
   puts $table [format "%-44s %-20s %9.1f %9.1f %9.1f %9.1f" [string map {\\ {}} $inst_name] [[[$buffer findITerm A] getNet] getName] \
