@@ -43,6 +43,9 @@ BACKEND_SETTINGS += POST_CTS_TCL=$(BACKEND_ROOT)/flow/cts.tcl
 BACKEND_SETTINGS += SKIP_CTS_REPAIR_TIMING=1
 BACKEND_SETTINGS += TMU_FUNC_SDC=$(BACKEND_ROOT)/constraints/func.sdc
 BACKEND_SETTINGS += TMU_MACRO_EARLY_PS=50
+# Clock gates are cloned before the tree so that each clone's registers lie
+# within a region this wide and tall (um)
+BACKEND_SETTINGS += TMU_GATE_REGION=30
 
 # Repair margins for both corners
 # Hold keeps 10 ps over the SDC's uncertainty, because sign-off extracts afresh.
@@ -85,7 +88,7 @@ SIGNED_VARIANT ?= base
 SIGNED_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/$(SIGNED_VARIANT)
 SIGNED_ODB = $(BACKEND_BUILD)/$(if $(filter eco,$(SIGNED_VARIANT)),eco,final).odb
 
-.PHONY: scan cts grt route final eco scan_flush scan_flush_fails scan_flush_final bank_slack \
+.PHONY: scan cts grt route final eco scan_flush scan_flush_fails scan_flush_final bank_slack clock_slew clock_slew_fails \
   bank_slack_fails backend_clean FORCE
 FORCE:
 
@@ -97,7 +100,8 @@ final: $(BACKEND_BUILD)/final.odb
 eco: $(BACKEND_BUILD)/eco.odb
 
 # Scan chains, stitched by location into the placed design
-$(BACKEND_KEYS)/scan.key: FORCE
+# The placed database is built first, so that a clean checkout runs the whole flow
+$(BACKEND_KEYS)/scan.key: $(BACKEND_PLACED) FORCE
 	$(call backend_key,scan,$(SCAN_INPUTS))
 
 $(BACKEND_BUILD)/scan.odb: $(BACKEND_KEYS)/scan.key
@@ -201,6 +205,31 @@ scan_flush_fails: $(BACKEND_BUILD)/scan.odb
 scan_flush_final: $(SIGNED_ODB)
 	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py $(SIGNED_RESULTS)/6_final.v \
 	  $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush_final
+
+# Slew at every clock-tree pin of the final layout, at each corner in both modes
+# The specification limits clock slew at TT to 60 ps. SS and FF are reported.
+# The SDC sets no clock slew limit, since sign-off would then hold the slow
+# corner to the typical corner's figure.
+CLOCK_SLEW_LIMIT_PS := 60
+clock_slew: $(SIGNED_ODB)
+	@mkdir -p $(BACKEND_REPORTS)
+	cd $(BACKEND_ROOT) && status=0; for mode in func scan_shift; do for corner in SS TT FF; do \
+	  limit=$$( [ $$corner = TT ] && echo $(CLOCK_SLEW_LIMIT_PS) || echo none ); \
+	  TMU_ODB=$(SIGNED_RESULTS)/6_final.odb TMU_SPEF=$(SIGNED_RESULTS)/6_final.spef TMU_CORNER=$$corner \
+	    TMU_SDC=constraints/$$mode.sdc TMU_LIMIT=$$limit TMU_REPORT=$(BACKEND_REPORTS)/clock_slew_$${mode}_$$corner.txt \
+	    taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads $(BACKEND_THREADS) scripts/clock_slew.tcl \
+	    > $(BACKEND_REPORTS)/clock_slew_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^Clock slew" $(BACKEND_REPORTS)/clock_slew_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# The same check must fail with the limit at 10 ps
+clock_slew_fails: $(SIGNED_ODB)
+	cd $(BACKEND_ROOT) && if TMU_ODB=$(SIGNED_RESULTS)/6_final.odb TMU_SPEF=$(SIGNED_RESULTS)/6_final.spef \
+	  TMU_CORNER=TT TMU_SDC=constraints/func.sdc TMU_LIMIT=10 TMU_REPORT=$(BACKEND_REPORTS)/clock_slew_tight.txt \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads $(BACKEND_THREADS) scripts/clock_slew.tcl \
+	  > $(BACKEND_REPORTS)/clock_slew_tight.log 2>&1; then \
+	  echo "Clock slew: passed with a limit of 10 ps"; exit 1; \
+	else echo "Clock slew: failed with a limit of 10 ps, as it must"; fi
 
 # Worst setup slack on each bank's request and return paths, from the routed database
 bank_slack: $(SIGNED_ODB)

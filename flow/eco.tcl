@@ -64,21 +64,28 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize only the new and resized cells
 # Every cell that repair left as it was is locked, so that the detailed
-# placer moves none of them and their wires stay.
+# placer moves none of them and their wires stay. The new and resized cells
+# keep one site clear on each side: a cell that abuts a row of routed cells
+# changes the access pattern that the detailed router chose for that row,
+# and in the first whole ECO on route-4 the router then found no access
+# point for a scan enable pin of an unchanged flop (DRT-1231).
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } { continue }
   set name [$inst getName]
-  if { [dict exists $start $name] } {
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if { [dict get $start $name] eq $state } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { [dict exists $start $name] && [dict get $start $name] eq $state } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend placed $name
   }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left 0 -right 0
+if { [llength $placed] > 0 } {
+  set_placement_padding -instances [get_cells $placed] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
