@@ -15,11 +15,11 @@ BACKEND_PLACED_SDC ?= $(BACKEND_ROOT)/build/flow/placed.sdc
 BACKEND_THREADS := 8
 BACKEND_CPUS := 7-14
 
-# Detailed routing, the longest stage, runs on twelve threads on twelve fixed
-# cores of the fifteen, and leaves three for other work. Its thread count is
-# part of its stage key, since the route depends on it.
-BACKEND_ROUTE_THREADS := 12
-BACKEND_ROUTE_CPUS := 3-14
+# Detailed routing, the longest stage, runs on fourteen threads on fourteen
+# fixed cores of the fifteen, and leaves one for other work. Its thread count
+# is part of its stage key, since the route depends on it.
+BACKEND_ROUTE_THREADS := 14
+BACKEND_ROUTE_CPUS := 1-14
 
 backend_orfs = cd $(BACKEND_WORK) && env -u MAKEFLAGS -u MFLAGS taskset -c $(1) \
   $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -58,9 +58,17 @@ BACKEND_SETTINGS += SKIP_REPORT_METRICS=1
 
 # Judge global routing before detailed routing
 # Detailed routing starts only with no overflow and setup within this figure.
-# Setup at global route reads pessimistic wire estimates, and on this kit it
-# has come out 20 to 45 ps better once the routed wires are extracted.
 BACKEND_GRT_SETUP_PS ?= -40
+
+# Repair margins at global routing
+# route-2's global route met setup within -21.8 ps and hold with 8.4 ps at
+# SS, and the routed, extracted database of route-4 then missed setup by
+# 72.6 ps. The repair after global routing aims 50 ps beyond the setup
+# limit, since the ECO's router stops on DRT-1231 and cannot yet take the
+# last repair after routing. Hold keeps the clock tree stage's 10 ps: with
+# 25 ps, 7,321 endpoints fell short and the repair would have taken over an
+# hour.
+BACKEND_GRT_MARGINS := SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=10
 
 # Write a stage key from the content of its inputs, touching it only on a change
 define backend_key
@@ -127,12 +135,12 @@ $(BACKEND_BUILD)/cts.odb: $(BACKEND_KEYS)/cts.key
 
 # Global routing with repair, judged before detailed routing
 $(BACKEND_KEYS)/grt.key: $(BACKEND_BUILD)/cts.odb FORCE
-	$(call backend_key,grt,$(GRT_INPUTS),$(BACKEND_SETTINGS))
+	$(call backend_key,grt,$(GRT_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_GRT_MARGINS))
 
 $(BACKEND_BUILD)/grt.odb: $(BACKEND_KEYS)/grt.key
 	@echo "Backend: global routing"
 	rm -f $@
-	$(BACKEND_ORFS) do-5_1_grt || { TMU_GRT_REPORTS=$(BACKEND_WORK)/reports/asap7/enamel_tmu/base \
+	$(BACKEND_ORFS) $(BACKEND_GRT_MARGINS) do-5_1_grt || { TMU_GRT_REPORTS=$(BACKEND_WORK)/reports/asap7/enamel_tmu/base \
 	  taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash $(BACKEND_ROOT)/flow/congestion_summary.tcl; exit 1; }
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/route_judge.tcl RUN_LOG_NAME_STEM=5_1_judge \
 	  TMU_GRT_SETUP_PS=$(BACKEND_GRT_SETUP_PS)

@@ -227,6 +227,11 @@ The guides were not at fault. Before the ECO every net's guides cover its pins, 
 
 ``flow/eco.tcl`` now reads the SPEF that the final stage wrote from the same database (its extraction gives exactly the ECO's own figures: 746,040 segments, 1,249,741 coupling capacitances, -81.5 ps setup, -3.9 and -19.7 ps hold), and writes its database before it extracts the result. With that change the router was at 0 violations and printed no warning at 20% of its first pass on this database, where the failed run had printed 145 warnings, and the trial was then stopped at its memory limit. A whole ECO with the change has not run. The repair commands also printed EST-0027 (no estimated parasitics), so new buffers were sized without wire RC.
 
+Whole ECO runs on this database
+-------------------------------
+
+Two whole ECOs ran on this database in the next session. ``make eco`` at commit c029c66 (12 threads, cores 3 to 14) repeated the repair above exactly and routed the changed nets with the final stage's SPEF. Its first pass went through 90% of the block in 13 minutes, with 6,289 violations counted, and then stopped with ``[ERROR DRT-1231] Pin g_bank\[6\].u_bank.response_word\[31\]$_DFF_P_/SE does not have access point``. That flop, its scan enable net and every cell within 1 um of it were unchanged by the ECO, and the database read by the ECO holds a preferred access point for each of its pins. A second run with ``flow/eco.tcl`` of commit 1529b8d, which legalizes the new and resized cells one site apart from their neighbours, ran by hand on 7 threads in a work folder of its own from a copy of the same database, since the flow's build had moved on to the next placement. It stopped at the same pin after 23 minutes of the first pass. The cause is not found: the router recomputes pin access for the whole block in an ECO (418 unique instances against 392 in the first route) and finds none for this pin once it reroutes its net. No ECO database exists, and the next pass closes timing before detailed routing with margins instead (``runs/route-5.rst``).
+
 Why the dispatch cluster sits at the west edge
 ----------------------------------------------
 
