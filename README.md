@@ -8,6 +8,8 @@ The picture shows the routed block (run `route-4`, `make picture_final`): the 16
 
 The block is **not signed off**. Run `route-4` took it through detailed routing (stopped after 12 iterations with 43 router markers), fill and GDS, and the full sign-off run on that database printed `SIGNOFF OPEN`: 22 checks pass, and routing, DRC, LVS, slack, clocks, electrical and IR drop fail. signoff/pending lists each miss with its figure, and the open items below say what is still missing.
 
+Run `route-5` (`runs/route-5.rst`) takes the same netlist through a new power grid, new scan chains and a new clock tree, with a setup margin of 50 ps in the repair after global routing. Its global route has no overflow and meets setup by 4.9 ps at SS; detailed routing had not finished when these figures were written, so no sign-off check has read it, and every measured figure in the table below is still `route-4`'s.
+
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run |
@@ -23,7 +25,7 @@ The block is **not signed off**. Run `route-4` took it through detailed routing 
 | Starting utilization | 50% of the area left after macros and halos | 0.500, outline 339.66 x 84.288 um (aspect 4.03); 0.599 of the rows routed, fill left out | c160b06, `place-4`; 4cf3063, `route-4` |
 | Routing | no overflow, no violation | global route 0 overflow; detailed route stopped after 12 iterations with 43 router markers (sign-off counts 36 and 10 shorts) at x = 167 to 240 um, 3 hours on 12 threads; no antenna violation | ce052d5, `route-2`; 6da5b7c, `route-4` |
 | Setup and hold, both modes, SS and FF, 5% OCV | no violation | fail at SS and FF, see the two clock rows | 4cf3063, `route-4` |
-| Clock tree and electrical limits | clock-pin slew at most 60 ps at TT, port registers within 5% of the period, Liberty slew and capacitance | clock-pin slew 154.4 ps on 215 of 10,486 pins; port skew 83.5 ps (limit 55.6) on 2 of 563 port registers; slew over 0.32 ns on 167 pins at SS; 98.9 fF on one scan output buffer (limit 92.2) | 4cf3063, `route-4` |
+| Clock tree and electrical limits | clock-pin slew at most 60 ps at TT, port registers within 5% of the period, Liberty slew and capacitance | clock-pin slew 154.4 ps on 215 of 10,486 pins (the project's `scripts/clock_slew.tcl`, which reads every tree pin, finds 214.9 ps and 715 of 12,953 pins over); port skew 83.5 ps (limit 55.6) on 2 of 563 port registers; slew over 0.32 ns on 167 pins at SS; 98.9 fF on one scan output buffer (limit 92.2) | 4cf3063, `route-4`; c63762d for the own check |
 | Static IR drop per rail | at most 3% | 5.48% on VSS, 3.95% on VDD, worst at the bin table macro `u_bin_a` | 4cf3063, `route-4` |
 | DRC and LVS | no class of error beyond a stock block's | DRC fails: 124 M6.W.2 (M6 pads of the grid's M5-to-M8 via stacks, 62 of 306 windows drawn) and 8 M4 markers at the router's markers; LVS fails on the router's 6 shorts | 4cf3063, `route-4` |
 | Scan chains | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on 16 chains of 655 and 656; flush passes on the final netlist and fails on a cut chain | 4cf3063, `route-4` |
@@ -47,9 +49,10 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make bench-run` | Every testbench run outside signoff |
 | `make throughput` | The workload at 3 and 6 engines |
 | `make model` | The Murphi models and their failing variants (outside CI, about 8 minutes) |
-| `make final` | Scan stitching, clock tree, repair at SS and FF, global route (judged before detailed routing), detailed route (at most 12 iterations, on 12 threads), fill, GDS into build/backend/ (about 4.5 hours, 3 of them in detailed routing) |
-| `make eco` | A timing ECO on the routed database, with its own report and GDS (flow variant `eco`); `SIGNED_VARIANT=eco` makes sign-off and the project's own checks read it. Its router crashed on the database of `route-4` before the extraction was taken out of its session, and it has not run whole since |
-| `make signoff` | `make final`, then `signoff run signoff/enamel_tmu.toml` on every check in both modes, the four-state reset simulation, the scan flush on the final netlist, the floorplan, chain and SLVT check on the final database with its own failure, and the per-bank slack table, with a count at the end |
+| `make final` | Scan stitching, clock tree, repair at SS and FF, global route with a 50 ps setup margin (judged before detailed routing), detailed route (at most 12 iterations, on 14 threads), fill, GDS into build/backend/ (`route-4` took about 4.5 hours, 3 of them in detailed routing on 12 threads) |
+| `make eco` | A timing ECO on the routed database, with its own report and GDS (flow variant `eco`); `SIGNED_VARIANT=eco` makes sign-off and the project's own checks read it. On the database of `route-4` its repair met setup and hold, and its router then stopped with DRT-1231 (no access point for one unchanged flop's scan enable pin) in two whole runs, so no ECO database exists |
+| `make signoff` | `make final`, then `signoff run signoff/enamel_tmu.toml` on every check in both modes, the four-state reset simulation, the scan flush on the final netlist, the floorplan, chain and SLVT check on the final database with its own failure, the per-bank slack table, and the clock slew at every clock-tree pin with its own failure, with a count at the end |
+| `make clock_slew` | The slew at every clock-tree pin of the final layout at SS, TT and FF in both modes; fails on any pin over 60 ps at TT (`clock_slew_fails` runs it with a limit of 10 ps, where it must fail; run by hand on `route-4`'s database, the script failed at 60 and 10 ps and passed at 300 ps) |
 | `make picture_final` | The layout picture of the final database, runs/routed.png |
 | `make views` | The hand-off views from the final database into build/views/: GDS, abstract LEF, netlist, SPEF and a Liberty model at SS and FF, SDC (`make views_check` holds their ports to the database) |
 | `make scan_flush` | The scan flush simulation through every chain of the stitched netlist (`scan_flush_fails` cuts one chain) |
@@ -67,10 +70,10 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items
 
-- Routing: the detailed route stops after 12 iterations with 43 markers (36 markers and 10 shorts by sign-off's count), all in the south band at x = 167 to 240 um, where about 1,500 nets cross the middle, 800 to 900 of them the buses of banks 0 to 3 on their way to the crossbar and engines near x = 240 um. `route-2`'s reports show that 30 iterations leave 2, about 6 hours on 8 threads. The next placement should bring the crossbar and engines to the middle of the bank row. `runs/route-3.rst` and `runs/route-4.rst` give the measurements.
+- Routing: `route-4`'s detailed route stops after 12 iterations with 43 markers (36 markers and 10 shorts by sign-off's count), all in the south band at x = 167 to 240 um, where about 1,500 nets cross the middle, 800 to 900 of them the buses of banks 0 to 3 on their way to the crossbar and engines near x = 240 um. `route-2`'s reports show that 30 iterations leave 2, about 6 hours on 8 threads. `route-5` keeps the same placement settings and routes on 14 threads; the next placement should bring the crossbar and engines to the middle of the bank row. `runs/route-3.rst` and `runs/route-4.rst` give the measurements.
 - The dispatch cluster sits at the west edge because one reset net of 211 loads, held whole from the resizer during global placement, ties it to the reset flip-flops beside the west banks. A placement trial that leaves the held reset nets out of the placer's wire model moved it 120 um east and gave the dispatch loop +82 ps after placement, but did not relieve the congestion. It is not in the flow yet (`runs/route-4.rst`).
-- Timing on the routed database, before any ECO: setup -72.6 ps at SS on the engine-to-bank request paths of the west banks (bank 0 misses in the per-bank table), -81.1 ps at `scan_out[14]`, whose chain ends in bank 0 at the west end, and hold -19.7 ps at FF at the bank macros' write data. The ECO stage (`make eco`) met setup and hold on this database's extracted wires (740 hold buffers, 37 slew buffers, 96 cells resized), but its detailed router misread the wires that the ECO's own extraction had rewritten (12,917 nets) and crashed, so there is no ECO database. The ECO now reads the final stage's SPEF instead, which routed cleanly through a fifth of the first pass in a trial; a whole ECO with it has not run (`runs/route-4.rst`).
-- DRC: 124 M6.W.2 markers in the windows drawn come from the power grid, whose M5-to-M8 via stacks leave M6 pads as wide as the M8 straps (1.19 um against a limit of 0.64 um). The grid must change, and with it the drop, 5.48% on VSS and 3.95% on VDD against 3%, worst at the bin-table macro in the middle of the band.
-- Clock tree: the clock-pin slew reaches 154.4 ps at TT on 215 pins against sign-off's 60 ps, and two port registers of bank 1 are 83.5 ps from the mean arrival against 55.6 ps. The SDC sets no clock slew limit, so no own clock-slew script was written. The free tree arrives up to 100 ps later at the east end of the band than at its middle, which cost about 1,600 hold buffers.
+- Timing after routing: `route-4` missed setup by 72.6 ps at SS on the engine-to-bank request paths of the west banks (bank 0 misses in the per-bank table), by 81.1 ps at `scan_out[14]`, and hold by 19.7 ps at FF at the bank macros' write data. The ECO stage repairs such a database on its extracted wires, but its router stopped twice with DRT-1231 on a pin whose cell and net the ECO had not touched, and the cause is not found (`runs/route-4.rst`). `route-5` therefore repairs after global routing with a 50 ps setup margin; hold keeps 10 ps, so a hold miss after routing has no repair yet.
+- Power grid: `route-4` failed M6.W.2 on 124 pads of its M5-to-M8 via stacks (1.19 um against 0.64 um) and IR drop (5.48% on VSS, 3.95% on VDD against 3%). `route-5`'s grid has 0.51 um pads, M8 straps across the bin tables and regfiles and denser M5 over them; a static estimate of our own puts its drop at 0.37 (VSS) and 0.61 (VDD) of the old grid's, which sign-off has not yet measured.
+- Clock tree: `route-4`'s clock-pin slew reaches 154.4 ps at TT on 215 pins against 60 ps, and two port registers of bank 1 are 83.5 ps from the mean arrival against 55.6 ps. `route-5`'s tree clones the clock gates by region, keeps leaves within 20 um and splits every tree net wider than 30 um; its worst clock net has 68.4 ps in placement estimates at SS (209.4 ps for `route-4`'s tree by the same measure). Three bank tap nets still exceed 60 ps there, because the taps' repeaters start from the channel registers and not from the gate's delay chain. The new tree is slower and less even: its free registers arrive from 456 to 607 ps, and the repair after it inserted 2,633 hold buffers.
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI takes about 21 minutes on 7 cores (a clean clone of commit 9a1d5db with an empty home directory, `6 passed, 0 failed`), most of it in placement.
+- CI took about 21 minutes on 7 cores on a clean clone of commit 9a1d5db with an empty home directory (`6 passed, 0 failed`), most of it in placement.
