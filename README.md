@@ -76,4 +76,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 - Power grid: `route-4` failed M6.W.2 on 124 pads of its M5-to-M8 via stacks (1.19 um against 0.64 um) and IR drop (5.48% on VSS, 3.95% on VDD against 3%). `route-5`'s grid has 0.51 um pads, M8 straps across the bin tables and regfiles and denser M5 over them; a static estimate of our own puts its drop at 0.37 (VSS) and 0.61 (VDD) of the old grid's, which sign-off has not yet measured.
 - Clock tree: `route-4`'s clock-pin slew reaches 154.4 ps at TT on 215 pins against 60 ps, and two port registers of bank 1 are 83.5 ps from the mean arrival against 55.6 ps. `route-5`'s tree clones the clock gates by region, keeps leaves within 20 um and splits every tree net wider than 30 um; its worst clock net has 68.4 ps in placement estimates at SS (209.4 ps for `route-4`'s tree by the same measure). Three bank tap nets still exceed 60 ps there, because the taps' repeaters start from the channel registers and not from the gate's delay chain. The new tree is slower and less even: its free registers arrive from 456 to 607 ps, and the repair after it inserted 2,633 hold buffers.
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI took about 21 minutes on 7 cores on a clean clone of commit 9a1d5db with an empty home directory (`6 passed, 0 failed`), most of it in placement.
+- CI passed on a clean clone of commit f4cce05 with an empty home directory (`6 passed, 0 failed`), in about 32 minutes on one core beside detailed routing; on 7 cores it took about 21 minutes (commit 9a1d5db), most of it in placement.
