@@ -59,3 +59,104 @@ The repair after global routing now aims 50 ps beyond the setup limit (``BACKEND
    Global routing: ready for detailed routing
 
 The route converged without overflow (M2 56.3%, M4 52.6%, M6 44.1% used), with 868,761 um of wire against 854,199 um for ``route-2``, and 63,503 cells after repair. The judgement let detailed routing start at commit f4cce05.
+
+Placement trial with a fence
+----------------------------
+
+A trial of the next placement ran global placement alone on one thread from the pin-placed database of this run, with the crossbar's 524 flip-flops in a group fenced to x = 110 to 230 um (an exclusive region holding a group of the flip-flops; the same region without a group was ignored by the placer). The placer kept all 524 inside, but stacked them against the fence's east side (median x = 226 um, against 231 um unfenced), because the engines still pull them east. Moving the crossbar to the middle therefore needs the engines and the crossbar's select logic fenced with it, which no trial has tried.
+
+Detailed route and final database
+---------------------------------
+
+``make final`` at commit f4cce05 routed the global-route database in detail on 14 threads (cores 1 to 14) with the router stopped after 12 iterations, then added fill, wrote the final database and the GDS. The route took 2 hours 53 minutes with a peak of 27.3 GB, against 3 hours on 12 threads for ``route-4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Minutes on 14 threads
+   * - 0 (first pass)
+     - 42,869
+     - 16.6
+   * - 1
+     - 12,708
+     - 25.9
+   * - 2
+     - 11,866
+     - 22.7
+   * - 3
+     - 2,479
+     - 15.6
+   * - 4
+     - 1,320
+     - 8.7
+   * - 5
+     - 688
+     - 5.6
+   * - 6
+     - 509
+     - 5.8
+   * - 7
+     - 352
+     - 5.5
+   * - 8
+     - 222
+     - 5.9
+   * - 9
+     - 195
+     - 9.0
+   * - 10
+     - 73
+     - 6.5
+   * - 11
+     - 39
+     - 19.9
+   * - 12 (last)
+     - 33
+     - 21.8
+
+The 33 markers are 16 metal spacing (8 on M3, 5 on M6), 9 shorts (4 on M2), 5 cut spacing on V3 and V6 and 3 end-of-line keep-out on M4, against 43 after the same iterations in ``route-4``. The antenna check after routing found no violation. The route has 740,463 um of wire and 869,235 vias. The final stage again renamed nets that carry an instance's name, 809 of them, all from the buffer trees of ``flow/fanout.tcl``, which names its buffers and their nets from one prefix; the clock tree's nets no longer collide.
+
+.. code-block:: text
+
+   Cell type report:                       Count       Area
+     Macro                                    20   11973.19
+     Fill cell                             67891    5665.80
+     Buffer                                 3099     417.16
+     Clock buffer                           1005     169.30
+     Timing Repair Buffer                  13200    1261.62
+     Clock gate cell                         509     155.85
+     Sequential cell                       10486    3831.33
+
+Project checks on the final database
+------------------------------------
+
+``make -j3 clock_slew check_final picture_final`` ran on the final database while sign-off ran.
+
+- ``check_final`` passes: outline 4.03, pins on their edges, 16 chains of 655 to 656 flops from ``scan_in`` to ``scan_out``, 509 of 509 clock gate test enables on ``scan_en``, SLVT 0.7% (468 of 63,503 cells), no signal wire above M7, and 0.624 of the rows used with fill left out.
+- ``clock_slew`` fails at TT with 6 of 17,909 tree pins over 60 ps, worst 74.2 ps at the input of a split buffer, then 65.0 ps at a repeater and 60.2 to 62.0 ps at four bank macro taps. ``route-4``'s tree had 715 of 12,953 pins over, worst 214.9 ps. At SS the worst is 83.4 ps.
+- ``picture_final`` wrote ``runs/routed.png`` from this database.
+
+Sign-off run
+------------
+
+``signoff run signoff/enamel_tmu.toml -D variant=base --record`` on the final database and GDS printed ``SIGNOFF FAIL``: 21 checks passed; routing, lvs, slack and electrical failed under their pending rows; ir, drc and clocks failed because the pending rows written for ``route-4`` no longer matched. It ran for about 14 minutes beside the project's checks. ``runs/signoff.csv`` holds its figures.
+
+- IR drop passes: 2.05% on VSS and 2.79% on VDD (at most 3%), worst at ``u_bin_a``, against 5.48% and 3.95% in ``route-4``. Our own estimate had predicted about 2.0% and 2.4%.
+- DRC: M6.W.2 and the M4 markers are gone. Seven markers remain at one spot, (251.1, 28.6) um, where the router left a V6 cut-spacing and an M6 short between net ``gate_clone_net15692`` and a VSS via stack.
+- Clock-pin slew passes: 44.3 ps at TT at worst over the 10,486 register clock pins (``route-4``: 154.4 ps on 215 pins). The project's own check reads every tree pin and fails on 6 buffer and tap inputs, worst 74.2 ps.
+- Port skew fails: 87.2 ps at SS (limit 55.6 ps) on 19 of 569 port registers, 68.1 ps at TT on 9 and 56.7 ps at FF on 1, worst ``u_retire.slot_valid[13]`` at 667 ps against a mean of 580 ps. The slower, less even tree costs this (``route-4``: 83.5 ps on 2).
+- Slack: setup -6.2 ps at SS on 3 of 22,885 endpoints (-13.6 ps in all), engine 1's request phase to bank 1's access key (``route-4``: -72.6 ps on 256 endpoints). Output setup passes (+235.8 ps; ``scan_out[14]`` no longer fails), setup at TT +182.2 ps, hold +21.4 ps at SS and +4.1 ps at FF, scan shift setup +4.82 ns.
+- Electrical: slew over 0.32 ns on 210 pins at SS (84 at TT, 92 at FF), worst 0.441 ns at ``_50806_/B2``; capacitance passes.
+- Routing and LVS: the router's 33 markers by its count, 9 shorts by sign-off's, and 6 LVS shorts at the same places.
+- Power 127.1 mW on the workload at SS (``route-4``: 121.6 mW).
+
+signoff/pending was then rewritten for this run: the IR row and the M4 and M6.W.2 rows were removed, rows were added for the four rules at the router's marker, and every other row now gives ``route-5``'s figures. A sign-off run with the new rows was started before the records were written and had not ended when they were committed.
+
+Next
+----
+
+- Slack and electrical: 3 setup endpoints at -6.2 ps and 210 slew pins remain, which the ECO would repair if its router ran; the DRT-1231 stop needs its cause found. The failing pin's net is one that the final stage renames (``fanout15357`` to ``fanout15357_net0``, from ``flow/fanout.tcl``'s shared prefix), which is a lead not yet followed.
+- Clock tree: balance the free tree (its registers arrive from about 456 to 607 ps) to meet the port skew limit, and start the bank taps' repeaters from the gate's delay chain (six tree pins over 60 ps in the own check).
+- Routing: 33 markers after 12 iterations, around x = 204 to 207 um and 251 um; the placement that brings the crossbar and engines to the middle, fenced with their select logic, stays the lever.
