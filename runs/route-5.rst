@@ -152,7 +152,7 @@ Sign-off run
 - Routing and LVS: the router's 33 markers by its count, 9 shorts by sign-off's, and 6 LVS shorts at the same places.
 - Power 127.1 mW on the workload at SS (``route-4``: 121.6 mW).
 
-signoff/pending was then rewritten for this run: the IR row and the M4 and M6.W.2 rows were removed, rows were added for the four rules at the router's marker, and every other row now gives ``route-5``'s figures. A sign-off run with the new rows was started before the records were written and had not ended when they were committed.
+signoff/pending was then rewritten for this run: the IR row and the M4 and M6.W.2 rows were removed, rows were added for the four rules at the router's marker, and every other row now gives ``route-5``'s figures. The run repeated with the new rows (``--out build/signoff/full_open``) printed ``SIGNOFF OPEN``: 23 checks pass, and routing, drc, lvs, slack, clocks and electrical are open under their rows.
 
 Next
 ----

@@ -6,7 +6,7 @@ ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message head
 
 The picture shows the routed block (run `route-5`, `make picture_final`): the 16 bank macros in one row along the north edge, the bin tables in the middle of the south band and the completion-window regfiles at its east end, with the wires of M2 to M9 over them and the standard cells. `runs/placed.png` shows the placed block of run `place-4`.
 
-The block is **not signed off**. Run `route-5` (`runs/route-5.rst`) took the frozen netlist through a new power grid, new scan chains, a new clock tree and a 50 ps setup margin at global routing, through detailed routing (33 router markers after 12 iterations), fill and GDS. Its full sign-off run printed `SIGNOFF FAIL`: 21 checks pass; IR drop, the M6 width rule and the clock-pin slew now pass; routing, LVS (the router's shorts), slack (setup -6.2 ps on 3 endpoints), electrical (slew on 210 pins), DRC (7 markers at one router marker) and port skew fail. signoff/pending was rewritten for these misses after the run; a run with the new rows had not ended when this was written. The open items below say what is still missing.
+The block is **not signed off**. Run `route-5` (`runs/route-5.rst`) took the frozen netlist through a new power grid, new scan chains, a new clock tree and a 50 ps setup margin at global routing, through detailed routing (33 router markers after 12 iterations), fill and GDS. Its full sign-off run printed `SIGNOFF FAIL`: 21 checks pass; IR drop, the M6 width rule and the clock-pin slew now pass; routing, LVS (the router's shorts), slack (setup -6.2 ps on 3 endpoints), electrical (slew on 210 pins), DRC (7 markers at one router marker) and port skew fail. signoff/pending was rewritten for these misses after the run, and the run repeated with the new rows printed `SIGNOFF OPEN` (23 pass; open: routing, drc, lvs, slack, clocks, electrical). The open items below say what is still missing.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ The block is **not signed off**. Run `route-5` (`runs/route-5.rst`) took the fro
 | DRC and LVS | no class of error beyond a stock block's | DRC fails on 7 markers of 4 rules at one router marker (251.1, 28.6) um; M6.W.2 passes; LVS fails on the router's 6 shorts | f4cce05, `route-5` |
 | Scan chains | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on 16 chains of 655 and 656, both ends of each at the east edge; flush passed on `route-4`'s final netlist, not yet run on `route-5`'s | 4cf3063, `route-4`; f4cce05, `route-5` |
 | Testbench, coverage, mutants | signoff bars | 11 runs pass; lines 98.66%, branches 98.10%; mutants 96.7% and 95% (survivors 14 and 94, see runs/mutants-1.rst) | 4cf3063, `route-4` |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 pass; ir, drc and clocks failed on stale pending rows, routing, lvs, slack and electrical under theirs; signoff/pending rewritten afterwards | f4cce05, `route-5` |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 21 pass; ir, drc and clocks failed on stale pending rows, routing, lvs, slack and electrical under theirs; with signoff/pending rewritten, SIGNOFF OPEN (23 pass) | f4cce05, `route-5` |
 
 The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
 
