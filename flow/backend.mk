@@ -68,13 +68,16 @@ BACKEND_GRT_SETUP_PS ?= -40
 # SS, and the routed, extracted database of route-4 then missed setup by
 # 72.6 ps. The repair after global routing aims 50 ps beyond the setup
 # limit, since the ECO's router stops on DRT-1231 and cannot yet take the
-# last repair after routing. Hold keeps the clock tree stage's 10 ps: with
+# last repair after routing. route-6 met +41.8 ps at global routing with
+# that margin and then missed setup by 28.3 ps after routing and
+# extraction (the header queue's bin match lost 70 ps; route-5 lost 11 ps,
+# route-4 51 ps), so the margin is now 80 ps. Hold keeps the clock tree stage's 10 ps: with
 # 25 ps, 7,321 endpoints fell short and the repair would have taken over an
 # hour. Slew and capacitance are repaired 30% and 20% inside Liberty's
 # limits: route-5's repair after global routing fixed 24 slew violations,
 # and its routed, extracted database then had 210 pins over 0.32 ns at SS,
 # up to 0.441 ns (38% over), on long nets of the placement's buffer trees.
-BACKEND_GRT_MARGINS := SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=20
+BACKEND_GRT_MARGINS := SETUP_SLACK_MARGIN=80 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=20
 
 # Write a stage key from the content of its inputs, touching it only on a change
 define backend_key
