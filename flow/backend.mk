@@ -95,13 +95,14 @@ GRT_INPUTS = $(BACKEND_BUILD)/cts.odb $(addprefix $(BACKEND_ROOT)/flow/,route.tc
 ROUTE_INPUTS = $(BACKEND_BUILD)/grt.odb
 FINAL_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_ROOT)/flow/final_prepare.tcl
 ECO_INPUTS = $(BACKEND_BUILD)/final.odb $(BACKEND_ROOT)/constraints/func.sdc \
-  $(addprefix $(BACKEND_ROOT)/flow/,eco.tcl route.tcl)
+  $(addprefix $(BACKEND_ROOT)/flow/,eco.tcl eco_vt.tcl route.tcl)
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/eco
 
 # The database that sign-off and the project's own checks read
-# SIGNED_VARIANT is base for the routed database as the flow left it, and eco
-# once the timing ECO has repaired it.
-SIGNED_VARIANT ?= base
+# SIGNED_VARIANT is eco for the routed database after the timing ECO (by
+# default threshold-voltage swaps only, which keep every wire), and base for
+# the routed database as the flow left it.
+SIGNED_VARIANT ?= eco
 SIGNED_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/$(SIGNED_VARIANT)
 SIGNED_ODB = $(BACKEND_BUILD)/$(if $(filter eco,$(SIGNED_VARIANT)),eco,final).odb
 
@@ -188,9 +189,13 @@ $(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
 
 # Timing ECO on the routed database, with its own report and GDS
 # The ECO runs as a flow variant of its own, so that the routed database of the
-# base variant stays as it was.
+# base variant stays as it was. It swaps cells to their twins of another
+# threshold voltage, which need no routing (flow/eco_vt.tcl); with
+# TMU_ECO_ROUTE=1 it goes on to resize, buffer and route again where the swaps
+# were not enough.
 $(BACKEND_KEYS)/eco.key: $(BACKEND_BUILD)/final.odb FORCE
-	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS))
+	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS) \
+	  route=$(TMU_ECO_ROUTE))
 
 $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	@echo "Backend: timing ECO"
@@ -200,7 +205,8 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
-	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
+	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) FLOW_VARIANT=eco TMU_ECO_ROUTE=$(TMU_ECO_ROUTE) \
+	  run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds

@@ -52,6 +52,45 @@ proc instance_states { } {
   return $states
 }
 
+# First repair in place: threshold-voltage swaps that keep every wire
+# The margin of 10 ps covers the difference between this session's timing
+# and sign-off's, which read -28.3 ps alike on route-6's database.
+source [file join [file dirname [info script]] eco_vt.tcl]
+set tmu_vt_original [dict create]
+set tmu_vt_frozen [dict create]
+for { set round 1 } { $round <= 3 } { incr round } {
+  tmu_vt_setup 10 20 2
+  if { [tmu_vt_hold_undo] == 0 } { break }
+}
+tmu_vt_slew $report_dir/eco_slew.txt 3
+set swapped [dict size $tmu_vt_original]
+set vt_line [report_slack "after $swapped threshold-voltage swaps"]
+set slew_pins [llength [tmu_slew_violators $report_dir/eco_slew.txt]]
+puts "ECO: $slew_pins pins over the slew limit at SS"
+set met [expr {[worst_slack_ps max slow] >= 0 && [worst_slack_ps min slow] >= 0 \
+  && [worst_slack_ps min fast] >= 0 && $slew_pins == 0}]
+
+# The repair that moves cells and routes again runs only on request
+# Its router has stopped with DRT-1231 on every routed database so far (see
+# below), so by default the ECO ends with the swaps and leaves what they
+# could not repair to sign-off, which lists it.
+if { $met || ![info exists ::env(TMU_ECO_ROUTE)] || $::env(TMU_ECO_ROUTE) != 1 } {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  report_tns -digits 1
+  report_checks -path_delay max -digits 1
+  report_checks -path_delay min -digits 1
+  set file [open $report_dir/eco_summary.txt w]
+  puts $file $before
+  puts $file $vt_line
+  puts $file "$swapped cells swapped to a twin of another threshold voltage, no wire changed"
+  puts $file "$slew_pins pins over the slew limit at SS"
+  puts $file [expr {$met ? "setup, hold and slew met without routing" : "not met; the routed repair was not run"}]
+  close $file
+  puts "ECO: [expr {$met ? {met} : {not met}}] by $swapped swaps, no routing"
+  exit 0
+}
+
 # Repair setup and hold on the extracted wires
 # The routing layers and their adjustments are those of global routing.
 remove_fillers

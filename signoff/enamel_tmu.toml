@@ -4,9 +4,9 @@ design = "design.json"
 # a flat block of about 60,000 placed cells
 patience = 3
 
-# the flow variant signed off: base as routed, or eco after the timing ECO
+# the flow variant signed off: eco after the timing ECO (the default), or base as routed
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/synth.v"
