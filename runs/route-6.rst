@@ -172,6 +172,28 @@ ECO
 
 ``make eco`` ran the ECO stage on this run's final database with the flow of commit d12d9ce, whose ``flow/eco.tcl`` clears the standard cells' stored access points before routing again, on 14 threads. Its repair, timed on the final stage's extraction, found the 121 setup endpoints of sign-off (-28.3 ps) and met setup by resizing 22 cells (6 up, 16 to a faster Vt), added 30 hold buffers for its 10 ps margin and 1 buffer for 3 slew violations; 161 cells changed and 335 nets lost their wires. Pin access ran for every standard cell. The router passed its first pass (3,306 violations after it) and its second (1,690), the first time an ECO route has passed its first pass, and then stopped at 20% of its third pass with DRT-1231 on ``g_engine[0].u_engine.cpl_entry[84]$_DFF_P_/SI``, a scan input of a flop that the ECO had not touched. Clearing the stored access points therefore delays the stop but does not remove its cause, and no ECO database exists.
 
+In-place ECO
+------------
+
+``flow/eco.tcl`` of commit 065c877 first repairs in place: it swaps cells to their twins of another threshold voltage (``flow/eco_vt.tcl``), which have the same size, pins and obstructions on routing and cut layers, so that every wire and fill cell stays. Each pass takes the worst path into each endpoint below 10 ps at SS and swaps the two cells of its data part with the longest stage delays; swaps on failing hold paths at SS or FF are undone; the drivers of pins over the slew limit are swapped last. The stock ``repair_timing -sequence vt_swap`` had stopped with a segmentation fault on this database. The script ran on this run's final database and its final stage's extraction outside ``make`` (a work folder of its own, cores 0 to 5), followed by the flow's final report and GDS steps:
+
+.. code-block:: text
+
+   ECO: routed database, setup WNS -28.3 ps at SS, hold WNS 16.5 ps at SS and 2.6 ps at FF
+   Vt ECO: pass 1, 230 endpoints below 10 ps, 98 cells swapped, setup WNS -13.6 ps at SS
+   Vt ECO: pass 2, 74 endpoints below 10 ps, 34 cells swapped, setup WNS -7.0 ps at SS
+   Vt ECO: pass 3, 19 endpoints below 10 ps, 22 cells swapped, setup WNS -5.5 ps at SS
+   Vt ECO: pass 4, 5 endpoints below 10 ps, 6 cells swapped, setup WNS 7.1 ps at SS
+   Vt ECO: pass 5, 1 endpoints below 10 ps, 2 cells swapped, setup WNS 11.6 ps at SS
+   Vt ECO: slew pass 1, 3 drivers of pins over the limit, 3 swapped
+   Vt ECO: slew pass 2, 1 drivers of pins over the limit, 1 swapped
+   Vt ECO: slew pass 3, 0 drivers of pins over the limit, 0 swapped
+   ECO: after 166 threshold-voltage swaps, setup WNS 11.6 ps at SS, hold WNS 16.5 ps at SS and 2.6 ps at FF
+   ECO: 0 pins over the slew limit at SS
+   ECO: met by 166 swaps, no routing
+
+A full sign-off run on that database (``-D variant=eco``, not recorded) printed ``SIGNOFF FAIL`` with 23 checks passing: setup +11.6 ps at SS and hold +2.6 ps at FF, the same as the ECO's own figures, and no pin over a slew or capacitance limit, so slack and electrical failed only because their pending rows had nothing left to hold; record failed on the recorded setup figure (-28.3 ps); routing, drc and lvs stayed open on the router's markers, unchanged. ``scripts/bank_slack.tcl`` on the same database passed, worst +12.3 ps (request, bank 1). Power stayed at 128.2 mW.
+
 Next
 ----
 
