@@ -47,9 +47,9 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make bench-run` | Every testbench run outside signoff |
 | `make throughput` | The workload at 3 and 6 engines |
 | `make model` | The Murphi models and their failing variants (outside CI, about 8 minutes) |
-| `make final` | Scan stitching, clock tree (with its free leaves balanced to their mean arrival), scan chains regrouped by clock leaf, repair at SS and FF, global route with a 50 ps setup margin and slew and capacitance 30% and 20% inside their limits (judged before detailed routing), detailed route (at most 12 iterations, on 14 threads), fill, GDS into build/backend/ (`route-4` took about 4.5 hours, 3 of them in detailed routing on 12 threads) |
-| `make eco` | A timing ECO on the routed database, with its own report and GDS (flow variant `eco`); `SIGNED_VARIANT=eco` makes sign-off and the project's own checks read it. Its router stops with DRT-1231 (no access point for an untouched flop's scan input): twice on `route-4`'s database in its first pass, and on `route-6`'s, with the standard cells' pin access computed afresh, at 20% of its third pass, so no ECO database exists |
-| `make signoff` | `make final`, then `signoff run signoff/enamel_tmu.toml` on every check in both modes, the four-state reset simulation, the scan flush on the final netlist, the floorplan, chain and SLVT check on the final database with its own failure, the per-bank slack table, and the clock slew at every clock-tree pin with its own failure, with a count at the end |
+| `make final` | Scan stitching, clock tree (with its free leaves balanced to their mean arrival), scan chains regrouped by clock leaf, repair at SS and FF, global route with an 80 ps setup margin and slew and capacitance 30% and 20% inside their limits (judged before detailed routing), detailed route (at most 12 iterations, on 14 threads), fill, GDS into build/backend/ (`route-4` took about 4.5 hours, 3 of them in detailed routing on 12 threads) |
+| `make eco` | The timing ECO on the final database, with its own report and GDS (flow variant `eco`), which sign-off and the project's own checks read by default (`SIGNED_VARIANT=base` reads the database as routed). It swaps cells on failing setup paths, and the drivers of pins over the slew limit, to their twins of another threshold voltage, which keep every wire (`flow/eco_vt.tcl`), and undoes swaps on failing hold paths. With `TMU_ECO_ROUTE=1` it goes on, where the swaps were not enough, to resize, buffer and route again; that router has stopped with DRT-1231 (no access point for an untouched flop's scan input) on every database so far |
+| `make signoff` | `make final` and `make eco`, then `signoff run signoff/enamel_tmu.toml` on every check in both modes, the four-state reset simulation, the scan flush on the final netlist, the floorplan, chain and SLVT check on the final database with its own failure, the per-bank slack table, and the clock slew at every clock-tree pin with its own failure, with a count at the end |
 | `make clock_slew` | The slew at every clock-tree pin of the final layout at SS, TT and FF in both modes; fails on any pin over 60 ps at TT (`clock_slew_fails` runs it with a limit of 10 ps, where it must fail; run by hand on `route-4`'s database, the script failed at 60 and 10 ps and passed at 300 ps) |
 | `make picture_final` | The layout picture of the final database, runs/routed.png |
 | `make views` | The hand-off views from the final database into build/views/: GDS, abstract LEF, netlist, SPEF and a Liberty model at SS and FF, SDC (`make views_check` holds their ports to the database) |
