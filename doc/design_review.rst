@@ -66,25 +66,25 @@ Before design work the plan was reviewed by working concrete cases through it an
      - Minor
      - The plan uses 250 um, and keeps three spare hop cycles for one more register on each long leg.
      - The per-bank slack table from the signed-off database
-     - Run on the routed database of ``route-4``, which is not signed off: bank 0's request leg misses by 72.6 ps at SS, and banks 1 to 7 meet with 34.8 ps or more. Open
+     - Run on the database of ``route-7`` after its in-place ECO, which is not signed off: every bank's request and return legs meet at SS, worst +14.0 ps on bank 0's request (``route-4``: -72.6 ps). Open until the database is signed off
    * - R10
      - The macros' early clock offset is built from tree buffers. It is about 50 ps at SS and about 28 ps at FF, while the macros' typical-only hold of 50 ps does not shrink, which leaves little hold margin at the macro inputs at FF.
      - Minor
      - The specification states the offset at both corners, and macro input hold is checked at FF.
      - Hold at FF in the full signoff run
-     - Run in ``route-4``: hold misses by 19.7 ps at FF on 94 endpoints, the write data inputs of the bank macros, before any ECO. Open
+     - The full sign-off run of ``route-7`` passes hold at FF with +1.2 ps, worst at a completion-window regfile's write data; the bank macros' inputs meet with +6.0 ps or more (``route-4`` missed by 19.7 ps at FF on 94 of them)
    * - R11
      - The plan said that every input is registered at the boundary, and then steered the completion output register from ``cpl_ready`` within the cycle.
      - Minor
      - ``cpl_ready`` is named as the one exception, with 576 ps left inside the block, and the completion-queue writer drives it from a flip-flop.
      - The port budgets in the signoff timing check
-     - The full run of ``route-4`` timed every port budget. Its output setup misses only at ``scan_out[14]`` and one more scan output, and the ``cpl_ready`` path was not picked out of its reports. Open
+     - The full run of ``route-7`` timed every port budget: every output meets setup at SS (worst ``cmd_ready``, +243.9 ps), and the ``cpl_ready`` paths into the completion skid's clock gate enables meet with +94.4 ps at SS
    * - R12
      - The plan stood the two regfiles at the south edge of the middle, where they block M1 to M4 over 33.6 of the band's 42 um. About 1,800 nets cross x = 195 um east to west, counted from the placed netlist, nearly all of them bank buses. Past the regfiles they had 8 um of band or M6, and the global route of run ``route-1`` overflowed by 23,603 at placement and did not converge after the clock tree.
      - Serious
      - The regfiles stand at the south edge under the east end of the row, where only bank 7's buses pass. Global routing reserves less of the horizontal layers (0.10 on M4 and M6, 0.15 elsewhere), because the vertical layers stay below a quarter used.
      - Global route of the rebuilt floorplan with no overflow, then a clean detailed route
-     - Global route of ``route-2`` (commit ce052d5) has no overflow. Detailed route not clean: 43 markers after 12 iterations in ``route-4`` (3 hours on 12 threads), 2 after 30 in ``route-2``'s reports, all between x = 160 and 310 um. Open
+     - Global route of ``route-2`` (commit ce052d5) and every later run has no overflow. Detailed route not clean: 138 markers after 13 passes in ``route-7`` (3 hours on 14 threads), 45 in ``route-6``, 2 after 30 in ``route-2``'s reports, all between x = 160 and 310 um. Open
    * - C1
      - Every unreserved free entry is within the post reserve, and a header arrives that matches a stored post. Under the first rule it waited at its queue head for entries that only a miss needs, for ever if no post arrived and nothing was freed.
      - Serious
