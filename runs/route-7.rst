@@ -37,7 +37,14 @@ The repair's own table ended at +77.3 ps against its 80 ps aim, but the judge, w
 Detailed route and final database
 ---------------------------------
 
-The router stopped after its 13 passes (iterations 0 to 12) with 138 markers, against 45 in ``route-6``, in 3 hours 1 minute on 14 threads. It converged more slowly from the start: 49,404 violations after the first pass (``route-6``: 42,688), 1,033 after the ninth (413), 196 after the twelfth (45 at the end of ``route-6``). All 138 markers lie in the south band at x = 160 to 260 um, 102 of them at x = 200 to 240 um, where ``route-6``'s were too: 60 metal spacing, 36 end-of-line keep-out, 29 shorts, 10 end-of-line spacing and 3 cut markers. The hold buffers in that area fell with the regroup, so they were not what crowded it; which of the three changes made the route worse was not isolated. No antenna violation.
+The router stopped after its 13 passes (iterations 0 to 12) with 138 markers, against 45 in ``route-6``, in 3 hours 1 minute on 14 threads. It converged more slowly from the start: 49,404 violations after the first pass (``route-6``: 42,688), 1,033 after the ninth (413), 196 after the twelfth (45 at the end of ``route-6``). All 138 markers lie in the south band at x = 160 to 260 um, 102 of them at x = 200 to 240 um, where ``route-6``'s were too: 60 metal spacing, 36 end-of-line keep-out, 29 shorts, 10 end-of-line spacing and 3 cut markers. ``scripts/hotspot_count.tcl`` counted the window at x = 200 to 240 um below y = 42 um in this run's ECO database and in ``route-6``'s (after its in-place ECO):
+
+.. code-block:: text
+
+   HOT r6eco: 6411 cells (1017 um2, 0.61 of 1680 um2), 35321 pins, 940 hold, 611 placement buffers, 390 clock cells, 1132 scan flops; scan link HPWL 58.3 mm, 11.4 mm touching the window
+   HOT r7eco: 6070 cells (985 um2, 0.59 of 1680 um2), 33957 pins, 572 hold, 611 placement buffers, 402 clock cells, 1132 scan flops; scan link HPWL 82.5 mm, 16.7 mm touching the window
+
+The window lost 341 cells and 1,364 pins, 368 of the cells hold buffers: most of the 5,867 hold buffers that the regroup saved lay elsewhere. The scan links that touch the window grew from 11.4 to 16.7 mm of half-perimeter (58.3 to 82.5 mm over the die), since the regrouped chains jump between leaves' clusters. Fewer cells and more chain wire crossing the window fits a route that got worse; that the chain wire is the cause was not tested. No antenna violation.
 
 ECO
 ---
@@ -99,6 +106,6 @@ Project checks
 Next
 ----
 
-- The route: ``route-7`` kept fewer hold buffers in the hotspot and still routed worse than ``route-6``. Count the cells, pins and the regrouped chain wires at x = 200 to 240 um in both databases, and judge the next change at global routing by that area's congestion, not by the hold buffers.
+- The route: ``route-7`` kept fewer cells in the hotspot and still routed worse than ``route-6``, with 5.3 mm more scan-link wire touching it. Keep the regroup within a chain's own neighbourhood (regroup only where it does not lengthen the link, or restitch by location inside each leaf's cluster), and judge the next change at global routing by the congestion at x = 200 to 240 um.
 - Port skew and clock-pin slew: both passed with ``route-6``'s 40 um balance span and fail with 30 um. Go back to 40 um unless the slew of the balance repeaters' nets can be held another way.
 - Slew on long nets after routing: the ECO's swaps leave 43 pins. Either the routed ECO's DRT-1231 is solved, or the repair at global routing keeps more slew margin on long nets.
