@@ -68,7 +68,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items
 
-- Routing: `route-7`'s detailed route stops after 13 passes with 138 markers, all in the south band at x = 160 to 260 um, 102 of them at x = 200 to 240 um, where the crossbar and the engines sit with their clock gates' delay chains (`route-6`: 45 markers at the same place; `route-5`: 33; `route-4`: 43). The regroup of the scan chains by clock leaf took the hold buffers from 7,176 to 1,309, yet the route got worse, so hold buffers were not what crowded the area; which of `route-7`'s three changes (the regroup with its longer chain wires, the 30 um balance span, the 80 ps setup margin at global routing) cost the route has not been isolated. The placement that brings the crossbar and engines to the middle of the bank row, fenced with their select logic, stays the other lever (`runs/route-4.rst`, `runs/route-7.rst`).
+- Routing: `route-7`'s detailed route stops after 13 passes with 138 markers, all in the south band at x = 160 to 260 um, 102 of them at x = 200 to 240 um, where the crossbar and the engines sit with their clock gates' delay chains (`route-6`: 45 markers at the same place; `route-5`: 33; `route-4`: 43). The regroup of the scan chains by clock leaf took the hold buffers from 7,176 to 1,309, yet the route got worse, so hold buffers were not what crowded the area. In the window at x = 200 to 240 um the routed database holds 341 fewer cells than `route-6`'s but 5.3 mm more scan-link wire (`scripts/hotspot_count.tcl`); which of `route-7`'s three changes (the regroup with its longer chain wires, the 30 um balance span, the 80 ps setup margin at global routing) cost the route has not been isolated. The placement that brings the crossbar and engines to the middle of the bank row, fenced with their select logic, stays the other lever (`runs/route-4.rst`, `runs/route-7.rst`).
 - The dispatch cluster sits at the west edge because one reset net of 211 loads, held whole from the resizer during global placement, ties it to the reset flip-flops beside the west banks. A placement trial that leaves the held reset nets out of the placer's wire model moved it 120 um east and gave the dispatch loop +82 ps after placement, but did not relieve the congestion. It is not in the flow yet (`runs/route-4.rst`).
 - Timing after routing: the ECO's threshold-voltage swaps met setup on `route-7` (+10.1 ps at SS after 17 swaps; the route had lost 55 ps against the global route's estimate) and on `route-6` (+11.6 ps after 166 swaps). They cannot repair slew on long nets whose drivers are already of the fastest kind: `route-7` keeps 43 pins over 0.32 ns at SS, worst 0.489 ns on a 184 um net from a `BUFx3`. The ECO's routed repair, which would resize or buffer them, runs only with `TMU_ECO_ROUTE=1`, since its router has stopped with DRT-1231 (no access point for an untouched flop's scan input) on every database so far.
 - Power grid: passes IR (2.05% VSS, 2.79% VDD).
