@@ -75,4 +75,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 - Clock tree: `route-7` fails port skew at SS (69.5 ps against 55.6, 3 registers of `u_retire.slot_valid` at the east edge) and clock-pin slew at TT (69.0 ps on 2 pins); `route-6`, whose balance reached 40 um, passed both (35.1 ps, 48.2 ps). The project's own slew check fails on 9 tree pins, worst 92.1 ps at `clock_split15703/A`, a leaf that the balance moves, as in `route-6` (81.8 ps): the 30 um span did not cure it.
 - DRC and LVS: the 18 DRC markers and the 24 LVS shorts lie at the router's markers.
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI passed on a clean clone of commit 845dd6d with an empty home directory (`6 passed, 0 failed`), in about 26 minutes on one core beside the detailed route; on 7 cores it took about 21 minutes (commit 9a1d5db), most of it in placement.
+- CI passed on clean clones of commits 9d6f103 and 595ad9a with an empty home directory (`6 passed, 0 failed` each), in about 17 minutes each on 7 cores, the two side by side; on one core it took about 26 minutes (commit 845dd6d), most of it in placement.
