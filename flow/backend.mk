@@ -49,6 +49,12 @@ BACKEND_SETTINGS += TMU_GATE_REGION=30
 # A free leaf whose registers arrive more than this from the free registers'
 # mean (ps) moves to an earlier or later tree net (flow/cts.tcl)
 BACKEND_SETTINGS += TMU_LEAF_BALANCE_PS=30
+# Scan chains are regrouped by clock leaf after the tree only with 1
+# (flow/scan_regroup.tcl). route-7 did so: hold buffers fell from 7,176 to
+# 1,309, but the chains' wire grew from 21.9 to 40.8 mm, and the detailed
+# route left 138 markers in the hotspot against route-6's 45. Off until the
+# regroup keeps each chain's links within its neighbourhood.
+BACKEND_SETTINGS += TMU_SCAN_REGROUP=0
 
 # Repair margins for both corners
 # Hold keeps 10 ps over the SDC's uncertainty, because sign-off extracts afresh.
@@ -71,13 +77,16 @@ BACKEND_GRT_SETUP_PS ?= -40
 # last repair after routing. route-6 met +41.8 ps at global routing with
 # that margin and then missed setup by 28.3 ps after routing and
 # extraction (the header queue's bin match lost 70 ps; route-5 lost 11 ps,
-# route-4 51 ps), so the margin is now 80 ps. Hold keeps the clock tree stage's 10 ps: with
+# route-4 51 ps), so route-7 took 80 ps. It met +40.4 ps at global routing,
+# no more than route-6's +41.8 ps, and then -14.4 ps after routing, and the
+# ECO's threshold-voltage swaps took both routed databases to +10 ps or more,
+# so the margin is back at 50 ps. Hold keeps the clock tree stage's 10 ps: with
 # 25 ps, 7,321 endpoints fell short and the repair would have taken over an
 # hour. Slew and capacitance are repaired 30% and 20% inside Liberty's
 # limits: route-5's repair after global routing fixed 24 slew violations,
 # and its routed, extracted database then had 210 pins over 0.32 ns at SS,
 # up to 0.441 ns (38% over), on long nets of the placement's buffer trees.
-BACKEND_GRT_MARGINS := SETUP_SLACK_MARGIN=80 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=20
+BACKEND_GRT_MARGINS := SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=20
 
 # Write a stage key from the content of its inputs, touching it only on a change
 define backend_key

@@ -429,13 +429,16 @@ if { $target > $::stage_delay / 2 } {
 # every corner. A leaf whose registers arrive more than TMU_LEAF_BALANCE_PS
 # from the free registers' mean moves to the tree net that brings them
 # nearest to it. The first pass may reach a net up to 100 um away through
-# repeaters 30 um apart, taken at 20 ps each; two more passes measure again
-# and move leaves within 30 um only. In route-6 the passes used 40 um, and
-# on the routed tree a leaf 31 um past a balance repeater reached 81.8 ps of
-# clock slew at TT and a net that took two leaves on its far side 61.5 ps.
+# repeaters 40 um apart, taken at 20 ps each; two more passes measure again
+# and move leaves within 40 um only. In route-6, on the routed tree a leaf
+# 31 um past a balance repeater reached 81.8 ps of clock slew at TT and a
+# net that took two leaves on its far side 61.5 ps.
 # With 30 um, a trial of the stage on route-6's database left 136 free
 # registers beyond 30 ps of their mean (166 with 40 um) and its worst clock
-# net at 57.2 ps at SS in placement estimates (59.4 ps).
+# net at 57.2 ps at SS in placement estimates (59.4 ps). Routed, route-7
+# (30 um) then missed port skew (69.5 ps at SS) and clock-pin slew (69.0 ps at
+# TT) where route-6 (40 um) had met both (35.1 ps and 48.2 ps), so the span
+# is 40 um again.
 # Free tree leaves: each net that drives registers, with its driver and their clock pins
 proc free_leaf_nets { root } {
   set leaves {}
@@ -540,7 +543,7 @@ proc balance_leaves { root target span threshold reach repeater_ps } {
 }
 
 set balance_threshold $::env(TMU_LEAF_BALANCE_PS)
-set balance_span $split_span
+set balance_span [expr {round(40.0 * $dbu)}]
 for { set pass 1 } { $pass <= 3 } { incr pass } {
   set reach [expr {$pass == 1 ? round(100.0 * $dbu) : 0}]
   lassign [balance_leaves $root $free_mean $balance_span $balance_threshold $reach 20.0] leaf_total moves

@@ -15,8 +15,10 @@ set_propagated_clock [all_clocks]
 # paths into every scan flop and clock gate are not real.
 set_false_path -setup -from [get_ports scan_en]
 
-# Regroup the scan chains by clock leaf before hold repair
-source [file join [file dirname [file normalize [info script]]] scan_regroup.tcl]
+# Regroup the scan chains by clock leaf before hold repair, when asked to
+if { $::env(TMU_SCAN_REGROUP) == 1 } {
+  source [file join [file dirname [file normalize [info script]]] scan_regroup.tcl]
+}
 
 # Repair slew, setup and hold at SS and FF, then legalize
 estimate_parasitics -placement
