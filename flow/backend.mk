@@ -102,7 +102,9 @@ CTS_INPUTS = $(BACKEND_BUILD)/scan.odb $(BACKEND_ROOT)/constraints/func.sdc \
   $(addprefix $(BACKEND_ROOT)/flow/,cts_prepare.tcl cts.tcl cts_repair.tcl scan_regroup.tcl)
 GRT_INPUTS = $(BACKEND_BUILD)/cts.odb $(addprefix $(BACKEND_ROOT)/flow/,route.tcl route_judge.tcl)
 ROUTE_INPUTS = $(BACKEND_BUILD)/grt.odb
-FINAL_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_ROOT)/flow/final_prepare.tcl
+CLEAN_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_BUILD)/route_drc.rpt \
+  $(addprefix $(BACKEND_ROOT)/flow/,clean.tcl eco_clean.tcl route.tcl)
+FINAL_INPUTS = $(BACKEND_BUILD)/clean.odb $(BACKEND_ROOT)/flow/final_prepare.tcl
 ECO_INPUTS = $(BACKEND_BUILD)/final.odb $(BACKEND_ROOT)/constraints/func.sdc \
   $(addprefix $(BACKEND_ROOT)/flow/,eco.tcl eco_vt.tcl route.tcl)
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/eco
@@ -115,7 +117,7 @@ SIGNED_VARIANT ?= eco
 SIGNED_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/$(SIGNED_VARIANT)
 SIGNED_ODB = $(BACKEND_BUILD)/$(if $(filter eco,$(SIGNED_VARIANT)),eco,final).odb
 
-.PHONY: scan cts grt route final eco scan_flush scan_flush_fails scan_flush_final bank_slack clock_slew clock_slew_fails \
+.PHONY: scan cts grt route clean final eco scan_flush scan_flush_fails scan_flush_final bank_slack clock_slew clock_slew_fails \
   bank_slack_fails backend_clean FORCE
 FORCE:
 
@@ -123,6 +125,7 @@ scan: $(BACKEND_BUILD)/scan.odb
 cts: $(BACKEND_BUILD)/cts.odb
 grt: $(BACKEND_BUILD)/grt.odb
 route: $(BACKEND_BUILD)/route.odb
+clean: $(BACKEND_BUILD)/clean.odb
 final: $(BACKEND_BUILD)/final.odb
 eco: $(BACKEND_BUILD)/eco.odb
 
@@ -171,9 +174,8 @@ $(BACKEND_BUILD)/grt.odb: $(BACKEND_KEYS)/grt.key
 # iteration 12, about 3.8 hours from the global route, then 25 after 16, 19
 # after 25 and 2 after 30, at 6 to 13 minutes an iteration. The last 18
 # iterations would take about 2.5 hours more for those 41 markers, which does
-# not fit a session beside fill, GDS and sign-off. What is left goes on to fill
-# and sign-off, where the routing check lists it, and the ECO stage routes
-# those nets again.
+# not fit a session beside fill, GDS and sign-off. What is left goes to the
+# marker repair stage below, and what that leaves to sign-off's routing check.
 BACKEND_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=12
 
 $(BACKEND_KEYS)/route.key: $(BACKEND_BUILD)/grt.odb FORCE
@@ -185,8 +187,32 @@ $(BACKEND_BUILD)/route.odb: $(BACKEND_KEYS)/route.key
 	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(BACKEND_RESULTS)/5_route.odb $@
 
+# The detailed route's marker report, kept beside its database
+$(BACKEND_BUILD)/route_drc.rpt: $(BACKEND_BUILD)/route.odb
+	cp $(BACKEND_WORK)/reports/asap7/enamel_tmu/base/5_route_drc.rpt $@
+
+# Router marker repair
+# The nets at each marker the detailed route left, and those of every cell
+# within the margin (um) of one, lose their wires and are routed again with
+# the rest of the routed block held (flow/clean.tcl). The final stage reads
+# its database.
+BACKEND_CLEAN_SETTINGS := TMU_CLEAN_MARGIN=0.5 TMU_DRC_REPORT=$(BACKEND_BUILD)/route_drc.rpt
+
+$(BACKEND_KEYS)/clean.key: $(BACKEND_BUILD)/route.odb $(BACKEND_BUILD)/route_drc.rpt FORCE
+	$(call backend_key,clean,$(CLEAN_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) $(BACKEND_CLEAN_SETTINGS) \
+	  threads=$(BACKEND_ROUTE_THREADS))
+
+$(BACKEND_BUILD)/clean.odb: $(BACKEND_KEYS)/clean.key
+	@echo "Backend: router marker repair"
+	rm -f $@
+	cp $(BACKEND_BUILD)/route.odb $(BACKEND_RESULTS)/5_clean_input.odb
+	cp $(BACKEND_RESULTS)/5_route.sdc $(BACKEND_RESULTS)/5_clean_input.sdc
+	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) $(BACKEND_CLEAN_SETTINGS) \
+	  run RUN_SCRIPT=$(BACKEND_ROOT)/flow/clean.tcl RUN_LOG_NAME_STEM=5_4_clean
+	cp $(BACKEND_RESULTS)/5_route.odb $@
+
 # Final database, report and GDS
-$(BACKEND_KEYS)/final.key: $(BACKEND_BUILD)/route.odb FORCE
+$(BACKEND_KEYS)/final.key: $(BACKEND_BUILD)/clean.odb FORCE
 	$(call backend_key,final,$(FINAL_INPUTS),$(BACKEND_SETTINGS))
 
 $(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
@@ -277,4 +303,4 @@ bank_slack_fails: $(BACKEND_BUILD)/scan.odb
 
 backend_clean:
 	rm -rf $(BACKEND_WORK) $(BACKEND_KEYS) $(BACKEND_REPORTS) \
-	  $(addprefix $(BACKEND_BUILD)/,scan.odb scan.v cts.odb grt.odb route.odb final.odb)
+	  $(addprefix $(BACKEND_BUILD)/,scan.odb scan.v cts.odb grt.odb route.odb route_drc.rpt clean.odb final.odb)
