@@ -196,7 +196,11 @@ $(BACKEND_BUILD)/route_drc.rpt: $(BACKEND_BUILD)/route.odb
 # within the margin (um) of one, lose their wires and are routed again with
 # the rest of the routed block held (flow/clean.tcl). The final stage reads
 # its database.
-BACKEND_CLEAN_SETTINGS := TMU_CLEAN_MARGIN=0.5 TMU_DRC_REPORT=$(BACKEND_BUILD)/route_drc.rpt
+# The router stops after TMU_CLEAN_END_ITERATION iterations here. With
+# TMU_CLEAN_ROUTE=0 the stage passes the routed database through unchanged.
+TMU_CLEAN_ROUTE ?= 1
+BACKEND_CLEAN_SETTINGS := TMU_CLEAN_ROUTE=$(TMU_CLEAN_ROUTE) TMU_CLEAN_MARGIN=0.5 TMU_CLEAN_END_ITERATION=8 \
+  TMU_DRC_REPORT=$(BACKEND_BUILD)/route_drc.rpt
 
 $(BACKEND_KEYS)/clean.key: $(BACKEND_BUILD)/route.odb $(BACKEND_BUILD)/route_drc.rpt FORCE
 	$(call backend_key,clean,$(CLEAN_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) $(BACKEND_CLEAN_SETTINGS) \

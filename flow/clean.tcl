@@ -12,8 +12,8 @@ set report_dir $::env(TMU_REPORT_DIR)
 set markers [tmu_read_markers $::env(TMU_DRC_REPORT)]
 set summary [open $report_dir/clean_summary.txt w]
 puts $summary "[llength $markers] router markers in the detailed route's report"
-if { [llength $markers] == 0 } {
-  puts $summary "nothing routed again"
+if { [llength $markers] == 0 || $::env(TMU_CLEAN_ROUTE) != 1 } {
+  puts $summary [expr {[llength $markers] == 0 ? "nothing routed again" : "repair not run (TMU_CLEAN_ROUTE=0)"}]
   close $summary
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -29,7 +29,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set nets [tmu_marker_nets $markers $::env(TMU_CLEAN_MARGIN) 40]
 
 set route_args [list -output_drc $report_dir/clean_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $::env(TMU_CLEAN_END_ITERATION) -verbose 1]
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set start [clock seconds]
 set restarts [tmu_reroute $nets $route_args $log 6]
