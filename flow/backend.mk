@@ -197,8 +197,14 @@ $(BACKEND_BUILD)/route_drc.rpt: $(BACKEND_BUILD)/route.odb
 # the rest of the routed block held (flow/clean.tcl). The final stage reads
 # its database.
 # The router stops after TMU_CLEAN_END_ITERATION iterations here. With
-# TMU_CLEAN_ROUTE=0 the stage passes the routed database through unchanged.
-TMU_CLEAN_ROUTE ?= 1
+# TMU_CLEAN_ROUTE=0 the stage passes the routed database through unchanged,
+# and that is the default: on route-8's 45 markers the repair took 449 nets
+# off, and the router, in a session of its own, recomputed pin access for the
+# block and left 9,155 violations after its first pass and 3,835 after its
+# second, then stopped with DRT-1231 on the scan input of a flop it had not
+# been asked to route (the pin of route-6's ECO stop). The stage took that
+# net off as well and started again, and was stopped by hand for time.
+TMU_CLEAN_ROUTE ?= 0
 BACKEND_CLEAN_SETTINGS := TMU_CLEAN_ROUTE=$(TMU_CLEAN_ROUTE) TMU_CLEAN_MARGIN=0.5 TMU_CLEAN_END_ITERATION=8 \
   TMU_DRC_REPORT=$(BACKEND_BUILD)/route_drc.rpt
 
