@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO.
+Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO. ``route-8`` ran ``route-6``'s flow again, which rebuilt ``route-6``'s databases figure for figure, tried the marker repair stage and signed off the database of the in-place ECO.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +129,18 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - 138 router markers; 18 DRC markers of 3 rules
      - 61,222 cells routed
      - :doc:`route-7`
+   * - ``route-8``
+     - a0b2460 (clock tree and after, from ``route-5``'s scan database; ``route-6``'s flow again); marker repair 9840449 and f430e5d, off since 7b962c6; ECO 065c877
+     - Detailed route (13 passes), marker repair (stopped), fill, GDS, in-place ECO, full sign-off run
+     - +11.6 at sign-off after the ECO (-28.3 before it, +41.8 at global route)
+     - 0.0 at sign-off
+     - +16.5 at SS, +2.6 at FF (sign-off)
+     - 0
+     - 45 router markers; 8 DRC markers of 2 rules; 7 LVS shorts
+     - 64,032 cells routed
+     - :doc:`route-8`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-7``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-7``.
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-8``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-8``.
 
 Other records:
 
