@@ -45,7 +45,7 @@ Marker repair
 
 On this run's 45 markers the stage took the wires off 449 nets. The router, in a session of its own, computed pin access again, and left 9,155 violations after its first pass and 3,835 after its second. It then stopped with ``[ERROR DRT-1231] Pin g_engine\[0\].u_engine.cpl_entry\[84\]$_DFF_P_/SI does not have access point``, the pin on which ``route-6``'s routed ECO had stopped (``runs/route-6.rst``). The stage caught the stop, took that pin's net ``_04185_`` off as well and started again; it was stopped by hand 31 minutes after it began, since its passes were not coming down towards 45 in the time left. The stage is off by default since commit 7b962c6 (``TMU_CLEAN_ROUTE=0``) and passed the routed database through to the final stage. A test of the stage beside this run's detailed route, on ``route-7``'s database with 6 threads, was stopped by its memory guard at 20% of its first pass and gave no figure.
 
-The repair's router must keep the first route's pin access, which the ``gcd`` trial suggests it does only in the session of the first route. The next step is to run the same procedures inside the detailed route stage, after its last pass.
+The repair's router must keep the first route's pin access, which it does only in the session of the first route. The same procedures were then tried at the end of the detailed route stage, in the router's own session (a hook after its last pass), on ``gcd`` routed with 2 passes, which left 9 markers: two rounds each took 100 nets off and routed them in 4 passes (75, 12, 14 and 9 violations), and each ended with 9 markers, while ``gcd``'s plain route clears its markers in its fourth pass. Routing the nets again restarts the router's pass schedule, whose first passes do not clear what the later ones would. The hook was not put into the flow.
 
 Final database and in-place ECO
 -------------------------------
@@ -88,5 +88,5 @@ What this run settles and what it leaves
 ----------------------------------------
 
 - The flow at HEAD rebuilds ``route-6``'s databases exactly, so the figures of ``route-6``'s hand-run ECO are now those of ``make eco`` and of a recorded sign-off run: slack, clocks and electrical pass, and routing, drc and lvs stay open at the router's 45 markers.
-- The marker repair in a router session of its own does not converge here: the router computes pin access again for the whole block, and 449 nets routed again made 9,155 violations. The next trial runs the same procedures at the end of the detailed route stage, in the router's own session, which on ``gcd`` left every other net's wires as they were; it needs a detailed route of 2.5 hours, which did not fit after this run.
+- The marker repair in a router session of its own does not converge here: the router computes pin access again for the whole block, and 449 nets routed again made 9,155 violations. In the router's own session, on ``gcd``, it kept every other net's wires but did not clear markers that the route's own later passes clear. What is left for the markers is the route's later passes (``route-2``'s reports: 43 markers after 12 iterations, 2 after 30, at 6 to 13 minutes an iteration on 8 threads) or less crowding at x = 200 to 240 um: the crossbar and engines placed in the middle of the bank row, or fewer supply via stacks from M5 to M8 in the south band, where the M6 markers lie.
 - The own clock slew check's two pins need a change to the leaf balance, which is also what keeps port skew within its limit; ``route-7``'s 30 um span for every leaf missed port skew, so the repeater that feeds ``clock_split15703`` needs another stage or a larger cell of its own instead.
