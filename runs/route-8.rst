@@ -84,9 +84,15 @@ Sign-off
 
 The project's own checks (``make -j4 xcheck scan_flush_final check_final check_final_fails bank_slack clock_slew clock_slew_fails picture_final``, beside the first sign-off run): the four-state reset simulation, the scan flush on the final netlist (16 chains of 655 and 656), the floorplan, chain and SLVT check (0.7%) with its own failure, and the bank slack table (worst +12.3 ps on bank 1's request, +21.5 ps on bank 3's return) pass. ``clock_slew`` fails at TT on 2 of 18,725 tree pins, as in ``route-6``: 81.8 ps at ``clock_split15703/A`` and 61.5 ps at ``clock_repeater15629/A``; at SS the worst is 89.7 ps. ``clock_slew_fails`` fails at 10 ps, as it must. ``runs/routed.png`` is this run's picture.
 
+What the markers touch
+----------------------
+
+``scripts/marker_nets.tcl``, run by hand on the routed database before fill (``build/backend/route.odb``) with the route's marker report, read the nets that each of the 45 markers names and printed ``17 of 45 markers name a clock net with a non-default rule; 480 of 3912 clock nets carry one``; given a report with a malformed line it stops with an error. 17 markers name one of 11 clock nets, the outputs of clock gate clones of the crossbar's return gates, the engines' job and request gates and one bank access gate, and ``g_engine[3]``'s previous-clock gate: 8 M4 and 4 M3 spacing markers, 1 each on M2 and M5, 2 shorts and 1 cut marker. Each of those nets carries a non-default rule of the clock tree builder (``CTS_NDR_n``, one per net) that doubles the spacing on every layer (M4: width 24 nm, spacing 48 nm); 480 of the block's 3,912 clock nets carry one. Most of the other marker nets are driven by the placement's repair buffers (``place*``), 13 to 26 pins each, and by the bank response registers. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only.
+
 What this run settles and what it leaves
 ----------------------------------------
 
 - The flow at HEAD rebuilds ``route-6``'s databases exactly, so the figures of ``route-6``'s hand-run ECO are now those of ``make eco`` and of a recorded sign-off run: slack, clocks and electrical pass, and routing, drc and lvs stay open at the router's 45 markers.
 - The marker repair in a router session of its own does not converge here: the router computes pin access again for the whole block, and 449 nets routed again made 9,155 violations. In the router's own session, on ``gcd``, it kept every other net's wires but did not clear markers that the route's own later passes clear. What is left for the markers is the route's later passes (``route-2``'s reports: 43 markers after 12 iterations, 2 after 30, at 6 to 13 minutes an iteration on 8 threads) or less crowding at x = 200 to 240 um: the crossbar and engines placed in the middle of the bank row, or fewer supply via stacks from M5 to M8 in the south band, where the M6 markers lie.
 - The own clock slew check's two pins need a change to the leaf balance, which is also what keeps port skew within its limit; ``route-7``'s 30 um span for every leaf missed port skew, so the repeater that feeds ``clock_split15703`` needs another stage or a larger cell of its own instead.
+- The clock nets with doubled spacing in the hotspot are the lever with the most direct evidence: the next run should build the tree without the non-default rule on the gate clones' output nets and the leaves (``clock_tree_synthesis -apply_ndr`` or removing the rule from those nets in ``flow/cts.tcl``), keep it on the trunk, and judge the result at global routing by the congestion at x = 200 to 240 um.
