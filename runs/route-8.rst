@@ -89,6 +89,15 @@ What the markers touch
 
 ``scripts/marker_nets.tcl``, run by hand on the routed database before fill (``build/backend/route.odb``) with the route's marker report, read the nets that each of the 45 markers names and printed ``17 of 45 markers name a clock net with a non-default rule; 480 of 3912 clock nets carry one``; given a report with a malformed line it stops with an error. 17 markers name one of 11 clock nets, the outputs of clock gate clones of the crossbar's return gates, the engines' job and request gates and one bank access gate, and ``g_engine[3]``'s previous-clock gate: 8 M4 and 4 M3 spacing markers, 1 each on M2 and M5, 2 shorts and 1 cut marker. Each of those nets carries a non-default rule of the clock tree builder (``CTS_NDR_n``, one per net) that doubles the spacing on every layer (M4: width 24 nm, spacing 48 nm); 480 of the block's 3,912 clock nets carry one. Most of the other marker nets are driven by the placement's repair buffers (``place*``), 13 to 26 pins each, and by the bank response registers. Sign-off's routing check holds nets with a non-default rule to the LEF's spacing only.
 
+A trial of that change ran by hand after this run, in a work folder of its own, through global routing only: the same scan-stitched database, settings and thread count as this run, with the flow's clock tree stage followed by a step that cleared the non-default rule on all 480 clock nets. The tree and its repair printed this run's figures (the rule does not enter placement estimates), and global routing gave:
+
+.. code-block:: text
+
+   Global routing: overflow 0, setup WNS 50.0 ps at SS, hold WNS 18.5 ps at SS and 4.0 ps at FF
+   (route-8:       overflow 0, setup WNS 41.8 ps at SS, hold WNS 16.4 ps at SS and -0.3 ps at FF)
+
+Demand fell by 3.9% on M5, 0.8% on M2 and 0.1% on M4 over the block (total wire 861.5 mm against 865.1 mm). In the window at x = 200 to 240 um below y = 42 um, the route guides covered 2.8% less area on M2 and 2.9% less on M3, and 0.6% more on M4. Route guides do not carry the spacing that the rule doubles, which the detailed router alone applies, so the trial shows no harm at global routing and does not settle the markers; only a detailed route can.
+
 What this run settles and what it leaves
 ----------------------------------------
 
