@@ -96,7 +96,7 @@ A trial of that change ran by hand after this run, in a work folder of its own, 
    Global routing: overflow 0, setup WNS 50.0 ps at SS, hold WNS 18.5 ps at SS and 4.0 ps at FF
    (route-8:       overflow 0, setup WNS 41.8 ps at SS, hold WNS 16.4 ps at SS and -0.3 ps at FF)
 
-Demand fell by 3.9% on M5, 0.8% on M2 and 0.1% on M4 over the block (total wire 861.5 mm against 865.1 mm). In the window at x = 200 to 240 um below y = 42 um, the route guides covered 2.8% less area on M2 and 2.9% less on M3, and 0.6% more on M4. Route guides do not carry the spacing that the rule doubles, which the detailed router alone applies, so the trial shows no harm at global routing and does not settle the markers; only a detailed route can.
+Demand fell by 3.9% on M5, 0.8% on M2 and 0.1% on M4 over the block (total wire 861.5 mm against 865.1 mm). In the window at x = 200 to 240 um below y = 42 um, ``scripts/guide_window.tcl`` (which stops on a database without guides, such as the scan-stitched one) read 2.8% less guide area on M2 (22,653 against 23,294 um2), 2.9% less on M3 (17,051 against 17,559 um2) and 0.6% more on M4 (16,933 against 16,831 um2) than on this run's global route. Route guides do not carry the spacing that the rule doubles, which the detailed router alone applies, so the trial shows no harm at global routing and does not settle the markers; only a detailed route can.
 
 What this run settles and what it leaves
 ----------------------------------------
