@@ -68,7 +68,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items
 
-- Routing: `route-8`'s detailed route stops after 13 passes with 45 markers, all in the south band at x = 172 to 252 um, 36 of them at x = 200 to 240 um, where the crossbar and the engines sit with their clock gates' delay chains and hold buffers, and the M6 markers lie against the landing pads of the grid's via stacks from M5 to M8 (`route-7`: 138; `route-5`: 33; `route-4`: 43). The marker repair stage (`flow/clean.tcl`) routes the nets at and beside each marker again; run in a router session of its own it computed pin access again, made 9,155 and then 3,835 violations, and stopped with DRT-1231 on the scan input pin where `route-6`'s routed ECO had stopped, so it is off (`TMU_CLEAN_ROUTE=0`). On the kit's `gcd` example the same repair, run inside the session of the first detailed route, kept every other net's wires but left the markers that the route's own later passes clear. 17 of the 45 markers name one of 11 clock nets of the gate clones there, each with the tree builder's non-default rule of doubled spacing (480 of the 3,912 clock nets carry one): building the tree without that rule below the trunk is the next change, to be judged at global routing. Beyond it remain the route's later passes (`route-2`: 43 markers after 12 iterations, 2 after 30, about 2.5 hours more) or less crowding there: the crossbar and engines placed in the middle of the bank row, fenced with their select logic, or fewer supply via stacks from M5 to M8 in the south band (`runs/route-4.rst`, `runs/route-7.rst`, `runs/route-8.rst`).
+- Routing: `route-8`'s detailed route stops after 13 passes with 45 markers, all in the south band at x = 172 to 252 um, 36 of them at x = 200 to 240 um, where the crossbar and the engines sit with their clock gates' delay chains and hold buffers, and the M6 markers lie against the landing pads of the grid's via stacks from M5 to M8 (`route-7`: 138; `route-5`: 33; `route-4`: 43). The marker repair stage (`flow/clean.tcl`) routes the nets at and beside each marker again; run in a router session of its own it computed pin access again, made 9,155 and then 3,835 violations, and stopped with DRT-1231 on the scan input pin where `route-6`'s routed ECO had stopped, so it is off (`TMU_CLEAN_ROUTE=0`). On the kit's `gcd` example the same repair, run inside the session of the first detailed route, kept every other net's wires but left the markers that the route's own later passes clear. 17 of the 45 markers name one of 11 clock nets of the gate clones there, each with the tree builder's non-default rule of doubled spacing (480 of the 3,912 clock nets carry one): building the tree without that rule below the trunk is the next change. A trial without it on any clock net, run by hand through global routing, met +50.0 ps setup at SS and +4.0 ps hold at FF there (`route-8`: +41.8 and -0.3 ps); the spacing it saves shows only in detailed routing (`runs/route-8.rst`). Beyond it remain the route's later passes (`route-2`: 43 markers after 12 iterations, 2 after 30, about 2.5 hours more) or less crowding there: the crossbar and engines placed in the middle of the bank row, fenced with their select logic, or fewer supply via stacks from M5 to M8 in the south band (`runs/route-4.rst`, `runs/route-7.rst`, `runs/route-8.rst`).
 - `route-7`'s changes (the scan chains regrouped by clock leaf, a 30 um balance span, an 80 ps setup margin at global routing) routed worse (138 markers) and missed port skew and clock-pin slew, so the flow went back to `route-6`'s settings; the regroup stays in `flow/scan_regroup.tcl`, off. Which of the three changes cost the route was not isolated.
 - The dispatch cluster sits at the west edge because one reset net of 211 loads, held whole from the resizer during global placement, ties it to the reset flip-flops beside the west banks. A placement trial that leaves the held reset nets out of the placer's wire model moved it 120 um east and gave the dispatch loop +82 ps after placement, but did not relieve the congestion. It is not in the flow yet (`runs/route-4.rst`).
 - Timing after routing: the ECO's threshold-voltage swaps met setup on `route-8` (+11.6 ps at SS after 166 swaps; the route had lost 70 ps against the global route's estimate) and slew (worst 0.3199 ns at SS against 0.32, a margin of 0.1 ps). They cannot repair slew on long nets whose drivers are already of the fastest kind, as `route-7`'s 43 pins showed. The ECO's routed repair, which would resize or buffer, runs only with `TMU_ECO_ROUTE=1`, and its router has stopped with DRT-1231 on every database so far, in a session of its own like the marker repair's.
