@@ -76,4 +76,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 - DRC and LVS: the 8 DRC markers and the 7 LVS shorts lie at the router's markers.
 - Power grid: passes IR (2.05% VSS, 2.79% VDD).
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI passed on a clean clone of commit 4624417 with an empty home directory (`6 passed, 0 failed`) in about 18 minutes on 7 cores; the later commits change the records, the README and `scripts/marker_nets.tcl`, which CI does not run.
+- CI passed on clean clones of commits 4624417 and 095838e with an empty home directory (`6 passed, 0 failed` each), in about 17 to 18 minutes each on 7 cores; the later commit changes only this line.
