@@ -798,3 +798,22 @@ set table [open $report_dir/clock_taps.txt]
 puts [read $table]
 close $table
 report_clock_skew -digits 1
+
+# Take the tree builder's non-default rule off every clock net
+# The builder gives part of its nets a rule of its own (CTS_NDR_n) that
+# doubles the spacing on every layer. In route-8, 17 of the router's 45
+# markers named one of 11 such nets, the outputs of clock gate clones in the
+# crowded south band, and 480 of the 3,912 clock nets carried one. A trial
+# through global routing with the rule taken off all of them left the tree
+# unchanged and gave overflow 0, +50.0 ps setup at SS and +4.0 ps hold at FF,
+# against +41.8 and -0.3 ps with the rule. Sign-off's routing check holds
+# these nets to the LEF's spacing only, and the flow has no crosstalk
+# analysis that the wider spacing would serve.
+set ndr_count 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_count
+  }
+}
+puts "Clock tree: non-default rule taken off $ndr_count nets"
