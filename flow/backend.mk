@@ -87,6 +87,11 @@ BACKEND_GRT_SETUP_PS ?= -40
 # and its routed, extracted database then had 210 pins over 0.32 ns at SS,
 # up to 0.441 ns (38% over), on long nets of the placement's buffer trees.
 BACKEND_GRT_MARGINS := SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=20
+# After the stage's repairs, slew is repaired once more on the final global
+# route with a 40% margin (flow/route_slew.tcl): in route-9 the nets that
+# ended over the limit after detailed routing read up to 35% under it on the
+# global route.
+BACKEND_GRT_MARGINS += POST_GLOBAL_ROUTE_TCL=$(BACKEND_ROOT)/flow/route_slew.tcl TMU_POST_GRT_SLEW_MARGIN=40
 
 # Write a stage key from the content of its inputs, touching it only on a change
 define backend_key
@@ -100,7 +105,7 @@ endef
 SCAN_INPUTS = $(BACKEND_PLACED) $(BACKEND_PLACED_SDC) $(BACKEND_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS = $(BACKEND_BUILD)/scan.odb $(BACKEND_ROOT)/constraints/func.sdc \
   $(addprefix $(BACKEND_ROOT)/flow/,cts_prepare.tcl cts.tcl cts_repair.tcl scan_regroup.tcl)
-GRT_INPUTS = $(BACKEND_BUILD)/cts.odb $(addprefix $(BACKEND_ROOT)/flow/,route.tcl route_judge.tcl)
+GRT_INPUTS = $(BACKEND_BUILD)/cts.odb $(addprefix $(BACKEND_ROOT)/flow/,route.tcl route_slew.tcl route_judge.tcl)
 ROUTE_INPUTS = $(BACKEND_BUILD)/grt.odb
 CLEAN_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_BUILD)/route_drc.rpt \
   $(addprefix $(BACKEND_ROOT)/flow/,clean.tcl eco_clean.tcl route.tcl)
@@ -169,14 +174,16 @@ $(BACKEND_BUILD)/grt.odb: $(BACKEND_KEYS)/grt.key
 	cp $(BACKEND_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing and fill cells
-# Detailed routing stops after 12 iterations
+# Detailed routing stops after 30 iterations, or earlier with no violation
 # In runs route-2 and route-3 (8 threads) the router left 43 markers after
 # iteration 12, about 3.8 hours from the global route, then 25 after 16, 19
-# after 25 and 2 after 30, at 6 to 13 minutes an iteration. The last 18
-# iterations would take about 2.5 hours more for those 41 markers, which does
-# not fit a session beside fill, GDS and sign-off. What is left goes to the
-# marker repair stage below, and what that leaves to sign-off's routing check.
-BACKEND_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=12
+# after 25 and 2 after 30, at 6 to 13 minutes an iteration, so route-4 to
+# route-9 stopped after iteration 12. With the clock tree's doubled-spacing
+# rule taken off, route-9 on 14 threads left 7 markers after iteration 12, in
+# 54 minutes, with its last passes taking 1 to 2 minutes each. What is left
+# goes to the marker repair stage below, and what that leaves to sign-off's
+# routing check.
+BACKEND_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=30
 
 $(BACKEND_KEYS)/route.key: $(BACKEND_BUILD)/grt.odb FORCE
 	$(call backend_key,route,$(ROUTE_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS))
