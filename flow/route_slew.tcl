@@ -16,9 +16,20 @@ if { ![string is double -strict $margin] || $margin <= 0 || $margin >= 100 } {
 }
 estimate_parasitics -global_routing
 repair_design -slew_margin $margin -cap_margin $::env(CAP_MARGIN)
+
+# Repair hold after it
+# A repeater on a long wire shortens the wire's delay as well as its slew.
+# In the first run with this hook (route-10, stopped), hold at global routing
+# went from +18.5 to -7.5 ps at SS and from +4.0 to -10.3 ps at FF.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 estimate_parasitics -global_routing
-puts "Global routing: slew repaired again with a margin of $margin%"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_hold_repair.rpt
+estimate_parasitics -global_routing
+puts "Global routing: slew repaired again with a margin of $margin%, then hold"
