@@ -141,7 +141,7 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - :doc:`route-8`
    * - ``route-9``
      - fd290b1 (from ``route-5``'s scan chains)
-     - Clock tree without the doubled-spacing rule, detailed route (13 passes), fill, GDS, in-place ECO, full sign-off run (not recorded)
+     - Clock tree without the doubled-spacing rule, detailed route (13 passes), fill, GDS, in-place ECO, full sign-off run
      - +10.9 at sign-off after the ECO (-37.5 before it, +50.0 at global route)
      - 0.0 at sign-off
      - +20.7 at SS, +3.8 at FF (sign-off)
@@ -150,7 +150,7 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - 63,987 cells routed
      - :doc:`route-9`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-8``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-8``.
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-9``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-9``.
 
 Other records:
 

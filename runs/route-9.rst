@@ -115,6 +115,17 @@ Sign-off
 - Electrical fails on the three nets above; drc fails on the M4 spacing marker that the router left at (228.6, 34.5) um, and on the two pending rows that no longer match; routing and lvs are open at the router's markers.
 - drc ran its deck on 62 of the die's 306 windows, as sign-off draws them; the windows it left out were not checked.
 
+With signoff/pending rewritten for this run (five rows: routing, the M4.S.1 markers, the LVS short, and slew at SS in both modes), it ran again with ``--record`` (``--out build/signoff/full9rec``):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   OPEN  lvs          6 of 7 items passed
+   OPEN  routing      4 of 9 items passed
+   OPEN  drc          3 of 4 items passed
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN enamel_tmu (not signed off): 24 passed; open: routing, drc, lvs, electrical
+
 The project's own checks (``make -j4 xcheck scan_flush_final check_final check_final_fails bank_slack clock_slew clock_slew_fails picture_final``) all pass: the four-state reset simulation, the scan flush on the final netlist (16 chains of 655 and 656), the floorplan, chain and SLVT check (419 of 63,987 cells, 0.7%) with its own failure, the bank slack table (worst +15.4 ps), and the clock slew at every tree pin: 52.5 ps at TT at ``clock_split15703/A``, under the 60 ps limit (``route-8``: 81.8 ps at the same pin, and a second pin at 61.5 ps), 60.7 ps at SS and 49.3 ps at FF, which carry no limit. ``clock_slew_fails`` fails at 10 ps, as it must. Without the doubled spacing, the nets that feed ``clock_split15703`` and ``clock_repeater15629`` in the south-east corner took shorter routes.
 
 Trials of the leaf balance
