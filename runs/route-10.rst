@@ -40,7 +40,7 @@ Final database and in-place ECO
    ECO: 12 pins over the slew limit at SS
    ECO: not met by 33 swaps, no routing
 
-The three nets that ended over the slew limit in ``route-9`` are under it here. The 12 pins over it lie on one other net, ``net10797``: a ``BUFx5_ASAP7_75t_SL`` (``place10798``, at (258.0, 20.9) um) drives 27 loads, 21 of them ``OA22x2`` gates of one select, spread over x = 190 to 258 um and y = 11 to 32 um, worst 357.1 ps at SS at ``place10796/A``. Its driver is already of the fastest threshold voltage, so the swaps cannot help. The net's slew on the global route was not read.
+The three nets that ended over the slew limit in ``route-9`` are under it here. The 12 pins over it lie on one other net, ``net10797``: a ``BUFx5_ASAP7_75t_SL`` (``place10798``, at (258.0, 20.9) um) drives 27 loads, 21 of them ``OA22x2`` gates of one select, spread over x = 190 to 258 um and y = 11 to 32 um, worst 357.1 ps at SS at ``place10796/A``. Its driver is already of the fastest threshold voltage, so the swaps cannot help. A scratch timing script (not in the repository), run after the record on this run's global-route database, read 245.2 ps at SS at ``place10796/A`` there, over the hook's 40% target of 192 ps, with the worst pin of the block at 270.7 ps (``_60782_/A1``): the resizer's slew repair leaves some nets above its margin, so the margin alone does not bound the routed slew. ``route-9``'s three nets read 41.6 to 50.5 ps on the same global route.
 
 The routed block holds 64,372 cells, 0.7% of them SLVT (434).
 
@@ -80,4 +80,4 @@ What this run settles and what it leaves
 ----------------------------------------
 
 - The detailed route is clean: given its later passes, the router cleared the block in 19 passes and 65 minutes.
-- Slew is still open, now on one net of 27 loads over 68 um. The second repair at global routing moved the misses rather than ending them: a net that reads under the margin on the global route can still end over the limit after routing. What is left is a repair after routing that can resize or buffer (the ECO's routed repair, whose router has stopped with DRT-1231 so far), or a margin at global routing for long nets of many loads that was not tried here.
+- Slew is still open, now on one net of 27 loads over 68 um. The second repair at global routing moved the misses rather than ending them: the resizer left this net at 245 ps on the global route, above its 40% margin, and routing took it to 357 ps. What is left is a repair after routing that can resize or buffer (the ECO's routed repair, whose router has stopped with DRT-1231 so far), or a margin at global routing for long nets of many loads that was not tried here.

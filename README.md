@@ -68,7 +68,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items
 
-- Slew after routing: `route-10`'s extracted wires put 12 pins at SS (9 at TT, 10 at FF) over Liberty's 0.32 ns, all on `net10797`, which a `BUFx5` of the fastest threshold voltage drives to 27 loads over x = 190 to 258 um (worst 0.3571 ns). The in-place ECO cannot swap that driver, and its routed repair (`TMU_ECO_ROUTE=1`), which could resize or buffer, has stopped with DRT-1231 on every database so far. The second slew repair at global routing (`flow/route_slew.tcl`) cleared `route-9`'s three nets but not this one, whose slew on the global route was not read: a net under the margin there can still end over the limit. Without the hold repair after it, that hook cost 14 to 26 ps of hold at global routing (to -7.5 ps at SS, -10.3 ps at FF, in a run stopped before detailed routing finished).
+- Slew after routing: `route-10`'s extracted wires put 12 pins at SS (9 at TT, 10 at FF) over Liberty's 0.32 ns, all on `net10797`, which a `BUFx5` of the fastest threshold voltage drives to 27 loads over x = 190 to 258 um (worst 0.3571 ns). The in-place ECO cannot swap that driver, and its routed repair (`TMU_ECO_ROUTE=1`), which could resize or buffer, has stopped with DRT-1231 on every database so far. The second slew repair at global routing (`flow/route_slew.tcl`) cleared `route-9`'s three nets but not this one, which the resizer left at 245 ps on the global route, above the hook's 40% margin (read afterwards by a scratch script, not in the repository). Without the hold repair after it, that hook cost 14 to 26 ps of hold at global routing (to -7.5 ps at SS, -10.3 ps at FF, in a run stopped before detailed routing finished).
 - Routing is clean in `route-10` (0 violations after 19 passes), where `route-9` stopped after 13 passes with 7 markers and `route-8` with 45. What cleared them was taking the clock tree builder's doubled-spacing rule off every clock net and letting the router run its later passes; the rule came off the trunk's nets as well, and the flow has no crosstalk analysis that would show what the wider spacing had bought there. The marker repair stage (`flow/clean.tcl`) stays in the flow, off (`TMU_CLEAN_ROUTE=0`): run in a router session of its own on `route-8`, it computed pin access again and made thousands of violations (`runs/route-8.rst`).
 - `route-7`'s changes (the scan chains regrouped by clock leaf, a 30 um balance span, an 80 ps setup margin at global routing) routed worse (138 markers) and missed port skew and clock-pin slew, so the flow went back to `route-6`'s settings; the regroup stays in `flow/scan_regroup.tcl`, off. Which of the three changes cost the route was not isolated.
 - The dispatch cluster sits at the west edge because one reset net of 211 loads, held whole from the resizer during global placement, ties it to the reset flip-flops beside the west banks. A placement trial that leaves the held reset nets out of the placer's wire model moved it 120 um east and gave the dispatch loop +82 ps after placement, but did not relieve the congestion. It is not in the flow yet (`runs/route-4.rst`).
