@@ -77,4 +77,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 - DRC and LVS pass on `route-10`. Sign-off's DRC runs its deck on a draw of 62 of the die's 306 windows; the others were not checked in these runs.
 - Power grid: passes IR (2.05% VSS, 2.79% VDD).
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
-- CI passed on clean clones of commits 4624417 and 095838e with an empty home directory (`6 passed, 0 failed` each), in about 17 to 18 minutes each on 7 cores; the later commit changes only this line.
+- CI passed on clean clones of commits c286b05 and 37b8fd2 with an empty home directory (`6 passed, 0 failed` each), in about 17 to 25 minutes each on 7 cores; the later commits change only the README and the run record.
