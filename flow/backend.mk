@@ -111,7 +111,7 @@ CLEAN_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_BUILD)/route_drc.rpt \
   $(addprefix $(BACKEND_ROOT)/flow/,clean.tcl eco_clean.tcl route.tcl)
 FINAL_INPUTS = $(BACKEND_BUILD)/clean.odb $(BACKEND_ROOT)/flow/final_prepare.tcl
 ECO_INPUTS = $(BACKEND_BUILD)/final.odb $(BACKEND_ROOT)/constraints/func.sdc \
-  $(addprefix $(BACKEND_ROOT)/flow/,eco.tcl eco_vt.tcl route.tcl)
+  $(addprefix $(BACKEND_ROOT)/flow/,eco.tcl eco_vt.tcl eco_slew.tcl eco_clean.tcl route.tcl)
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/eco
 
 # The database that sign-off and the project's own checks read
@@ -242,9 +242,12 @@ $(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
 # Timing ECO on the routed database, with its own report and GDS
 # The ECO runs as a flow variant of its own, so that the routed database of the
 # base variant stays as it was. It swaps cells to their twins of another
-# threshold voltage, which need no routing (flow/eco_vt.tcl); with
-# TMU_ECO_ROUTE=1 it goes on to resize, buffer and route again where the swaps
-# were not enough.
+# threshold voltage, which need no routing (flow/eco_vt.tcl). With
+# TMU_ECO_ROUTE=1, the default, it goes on where the swaps were not enough:
+# it splits the far loads of nets over the slew limit onto new buffers
+# (flow/eco_slew.tcl), repairs timing if the swaps left it failing, and
+# routes the changed nets again. TMU_ECO_ROUTE=0 stops after the swaps.
+TMU_ECO_ROUTE ?= 1
 $(BACKEND_KEYS)/eco.key: $(BACKEND_BUILD)/final.odb FORCE
 	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS) \
 	  route=$(TMU_ECO_ROUTE))

@@ -70,10 +70,13 @@ puts "ECO: $slew_pins pins over the slew limit at SS"
 set met [expr {[worst_slack_ps max slow] >= 0 && [worst_slack_ps min slow] >= 0 \
   && [worst_slack_ps min fast] >= 0 && $slew_pins == 0}]
 
-# The repair that moves cells and routes again runs only on request
-# Its router has stopped with DRT-1231 on every routed database so far (see
-# below), so by default the ECO ends with the swaps and leaves what they
-# could not repair to sign-off, which lists it.
+# Timing as the swaps left it, ahead of any change to the wires
+set timing_met [expr {[worst_slack_ps max slow] >= 0 && [worst_slack_ps min slow] >= 0 \
+  && [worst_slack_ps min fast] >= 0}]
+
+# The repair that adds cells and routes again runs with TMU_ECO_ROUTE=1
+# Without it, the ECO ends with the swaps and leaves what they could not
+# repair to sign-off, which lists it.
 if { $met || ![info exists ::env(TMU_ECO_ROUTE)] || $::env(TMU_ECO_ROUTE) != 1 } {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -91,15 +94,27 @@ if { $met || ![info exists ::env(TMU_ECO_ROUTE)] || $::env(TMU_ECO_ROUTE) != 1 }
   exit 0
 }
 
-# Repair setup and hold on the extracted wires
+# Repair slew, and timing where the swaps left it failing
 # The routing layers and their adjustments are those of global routing.
+# Slew is repaired by splitting the far loads off each net over the limit
+# (flow/eco_slew.tcl): a load stays on its net up to 75% of the limit, and
+# the rest move to a BUFx6f, whose input takes half of a BUFx5's load. The
+# stock repair_design is not used here: it changed every net that its
+# estimate put over a limit, 161 cells on route-6's database.
+source [file join [file dirname [info script]] eco_clean.tcl]
+source [file join [file dirname [info script]] eco_slew.tcl]
 remove_fillers
 set start [instance_states]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set split_buffers {}
+if { $slew_pins > 0 } {
+  set split_buffers [tmu_slew_split $report_dir/eco_slew_split.txt 0.75 BUFx6f_ASAP7_75t_L]
+}
+if { !$timing_met } {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 
 # Legalize only the new and resized cells
 # Every cell that repair left as it was is locked, so that the detailed
@@ -197,13 +212,21 @@ foreach lib [[ord::get_db] getLibs] {
 puts "ECO: stored access points cleared on $cleared standard cell pins"
 set route_args [list -output_drc $report_dir/eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+# When the router stops with DRT-1231 on a pin whose net it was not asked
+# to route, that net's wires come off as well and the route starts again.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set route_start [clock seconds]
+set restarts [tmu_route_with_retries $route_args $log 8]
+puts "ECO: detailed route finished after $restarts restarts on DRT-1231 in [expr {[clock seconds] - $route_start}] s"
 for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
   repair_antennas
   detailed_route {*}$route_args
 }
 if { [check_antennas -report_file $report_dir/eco_antennas.log] } {
   error "ECO: antenna violations remain after three rounds of repair"
+}
+if { ![design_is_routed] } {
+  error "ECO: nets remain without routing"
 }
 set violations [detailed_route_num_drvs]
 puts "ECO: detailed routing left $violations violations"
@@ -226,12 +249,21 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set after [report_slack "after the ECO"]
+set slew_after [llength [tmu_slew_violators $report_dir/eco_slew_after.txt]]
+puts "ECO: $slew_after pins over the slew limit at SS after routing"
 report_tns -digits 1
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+foreach name $split_buffers {
+  report_checks -through [get_pins $name/A] -path_delay max -format end -digits 1
+}
 set file [open $report_dir/eco_summary.txt w]
 puts $file $before
+puts $file $vt_line
+puts $file "$swapped cells swapped to a twin of another threshold voltage"
+puts $file "[llength $split_buffers] buffers added to split the far loads of nets over the slew limit"
 puts $file $after
-puts $file "[llength $changed] cells added or changed, [dict size $rerouted] nets routed again"
+puts $file "[llength $changed] cells added or changed, [dict size $rerouted] nets routed again, $restarts restarts on DRT-1231"
 puts $file "$violations router violations left"
+puts $file "$slew_after pins over the slew limit at SS"
 close $file
