@@ -66,13 +66,13 @@ Before design work the plan was reviewed by working concrete cases through it an
      - Minor
      - The plan uses 250 um, and keeps three spare hop cycles for one more register on each long leg.
      - The per-bank slack table from the signed-off database
-     - Run on the database of ``route-10`` after its in-place ECO, which is not signed off: every bank's request and return legs meet at SS, worst +14.0 ps (``route-9``: +15.4 ps; ``route-8``: +12.3 ps on bank 1's request; ``route-7``: +14.0 ps at bank 0; ``route-4``: -72.6 ps). Open until the database is signed off
+     - Run on the signed-off ECO database of ``route-11``: every bank's request and return legs meet at SS, worst +12.8 ps on bank 0's request (``route-10``: +14.0 ps; ``route-9``: +15.4 ps; ``route-8``: +12.3 ps on bank 1's request; ``route-7``: +14.0 ps at bank 0; ``route-4``: -72.6 ps). Closed by ``route-11``
    * - R10
      - The macros' early clock offset is built from tree buffers. It is about 50 ps at SS and about 28 ps at FF, while the macros' typical-only hold of 50 ps does not shrink, which leaves little hold margin at the macro inputs at FF.
      - Minor
      - The specification states the offset at both corners, and macro input hold is checked at FF.
      - Hold at FF in the full signoff run
-     - The full sign-off run of ``route-10`` passes hold at FF with +4.1 ps, worst at an engine register's scan input (``route-9``: +3.8 ps at a bank link register's scan input; ``route-8``: +2.6 ps at a bank key register's scan input; ``route-7``: +1.2 ps at a completion-window regfile's write data, its bank macro inputs +6.0 ps or more; ``route-4`` missed by 19.7 ps at FF on 94 bank macro inputs)
+     - The full sign-off run of ``route-11``, which printed SIGNOFF PASS, passes hold at FF with +4.1 ps, worst at an engine register's scan input, as in ``route-10`` (``route-9``: +3.8 ps at a bank link register's scan input; ``route-8``: +2.6 ps at a bank key register's scan input; ``route-7``: +1.2 ps at a completion-window regfile's write data, its bank macro inputs +6.0 ps or more; ``route-4`` missed by 19.7 ps at FF on 94 bank macro inputs)
    * - R11
      - The plan said that every input is registered at the boundary, and then steered the completion output register from ``cpl_ready`` within the cycle.
      - Minor
@@ -84,7 +84,7 @@ Before design work the plan was reviewed by working concrete cases through it an
      - Serious
      - The regfiles stand at the south edge under the east end of the row, where only bank 7's buses pass. Global routing reserves less of the horizontal layers (0.10 on M4 and M6, 0.15 elsewhere), because the vertical layers stay below a quarter used.
      - Global route of the rebuilt floorplan with no overflow, then a clean detailed route
-     - Global route of ``route-2`` (commit ce052d5) and every later run has no overflow. Detailed route clean in ``route-10`` (commit f7819f5): 0 violations after 19 passes in 65 minutes on 14 threads, with the clock tree's doubled-spacing rule taken off; sign-off's routing, drc and lvs checks pass on it. Earlier runs stopped with markers: 7 after 13 passes in ``route-9``, 45 in ``route-8`` and ``route-6``, 138 in ``route-7``, all between x = 160 and 310 um. Closed by ``route-10``
+     - Global route of ``route-2`` (commit ce052d5) and every later run has no overflow. Detailed route clean in ``route-10`` (commit f7819f5): 0 violations after 19 passes in 65 minutes on 14 threads, with the clock tree's doubled-spacing rule taken off; sign-off's routing, drc and lvs checks pass on it, and on the ECO database of ``route-11``, whose router cleared the 2 nets that its slew repair changed in 6 passes. Earlier runs stopped with markers: 7 after 13 passes in ``route-9``, 45 in ``route-8`` and ``route-6``, 138 in ``route-7``, all between x = 160 and 310 um. Closed by ``route-10``
    * - C1
      - Every unreserved free entry is within the post reserve, and a header arrives that matches a stored post. Under the first rule it waited at its queue head for entries that only a miss needs, for ever if no post arrived and nothing was freed.
      - Serious

@@ -86,12 +86,12 @@ Power
 
 The block's supply pins are the M9 straps of its VDD and VSS mesh. Connect the chip's grid to every strap. The block routes signals on M1 to M7 and its grid on M8 and M9. Route no chip signals over the block.
 
-The block's static IR budget is 3% of 0.63 V (18.9 mV) on each rail, counted from its M9 pins. The drop of the chip's grid to those pins adds to it, and the chip's share of its IR limit must leave room for the block's. The macros' power is the specification's assumption of 3 mW for each 256x64 macro and 1 mW for each other macro, 52 mW in all, and is an estimate. The logic's share and the IR drop itself come from the full signoff run, with the activity of the workload run, and have not been measured yet.
+The block's static IR budget is 3% of 0.63 V (18.9 mV) on each rail, counted from its M9 pins. The drop of the chip's grid to those pins adds to it, and the chip's share of its IR limit must leave room for the block's. The specification assumes 3 mW for each 256x64 macro and 1 mW for each other macro, 52 mW in all. The full sign-off run of ``route-11``, with the activity of the workload run at SS, gave 128.2 mW in all, 108.0 mW of it in the macros from their typical-only Liberty, and a static drop of 2.05% (12.9 mV) on VSS and 2.79% (17.6 mV) on VDD, worst at the bin table ``u_bin_a``. Every figure that includes the macros is an estimate.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/views/`` from the final database, and ``make views_check`` holds every port of the database to the LEF and to both Liberty models. The block is not signed off yet. The scripts have run on a trial clock-tree database with placement parasitics, but no view has been built from a routed database of the block.
+``make views`` builds the hand-off views into ``build/views/`` from the signed-off ECO database, and ``make views_check`` holds every port of the database to the LEF and to both Liberty models. The views below were built from the database of run ``route-11``, which printed SIGNOFF PASS, and ``make views_check`` passes on them (507 ports in the LEF and both models; ``views_check_fails`` fails on a LEF without ``reg_irq``, as it must). The 64 inputs that the design leaves unread (``cmd_data[127:98]``, ``hdr_data[127:96]``, ``reg_addr[1:0]``) have no arc in the models.
 
 .. list-table::
    :header-rows: 1
@@ -101,22 +101,22 @@ Hand-off views
      - Status
    * - GDS
      - Layout for chip assembly
-     - Not built
+     - Built from ``route-11``
    * - LEF
      - Abstract with pins, obstructions and supply straps, for placement against both neighbours
-     - Not built
+     - Built from ``route-11``, 507 pins (2 supply), 9 blocked metal layers
    * - Liberty
      - Timing model at SS and FF, for chip timing. Its figures rest on typical-only macro views and are estimates.
-     - Not built
+     - Built from ``route-11``, 701 timing arc sets at each corner
    * - Netlist
      - Scan-inserted gate-level netlist, for chip simulation, equivalence and test
-     - Not built
+     - Built from ``route-11``, fill, decap and tap cells left out
    * - SPEF
      - Parasitics of the block, for flat chip timing
-     - Not built
+     - Built from ``route-11``, 65,784 nets at each corner
    * - SDC
      - Constraints of the block in ``func`` and ``scan_shift``
-     - Not built
+     - Copied from ``constraints/``
 
 The LEF gives every pin's layer and position. The pin edges do not change after RTL freeze.
 

@@ -459,7 +459,7 @@ Verification figures
      - 3.75
      - 5.0
      - Testbench run ``test=workload`` (``cycles_per_match``)
-     - 3.433 (commit 2bd3e0b, and the sign-off run of ``route-4``)
+     - 3.433 (commit 2bd3e0b, and the sign-off runs of ``route-4`` and ``route-11``)
    * - Cycles per match, 3 and 6 engines
      - 5.0 and 2.5
      - None, the figure shows scaling
@@ -474,11 +474,11 @@ Verification figures
      - About 1,111 - 35 - 560 = 516 ps on the farthest bank, before on-chip variation (estimate)
      - 0
      - Per-bank slack table from the signed-off database
-     - From the routed database of ``route-4``, which is not signed off: request paths -72.6 ps at bank 0 and +34.8 to +177.1 ps at banks 1 to 7, return paths +119.4 to +294.1 ps, at SS
+     - From the signed-off ECO database of ``route-11``: request paths +12.8 ps at bank 0 and +18.8 to +160.3 ps at banks 1 to 7, return paths +65.3 to +177.0 ps, at SS (``route-4``, not signed off: -72.6 ps at bank 0)
    * - Static IR drop per rail
      - Budget 18.9 mV
      - 3%
      - Full signoff run
-     - 34.5 mV (5.48%) on VSS and 24.9 mV (3.95%) on VDD in the full run of ``route-4``
+     - 12.9 mV (2.05%) on VSS and 17.6 mV (2.79%) on VDD in the full run of ``route-11``, which printed SIGNOFF PASS (``route-4``: 34.5 mV, 5.48%, on VSS)
 
 :doc:`design_review` lists each hazard that the plan was checked against and the test or run that covers it.
