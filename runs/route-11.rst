@@ -56,12 +56,73 @@ Its record check compared the run's figures with ``route-10``'s in runs/signoff.
 - Routing: 0 of 65,926 signal nets open, 0 violations, 0 shorts. LVS: 0 shorts, 0 of 65,928 nets open. DRC: the GDS holds every wire, via, pin and cell of the database; the deck ran its 258 rules on 62 of the die's 306 windows, as sign-off draws them, and found no marker outside the 15 rules that stock blocks break too (36,909 markers there, not judged). The windows it left out were not checked.
 - IR drop 2.05% on VSS and 2.79% on VDD at the bin table ``u_bin_a``; power 128.2 mW on the workload at SS.
 
+Further DRC draws
+-----------------
+
+Sign-off's DRC runs its deck on a draw of 62 of the die's 306 windows. Eleven more draws (``signoff run ... --only drc --seed N`` for N = 2 to 12, each with its own ``--out``, 5 to 6 minutes each on 7 cores) ran on this run's ECO database, and every one passed: no marker outside the 15 rules that stock blocks break too. The draws favour the standard-cell band. A scratch script (not in the repository) read each window's extent from the windows that the runs left, and counted on a grid of 34 by 9 windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Windows
+     - Checked in the 12 draws
+   * - South band, y up to 37.5 um
+     - 136
+     - 133
+   * - Next row, y 37.5 to 46.8 um
+     - 34
+     - 30
+   * - Over the macro row, y above 46.8 um
+     - 136
+     - 45
+   * - Die
+     - 306
+     - 208
+
+The other 98 windows were not checked. The last five draws shared cores 1 to 6 with the first 37 minutes of the clean rebuild's detailed route (below).
+
 The project's own checks (``make -j4 xcheck scan_flush_final check_final check_final_fails bank_slack clock_slew clock_slew_fails picture_final``, cores 8 to 14) all pass: the four-state reset simulation; the scan flush through all 16 chains of the final netlist; the floorplan, chain and SLVT check (434 of 64,373 cells, 0.7%) and its failure with a cut chain and every cell swapped to SLVT; the bank slack table, worst +12.8 ps on bank 0's request path (``route-10``: +14.0 ps; bank 0 lies far west of the changed nets, and the cause of the change was not traced); the clock slew at every tree pin, worst 54.2 ps at TT at ``clock_split15703/A`` (limit 60 ps), and its failure at 10 ps. ``runs/routed.png`` is this run's picture.
+
+Clean rebuild
+-------------
+
+``make signoff`` then ran in a clean clone of commit 3f5059e at another path, with an empty build folder, from 08:26 to 11:30 on cores 7 to 14 (the back-end stages pin their own cores, 1 to 14 for detailed routing), beside CI and the DRC draws above. Since the stage keys depend on the checkout's path (README), every stage ran: synthesis, floorplan, placement, scan, clock tree, global and detailed routing, fill, GDS, the ECO and the sign-off run. It rebuilt ``route-10`` and this run figure for figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``route-10`` and ``route-11``
+     - Clean rebuild
+   * - Placement
+     - ``route-5``'s placed database
+     - Same instances, masters, places and nets (scratch comparison)
+   * - Global route
+     - overflow 0, +50.0 ps, hold +19.5 ps SS, +6.1 ps FF
+     - The same
+   * - Detailed route, violations after each pass
+     - 37,125 ... 12, 12, 0 (19 passes)
+     - The same 19 counts, in 69 minutes against 65, while five DRC draws shared cores 1 to 6
+   * - ECO
+     - 33 swaps, 1 buffer, 0 violations after routing, +11.3 ps, 0 slew pins
+     - The same; the route took 1,181 s against 1,111 s
+   * - Sign-off figures
+     - 113 figures
+     - All equal but the RTL simulation's run time (1.87 s, 2.13 s)
+
+.. code-block:: text
+
+   SIGNOFF PASS enamel_tmu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   ...
+   8 passed, 0 failed
+
+The lock check has nothing to compare in a clone that is not beside the specification's lock folder, so it was not applicable there. It passes in the project's own checkout. The record check compared the rebuild's figures with this run's in runs/signoff.csv (25 of 25 items passed). Every project script of ``make signoff`` passed as well: the four-state reset simulation, the scan flush, the floorplan, chain and SLVT check and its failure, the bank slack table (worst +12.8 ps) and the clock slew check and its failure.
 
 What this run settles and what it leaves
 ----------------------------------------
 
-- The block is signed off: ``SIGNOFF PASS`` on the ECO database of this run, with nothing pending.
+- The block is signed off: ``SIGNOFF PASS`` on the ECO database of this run, with nothing pending, and ``make signoff`` from a clean checkout rebuilt the same database and passed.
 - Hold at FF passes by 4.1 ps, the smallest margin of the block. The 10 ps hold margin of the flow's repairs is not met there after routing; it is not a limit of the specification.
 - The slew repair judged only the one net that was over the limit. The worst pin of the block is now 20.9 ps inside the limit at SS (``_60782_/A1``), so a later route of the same netlist may put other nets over it; the repair then splits them the same way.
 - The retry on DRT-1231 did not run in this stage, so it is not shown to work here; the marker repair stage's copy of it ran once on ``route-8`` and started the route again as written.
