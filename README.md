@@ -79,4 +79,4 @@ The project needs these installed tools: the `signoff` command (the project's si
 - The kit has one set of extraction rules, so the SPEF of both corners carries the same RC.
 - Stage keys: synthesis writes each cell's source path into the netlist (`src` attributes), so the key of every later stage depends on the checkout's path, and a checkout at another path rebuilds every stage. The netlists of two checkouts at different paths differ only in those attributes, and their placed databases hold the same cells at the same places on the same nets (compared by a scratch script, not in the repository).
 - Not examined: in a clock tree trial of `route-9`'s record, the repair stage printed 684 inserted hold buffers while its database held 6,959 cells named `hold*`; and the trials' scratch script found 536 registers on port paths where sign-off counts 569.
-- CI passed on a clean clone of commit 3f5059e with an empty home directory (`6 passed, 0 failed`) in 17 minutes on 7 cores, beside a `make signoff` from another clean clone (as on c286b05 and 37b8fd2 before it).
+- CI passed on clean clones of commits 3f5059e and de7f317 with an empty home directory (`6 passed, 0 failed` each), in 17 and 20 minutes on 7 cores; the later commits change only the README.
