@@ -82,3 +82,9 @@ max = 5.0
 [[goal]]
 figure = "bench_max_hop_cycles"
 max = 8
+
+# outline frozen at RTL freeze: 339.66 x 84.288 um, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28629.0
+max = 28630.0
