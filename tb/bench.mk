@@ -10,7 +10,7 @@ BENCH_RUNS := +test=workload +test=hop +test=order +test=races +test=backpressur
 BENCH_ENGINES := 3 6
 VERILATE := verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal
 
-.PHONY: cases bench bench-run throughput
+.PHONY: cases bench bench-run throughput throughput_one
 
 # regenerate the case files
 cases:
@@ -62,4 +62,21 @@ throughput: $(BENCH_RTL) $(BENCH_TB) tb/throughput_tb.sv
 			echo "throughput: workload run failed at $$engines engines, see $$dir/workload.log"; exit 1; \
 		fi; \
 		echo "throughput: $$engines engines: $$figure cycles per match"; \
+	done
+
+# workload on one communicator and on two that share a bin, at the default engine count
+THROUGHPUT_ONE_CASES ?= workload_one workload_two
+throughput_one: $(BENCH_DIR)/obj/enamel_tmu_tb
+	@for name in $(THROUGHPUT_ONE_CASES); do \
+		log=$(BENCH_DIR)/$$name.log; \
+		$(BENCH_DIR)/obj/enamel_tmu_tb +test=$$name +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		engines=$$(sed -n 's/^bench: ID shows \([0-9]*\) engines$$/\1/p' $$log); \
+		figure=$$(grep '^FIGURE cycles_per_match' $$log | cut -d' ' -f3); \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log || [ -z "$$figure" ]; then \
+			grep 'BENCH FAIL' $$log | head -5; \
+			echo "throughput_one: $$name run failed or gave no figure, see $$log"; exit 1; \
+		fi; \
+		echo "throughput_one: $$name, $$engines engines: $$figure cycles per match"; \
 	done

@@ -299,13 +299,10 @@ def drain_posts(case, rng, handles, gap_choices=(0,)):
 
 
 # tests
-def case_workload(seed):
-    """Sixteen communicators in sixteen bins, every match a post miss and a near header hit."""
-    case = Case("workload", seed)
+def workload_traffic(case, comms, rounds):
+    """Every match a post miss and a header hit at the first or second PRQ entry."""
     rng = case.rng
     handles = Handles(0x1000)
-    comms = comms_in_distinct_bins(rng, 16)
-    rounds = 64
     lag = 12
     case.begin_segment()
     case.op("CPL_MODE", 0)
@@ -350,6 +347,25 @@ def case_workload(seed):
                            (REG_WINDOW_STATUS, 0), (REG_ENGINE_STATUS, 0)):
         case.read(address, value)
     return case
+
+
+def case_workload(seed):
+    """Sixteen communicators in sixteen bins, used in rotation."""
+    case = Case("workload", seed)
+    return workload_traffic(case, comms_in_distinct_bins(case.rng, 16), rounds=64)
+
+
+def case_workload_one(seed):
+    """The workload on one communicator, whose operations all share one bin."""
+    case = Case("workload_one", seed)
+    return workload_traffic(case, [comm_in_bin(case.rng, 21)], rounds=1024)
+
+
+def case_workload_two(seed):
+    """The workload on two communicators that share one bin and its lists."""
+    case = Case("workload_two", seed)
+    first = comm_in_bin(case.rng, 21)
+    return workload_traffic(case, [first, comm_in_bin(case.rng, 21, avoid=(first,))], rounds=512)
 
 
 def case_hop(seed):
@@ -1119,6 +1135,181 @@ def pool_churn_then_empty(case, handles):
     case.read(REG_POOL_STATUS, case.tmu.pool_status())
 
 
+# communicators of the reserve stall cases, in bins 41, 46 and 51
+STALL_FILL = 0x0A01
+STALL_OLDEST = 0x0B02
+STALL_OTHER = 0x0C03
+
+
+def fill_to_reserve_behind_post(case, handles, hits):
+    """Brings the pool to the reserve while P0 is unmatched and later hits wait behind it.
+
+    Headers on STALL_FILL take every entry above the reserve, P0 on STALL_OLDEST
+    misses, the hits take the oldest stored headers, and misses on STALL_OTHER bring
+    the free count back to 192. X, the next header on STALL_OTHER, then cannot
+    reserve and waits at the queue head. Returns the number of headers accepted.
+    """
+    case.reset()
+    case.begin_segment()
+    fill = POOL_ENTRIES - POST_RESERVE - 1
+    other_bin = bin_of(STALL_OTHER)
+    assert len({bin_of(STALL_FILL), bin_of(STALL_OLDEST), other_bin}) == 3
+
+    # fill one UMQ up to the reserve
+    case.next_phase()
+    for tag in range(1, fill + 1):
+        case.header(Header(STALL_FILL, 1, tag, handles()))
+    case.op("WAIT_SENT", 100000)
+    case.op("IDLE", 200)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+    case.read(REG_UNEXPECTED_COUNT, fill)
+
+    # P0 starts a PRQ
+    case.next_phase()
+    case.post(Post(STALL_OLDEST, 2, 7, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 60)
+    case.read(REG_POOL_STATUS, POST_RESERVE - 2)
+
+    # hits on the oldest headers, held behind P0
+    case.next_phase()
+    for tag in range(1, hits + 1):
+        case.post(Post(STALL_FILL, 1, tag, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    assert case.tmu.completions() == [] and case.tmu.outstanding == hits + 1
+    case.op("NO_CPL", 20)
+    case.read(REG_MATCH_COUNT, hits)
+    case.read(REG_COMPLETION_COUNT, 0)
+    case.read(REG_WINDOW_STATUS, case.tmu.window_status())
+    case.read(REG_POOL_STATUS, POST_RESERVE - 2 + hits)
+
+    # misses on a third bin, down to the reserve
+    case.next_phase()
+    tag = 0
+    while True:
+        need = 1 if (other_bin, "umq") in case.tmu.used_lists else 2
+        if case.tmu.pool.free - need < POST_RESERVE:
+            break
+        tag += 1
+        case.header(Header(STALL_OTHER, 3, tag, handles()))
+    assert tag == hits - 3 and case.tmu.pool.free == POST_RESERVE
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 100)
+    case.read(REG_POOL_STATUS, POST_RESERVE)
+    case.read(REG_UNEXPECTED_COUNT, fill + tag)
+
+    # X misses and cannot reserve
+    case.next_phase()
+    waiter = case.header(Header(STALL_OTHER, 3, tag + 1, handles()))
+    assert case.headers[waiter].outcome == ("wait",)
+    case.op("IDLE", 100)
+    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
+    case.read(REG_UNEXPECTED_COUNT, fill + tag)
+    case.read(REG_ENGINE_STATUS, 0)
+    return case.tmu.counts["header"]
+
+
+def pool_stall_at_reserve(case, handles):
+    """The stall that the interface admits, reached with a matching header queued.
+
+    Y matches P0 but waits behind X, and P0 holds back 127 matched posts that fill
+    the window. Nothing may move, the watchdog must report the header queue and the
+    retire head, and only a reset may end the state.
+    """
+    limit = 100
+    accepted = fill_to_reserve_behind_post(case, handles, WINDOW - 1)
+    assert case.tmu.window_full()
+    case.op("CHECK_READY", 2, 0, 20)
+
+    # Y and more headers fill the ingress behind X
+    case.next_phase()
+    for _ in range(2 * QUEUE_DEPTH):
+        case.header(Header(STALL_OLDEST, 2, 7, handles()))
+    case.op("WAIT_STALL", 100, 20000)
+    case.op("NO_CPL", 400)
+    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
+    case.read(REG_WINDOW_STATUS, 0x180)
+    case.read(REG_HEADER_COUNT, accepted + QUEUE_DEPTH - 1)
+    case.read(REG_MATCH_COUNT, WINDOW - 1)
+    case.read(REG_COMPLETION_COUNT, 0)
+    case.read(REG_ENGINE_STATUS, 0)
+    case.op("CHECK_READY", 3, 0, 50)
+
+    # Both monitors count from the write of the limit, because it was 0 until then.
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.write(REG_IRQ_ENABLE, 1)
+    case.write(REG_WATCHDOG_LIMIT, limit)
+    case.op("IDLE", limit - 16)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.op("EXPECT_IRQ", 0)
+    case.op("IDLE", 20)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_HEADER | SOURCE_RETIRE)
+    case.read(REG_IRQ_STATUS, 1)
+    case.op("EXPECT_IRQ", 1)
+    case.op("NO_CPL", 400)
+    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
+    case.read(REG_HEADER_COUNT, accepted + QUEUE_DEPTH - 1)
+    case.op("CHECK_READY", 3, 0, 20)
+    case.end_segment(complete=False)
+
+    # A reset empties every list. The first post and header would hit stale entries
+    # of the fill UMQ and P0 if any were left.
+    case.reset()
+    case.begin_segment()
+    case.check_reset_state()
+    case.next_phase()
+    case.post(Post(STALL_FILL, 1, POOL_ENTRIES - POST_RESERVE - 1, handles()))
+    case.header(Header(STALL_OLDEST, 2, 7, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 60)
+    case.op("NO_CPL", 20)
+    case.read(REG_UNEXPECTED_COUNT, 1)
+    case.read(REG_MATCH_COUNT, 0)
+    case.read(REG_POOL_STATUS, POOL_ENTRIES - 4)
+    case.next_phase()
+    case.header(Header(STALL_FILL, 1, POOL_ENTRIES - POST_RESERVE - 1, handles()))
+    case.post(Post(STALL_OLDEST, 2, 7, handles()))
+    words = case.end_segment()
+    assert len(words) == 2
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_wake_at_reserve(case, handles):
+    """The start of the stall with room in the window, ended by a post that frees an entry.
+
+    With 101 posts outstanding a post can still be accepted. Its hit frees an entry,
+    X is searched again and stored, Y then takes P0, and every held completion
+    leaves in posting order.
+    """
+    hits = 100
+    accepted = fill_to_reserve_behind_post(case, handles, hits)
+
+    # Y matches P0 but waits behind X
+    case.next_phase()
+    case.header(Header(STALL_OLDEST, 2, 7, handles()))
+    case.op("WAIT_SENT", 20000)
+    case.op("NO_CPL", 200)
+    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
+    case.read(REG_WINDOW_STATUS, hits + 1)
+    case.read(REG_HEADER_COUNT, accepted + 1)
+    case.read(REG_MATCH_COUNT, hits)
+    case.op("CHECK_READY", 2, 1, 20)
+
+    # a hit on the third bin frees an entry for X
+    case.next_phase()
+    case.post(Post(STALL_OTHER, 3, 1, handles()))
+    words = case.end_segment()
+    assert len(words) == hits + 2 and case.tmu.header_waiting is None
+    assert case.tmu.pool.free == POST_RESERVE + 1
+    case.read(REG_POOL_STATUS, POST_RESERVE + 1)
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
+    case.read(REG_MATCH_COUNT, hits + 2)
+    case.read(REG_COMPLETION_COUNT, hits + 2)
+    case.read(REG_WINDOW_STATUS, 0)
+
+
 def case_pool(seed):
     """Pool exhaustion from one communicator, search-only hits and a pool kept for posts."""
     case = Case("pool", seed)
@@ -1284,6 +1475,8 @@ def case_pool(seed):
     pool_drop_on_empty_prq(case, handles)
     pool_single_bank(case, handles, 0)
     pool_churn_then_empty(case, handles)
+    pool_stall_at_reserve(case, handles)
+    pool_wake_at_reserve(case, handles)
     return case
 
 
@@ -1671,7 +1864,8 @@ def case_reset(seed):
 
 CASES = dict(workload=case_workload, hop=case_hop, order=case_order, races=case_races,
              backpressure=case_backpressure, pool=case_pool, window=case_window,
-             watchdog=case_watchdog, regs=case_regs)
+             watchdog=case_watchdog, regs=case_regs, workload_one=case_workload_one,
+             workload_two=case_workload_two)
 
 
 def main():
