@@ -72,6 +72,17 @@ picture_final: $(SIGNED_ODB)
 	openroad -exit -no_init build/picture/final_def.tcl > build/picture/final_def.log
 	$(PYTHON_EXE) scripts/layout_picture.py --wires build/picture/final.def runs/routed.png
 
+# Floorplan picture of the routed block for the README (runs/layout.png), with
+# the power grid and the signal wires left out
+PICTURE_DIR ?= build/picture
+.PHONY: picture_readme
+picture_readme: $(SIGNED_ODB)
+	mkdir -p $(PICTURE_DIR)
+	echo "read_db $(FINAL_ODB)" > $(PICTURE_DIR)/readme_def.tcl
+	echo "write_def $(PICTURE_DIR)/readme.def" >> $(PICTURE_DIR)/readme_def.tcl
+	openroad -exit -no_init $(PICTURE_DIR)/readme_def.tcl > $(PICTURE_DIR)/readme_def.log
+	$(PYTHON_EXE) scripts/layout_picture.py --floorplan $(PICTURE_DIR)/readme.def runs/layout.png
+
 check_final: $(SIGNED_ODB)
 	TMU_ODB=$(FINAL_ODB) openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 

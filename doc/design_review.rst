@@ -97,3 +97,73 @@ Before design work the plan was reviewed by working concrete cases through it an
      - A post reserves exactly what its miss needs, one entry when its list already has its end entry and two when it does not.
      - Run ``test=pool``, and the message model in ``doc/models.rst``
      - Passes at 2bd3e0b (``test=pool``). The message model passes, and both variants of the old reserve fail
+
+Review of the plan as built
+---------------------------
+
+After R12, C1 and C2 had changed the floorplan and the pool rules, the plan as built (this specification and :doc:`interface`) was reviewed again in the same way. The review had no part in the design and read only the requirements and these two documents. It worked concrete cases through ordinary operation, limits, errors, resets, mode changes and the budgets, and found A1 to A9. Every other case it worked came out as the documents state, among them the reserve arithmetic at its bound, the wake-up of a header searched without a reservation, the skids, reset at the minimum length, the field widths and the floorplan figures. None of the findings changed the RTL or the layout. Each was fixed in the documents, and the reason is given where a design change was proposed and not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 20 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - From reset, 1,855 headers on communicator A leave 192 entries free. Post P0 on communicator B misses and is stored, and 127 posts on A hit stored headers, so the window is full behind P0. 124 headers on communicator C bring the free count back to 192. Header X on C can't reserve, is searched, misses and waits, and header Y, which matches P0, waits behind X. Nothing moves with 192 entries free, and the plan said that this stall comes from the requirements themselves.
+     - Serious
+     - The documents now state the stall as what it is. Headers may not use the last 192 entries, so they see a pool of 1,856 entries less what posts hold, and the stall is the exhaustion of that share while the window is full behind an unmatched post. A header that is already queued and matches the oldest post, such as Y, waits behind the header at the queue head. The state is the one that :doc:`interface` names, and the RTL behaves as specified. A design that lends the reserve to headers while the window is full, and gives posts the same search-only path, would leave a stall only when the whole pool is exhausted. It changes the reserve rule that the plan is built on and would need the pool model, the testbench and timing closure again, so it is not in release 1.0 and is listed as an open item.
+     - Run ``test=pool``, sub-cases ``pool_stall_at_reserve`` (the case above: no completion, ``header_wait`` set, the watchdog's header-queue and retire bits, both readies low, and a clean block after reset) and ``pool_wake_at_reserve`` (the same start with 101 posts outstanding, where a post that hits a stored header restarts X and all 102 completions come out in posting order)
+     - Passes at 27a0250
+   * - A2
+     - Every post and header uses one communicator. The bin lock serializes the operations of one bin, so the four engines can't share the work, and the block takes far more than 5 cycles per match.
+     - Serious
+     - No design change. A header must see every earlier post of its communicator, in order, so operations on one list can't overlap, and the bin lock enforces that. The throughput target holds for traffic spread over 16 or more communicators in rotation, as the plan derives. The condition now stands beside the target in the README, and the figure for one communicator is given in the plan.
+     - ``make throughput_one``, the workload on one communicator and on two that share a bin, at 4 engines
+     - 19.279 and 19.270 cycles per match at 27a0250
+   * - A3
+     - A clock pin at 55 ps at TT reads more at SS, and ``make clock_slew`` fails only at TT. The requirements ask for the tree to meet the limit at the slow corner.
+     - Serious
+     - No change. That request applies to an SDC that limits the slew on clock paths (``set_max_transition -clock_path``), and the constraints set no such limit. The specification's limit is sign-off's clock-pin slew at TT, 60 ps. ``make clock_slew`` reads every tree pin at SS, TT and FF in both modes and fails at TT. The plan now gives its figures at SS and FF as well.
+     - ``make clock_slew`` on the signed-off database
+     - 54.2 ps at TT, 62.3 ps at SS and 50.6 ps at FF, each at ``clock_split15703/A`` (``route-11``)
+   * - A4
+     - The floorplan placed the retire logic both next to its pins and at the east end, about 100 um from them, and the budget of ``cpl_ready`` left out the wire to the retire logic.
+     - Minor
+     - The floorplan now says that the regfiles stand at the east end and that the placer puts the retire logic between them and the completion pins, and the ``cpl_ready`` budget counts the wire.
+     - The port budgets in the sign-off timing check, and the interface table of the hand-off timing report
+     - Passes (``route-11``)
+   * - A5
+     - The plan estimated 516 ps of slack on bank 0's request path, and the routed block has +12.8 ps. A six-engine block would likely need the optional hop registers, so the 5-cycle hop of the interface would not hold for every engine count.
+     - Minor
+     - The estimate is replaced by the per-bank table of the signed-off database. The interface gives the 5-cycle hop for the built configuration of four engines. Other engine counts were not taken through timing closure.
+     - The per-bank slack table (``make bank_slack``) and run ``test=hop``
+     - Passes (``route-11``, 2bd3e0b)
+   * - A6
+     - The count of bin-table accesses left out the UMQ row that a header reads at dispatch when that list is in use. A match can then cost 6 accesses, not 5.
+     - Minor
+     - The plan now counts the header's UMQ read. The workload never stores a header, so its UMQ rows stay unused and its bound stays at 2.5 cycles per match at six engines. Traffic that keeps both lists of a bin in use is bounded at 3.0.
+     - ``make throughput`` (six engines)
+     - 2.656 cycles per match (b0af209)
+   * - A7
+     - The plan said that one edge of ``rst_n`` low would clear the block. With one edge, ``port_enable`` is still high at the next edge, a header can be accepted and is then discarded, and the sender loses it.
+     - Minor
+     - The sentence is removed. The minimum reset of :doc:`interface` stands.
+     - Run ``test=reset`` at the minimum length
+     - Passes at 2bd3e0b
+   * - A8
+     - The requirements give no budget for the scan ports on the east edge, while the plan times ``scan_en`` with its port budget.
+     - Minor
+     - The plan states the scan ports' budget of 40% of the period in both modes, as the constraints set it, and its reason.
+     - The sign-off timing check, and the scan row of the hand-off timing report
+     - Passes (``route-11``)
+   * - A9
+     - ``POOL_STATUS.free`` did not say whether a reservation counts, so a read during a burst of hits could not be checked.
+     - Minor
+     - The interface defines ``free`` as the entries not allocated to a list. Reservations are not subtracted.
+     - Run ``test=pool``, which reads ``POOL_STATUS`` at quiet points. Reads during a burst are not checked
+     - Passes at 27a0250

@@ -67,7 +67,7 @@ No port has a combinational path to another port, so you can connect neighbours 
 Clock
 -----
 
-The block has one clock, ``clk``, on a pin at the centre of the south edge. It runs at 900 MHz in functional mode and at 100 MHz for scan shift, on the same pin. There is no clock crossing inside, and a neighbour on another clock must synchronize on its side. The block's clock tree starts at the ``clk`` pin. Its insertion delay is in the Liberty model of the hand-off, and the port budgets count from the mean arrival at the block's registers, so chip timing with that model sees the budgets above. Balance the neighbours' port registers to that arrival.
+The block has one clock, ``clk``, on a pin near the centre of the south edge. It runs at 900 MHz in functional mode and at 100 MHz for scan shift, on the same pin. There is no clock crossing inside, and a neighbour on another clock must synchronize on its side. The block's clock tree starts at the ``clk`` pin. Its insertion delay is in the Liberty model of the hand-off, and the port budgets count from the mean arrival at the block's registers, so chip timing with that model sees the budgets above. Balance the neighbours' port registers to that arrival.
 
 Reset
 -----
@@ -79,19 +79,23 @@ Reset the block together with its neighbours. A transfer that completes on the f
 Scan
 ----
 
-Every flip-flop of the block is on one of 16 chains, stitched by location, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains invert at each flip-flop, because the ASAP7 scan flip-flop has only a QN output. The scan-inserted netlist of the hand-off defines the chains, their lengths and so their polarity. ``scan_en`` opens the block's clock gates during shift. The macros are not on the chains and have no test logic, so scan does not test their contents.
+Every flip-flop of the block is on one of 16 chains, stitched by location, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains invert at each flip-flop, because the ASAP7 scan flip-flop has only a QN output. ``scan_en`` opens the block's clock gates during shift. The macros are not on the chains and have no test logic, so scan does not test their contents.
+
+The chain list ``doc/scan_chains.csv`` gives, for each chain, its ``scan_in`` and ``scan_out`` port, its length in flip-flops, its polarity from ``scan_in`` to ``scan_out`` and its first and last flip-flop by instance name. ``make scan_list`` writes it from the final netlist of the signed-off database, tracing each chain through the hold buffers that the flow put on it, none of which inverts. Chains 0 to 5 hold 656 flip-flops and do not invert, and chains 6 to 15 hold 655 and invert. ``make scan_flush`` and ``make scan_flush_final`` shift a random pattern through every chain and fail if a chain's length, polarity or end flip-flops differ from the list.
 
 Power
 -----
 
 The block's supply pins are the M9 straps of its VDD and VSS mesh. Connect the chip's grid to every strap. The block routes signals on M1 to M7 and its grid on M8 and M9. Route no chip signals over the block.
 
-The block's static IR budget is 3% of 0.63 V (18.9 mV) on each rail, counted from its M9 pins. The drop of the chip's grid to those pins adds to it, and the chip's share of its IR limit must leave room for the block's. The specification assumes 3 mW for each 256x64 macro and 1 mW for each other macro, 52 mW in all. The full sign-off run of ``route-11``, with the activity of the workload run at SS, gave 128.2 mW in all, 108.0 mW of it in the macros from their typical-only Liberty, and a static drop of 2.05% (12.9 mV) on VSS and 2.79% (17.6 mV) on VDD, worst at the bin table ``u_bin_a``. Every figure that includes the macros is an estimate.
+The block's static IR budget is 3% of 0.63 V (18.9 mV) on each rail, counted from its M9 pins. The drop of the chip's grid to those pins adds to it, and the chip's share of its IR limit must leave room for the block's. The specification assumes 3 mW for each 256x64 macro and 1 mW for each other macro, 52 mW in all. The full sign-off run of ``route-11``, with the activity of the workload run at SS, gave 128.2 mW in all and a static drop of 2.05% (12.9 mV) on VSS and 2.79% (17.6 mV) on VDD, worst at the bin table ``u_bin_a``. Sign-off gives each macro the power of its typical-only Liberty at the workload's activity (56.0 mW for the 20 macros) plus the specification's figure (52.0 mW), so the macros take 108.0 mW. The two may count the same power twice, which makes the drop pessimistic, and every figure that includes the macros is an estimate.
+
+The hand-off holds ``reports/enamel_tmu_ir.rpt``, which ``make views`` writes from the IR and power results of the full sign-off run and refuses to write unless that run passed on the same database. It gives, at SS, the worst static drop on VDD and on VSS with its place, the power of each macro class and of the logic, and the total. ``runs/ir_drop.png`` (``make ir_map``) maps the drop of both rails over the die. Take the report's worst drop, 17.6 mV on VDD at ``u_bin_a``, when you set the chip grid's share of the IR limit.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/views/`` from the signed-off ECO database, and ``make views_check`` holds every port of the database to the LEF and to both Liberty models. The views below were built from the database of run ``route-11``, which printed SIGNOFF PASS, and ``make views_check`` passes on them (507 ports in the LEF and both models; ``views_check_fails`` fails on a LEF without ``reg_irq``, as it must). The 64 inputs that the design leaves unread (``cmd_data[127:98]``, ``hdr_data[127:96]``, ``reg_addr[1:0]``) have no arc in the models.
+``make views`` builds the hand-off views into ``build/views/`` from the signed-off ECO database, with the timing and IR reports in ``build/views/reports/``, and ``make views_check`` holds every port of the database to the LEF and to both Liberty models, the pin list to the LEF and the hand-off SDC to the sign-off constraints. The views below were built from the database of run ``route-11``, which printed SIGNOFF PASS, and ``make views_check`` passes on them (507 ports in the LEF and both models; ``views_check_fails`` fails on a LEF without ``reg_irq``, as it must). The 64 inputs that the design leaves unread (``cmd_data[127:98]``, ``hdr_data[127:96]``, ``reg_addr[1:0]``) have no arc in the models.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +119,246 @@ Hand-off views
      - Parasitics of the block, for flat chip timing
      - Built from ``route-11``, 65,784 nets at each corner
    * - SDC
-     - Constraints of the block in ``func`` and ``scan_shift``
-     - Copied from ``constraints/``
+     - Constraints of the block in ``func`` and ``scan_shift``, standalone
+     - Generated from ``constraints/`` and ``route-11``, read back by ``make views_check``
+   * - Timing report
+     - Setup and hold at SS, TT and FF in both modes, the ten worst paths, each interface against its budget, the insertion delay at the port registers and the per-bank table
+     - Written from ``route-11`` and its sign-off run
+   * - IR report
+     - Worst static drop on each rail with its place, and the power of each macro class and of the logic
+     - Written from ``route-11``'s sign-off run
 
 The LEF gives every pin's layer and position. The pin edges do not change after RTL freeze.
 
-The Liberty models are written at one corner in each session, because a session with both corners loaded gives the fast model the slow clock-to-output and would hide hold misses at the chip level. They are written from a copy of the functional SDC without a driving cell on ``clk``, since the chip drives the clock from its own tree. The models leave out the 5% on-chip variation and the macro derates, which chip timing must apply. The kit has one set of extraction rules, so both SPEF files carry the same RC and differ from the slow and fast corners only in their cells. The handed-off SDC counts the port budgets from the mean clock arrival at the block's registers through a procedure of the sign-off installation, so a chip flow without it must replace those lines with the latency that the Liberty model gives.
+The Liberty models are written at one corner in each session, because a session with both corners loaded gives the fast model the slow clock-to-output and would hide hold misses at the chip level. They are written from a copy of the functional SDC without a driving cell on ``clk``, since the chip drives the clock from its own tree. The models leave out the 5% on-chip variation and the macro derates, which chip timing must apply. The kit has one set of extraction rules, so both SPEF files carry the same RC and differ from the slow and fast corners only in their cells. ``make views`` generates the hand-off SDC of each mode (``enamel_tmu.sdc`` for ``func`` and ``enamel_tmu_scan_shift.sdc`` for ``scan_shift``) from ``constraints/`` and the signed database, and you can read either file in any SDC reader without the sign-off installation, an environment variable or a path outside the file. The port budgets count from one register clock pin of the hand-off netlist, ``g_engine[0].u_engine.request[27]$_DFF_P_/CLK``, whose clock arrival lies within 0.09 ps of the mean arrival over the 10,486 registers at SS, TT and FF, and the comment above the budgets gives its offset at each corner. Read the file with the hand-off netlist and SPEF, because the reference takes its latency from the block's own clock tree, which the file marks as propagated. In ``func`` the file holds ``scan_en`` at 0 by case analysis. ``make views_check`` reads each file back in OpenSTA at SS and FF and holds the worst setup and hold slack of every interface to within 1 ps of ``constraints/`` on the same netlist and SPEF. On the ``route-11`` views the largest difference was 0.14 ps (hold at FF). The timing report's first line, like the IR report's, says which of its figures rest on the macros' typical-only views and are estimates.
+
+Pin lists
+---------
+
+The tables below give the pins of each neighbour as they lie in the signed-off database, and ``doc/enamel_tmu_pins.csv`` lists every pin shape of the block with its direction, edge, layer, centre and size. Coordinates are in microns from the block's south-west corner, x before y, and the first and last centres of a bus are those of bit 0 and of its highest bit. Each pin sits on the routing track nearest to an even spread over its stretch of the edge, so the pitch within a bus is not constant and the tables give its range. The supply straps lie over the block rather than on an edge, and the list gives them the edge ``none``.
+
+``make pin_list`` writes the list and these tables from the signed-off database. ``make views_check`` holds the list to the LEF of the hand-off, and fails unless every pin is in both, on the same layer, with its centre within 1 nm.
+
+.. Generated by scripts/pin_table.py from the signed-off database of run route-11. Do not edit down to the end marker, run make pin_list instead.
+
+.. list-table:: Receive packet parser, north edge
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Layer
+     - First centre (um)
+     - Last centre (um)
+     - Pitch (um)
+     - Pin size (um)
+     - Bit order
+   * - ``hdr_valid``
+     - North
+     - M7
+     - 130.704, 84.160
+     -
+     -
+     - 0.032 x 0.256
+     -
+   * - ``hdr_data[127:0]``
+     - North
+     - M7
+     - 131.280, 84.160
+     - 208.336, 84.160
+     - 0.576 to 0.640, mean 0.607
+     - 0.032 x 0.256
+     - bit 0 west, rising eastward
+   * - ``hdr_ready``
+     - North
+     - M7
+     - 208.976, 84.160
+     -
+     -
+     - 0.032 x 0.256
+     -
+
+.. list-table:: Host command engine and completion-queue writer, south edge
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Layer
+     - First centre (um)
+     - Last centre (um)
+     - Pitch (um)
+     - Pin size (um)
+     - Bit order
+   * - ``cmd_valid``
+     - South
+     - M7
+     - 113.424, 0.128
+     -
+     -
+     - 0.032 x 0.256
+     -
+   * - ``cmd_data[127:0]``
+     - South
+     - M7
+     - 113.872, 0.128
+     - 167.184, 0.128
+     - 0.384 to 0.448, mean 0.420
+     - 0.032 x 0.256
+     - bit 0 west, rising eastward
+   * - ``cmd_ready``
+     - South
+     - M7
+     - 167.632, 0.128
+     -
+     -
+     - 0.032 x 0.256
+     -
+   * - ``cpl_valid``
+     - South
+     - M7
+     - 172.048, 0.128
+     -
+     -
+     - 0.032 x 0.256
+     -
+   * - ``cpl_data[127:0]``
+     - South
+     - M7
+     - 172.432, 0.128
+     - 225.808, 0.128
+     - 0.384 to 0.448, mean 0.420
+     - 0.032 x 0.256
+     - bit 0 west, rising eastward
+   * - ``cpl_ready``
+     - South
+     - M7
+     - 226.256, 0.128
+     -
+     -
+     - 0.032 x 0.256
+     -
+
+.. list-table:: Clock, reset, register bus, test and supply
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Layer
+     - First centre (um)
+     - Last centre (um)
+     - Pitch (um)
+     - Pin size (um)
+     - Bit order
+   * - ``clk``
+     - South
+     - M7
+     - 168.848, 0.128
+     -
+     -
+     - 0.032 x 0.256
+     -
+   * - ``rst_n``
+     - South
+     - M7
+     - 170.832, 0.128
+     -
+     -
+     - 0.032 x 0.256
+     -
+   * - ``reg_req``
+     - West
+     - M4
+     - 0.096, 2.220
+     -
+     -
+     - 0.192 x 0.024
+     -
+   * - ``reg_we``
+     - West
+     - M6
+     - 0.128, 2.704
+     -
+     -
+     - 0.256 x 0.032
+     -
+   * - ``reg_addr[11:0]``
+     - West
+     - M4 on even bits, M6 on odd bits
+     - 0.096, 3.180
+     - 0.128, 8.464
+     - 0.476 to 0.484, mean 0.480
+     - 0.192 x 0.024 on M4, 0.256 x 0.032 on M6
+     - bit 0 south, rising northward
+   * - ``reg_wdata[31:0]``
+     - West
+     - M4 on even bits, M6 on odd bits
+     - 0.096, 8.940
+     - 0.128, 23.760
+     - 0.428 to 0.532, mean 0.478
+     - 0.192 x 0.024 on M4, 0.256 x 0.032 on M6
+     - bit 0 south, rising northward
+   * - ``reg_ack``
+     - West
+     - M4
+     - 0.096, 24.252
+     -
+     -
+     - 0.192 x 0.024
+     -
+   * - ``reg_rdata[31:0]``
+     - West
+     - M6 on even bits, M4 on odd bits
+     - 0.128, 24.720
+     - 0.096, 39.564
+     - 0.444 to 0.516, mean 0.479
+     - 0.192 x 0.024 on M4, 0.256 x 0.032 on M6
+     - bit 0 south, rising northward
+   * - ``reg_irq``
+     - West
+     - M6
+     - 0.128, 40.080
+     -
+     -
+     - 0.256 x 0.032
+     -
+   * - ``scan_en``
+     - East
+     - M4
+     - 339.564, 2.604
+     -
+     -
+     - 0.192 x 0.024
+     -
+   * - ``scan_in[15:0]``
+     - East
+     - M6 on even bits, M4 on odd bits
+     - 339.532, 3.728
+     - 339.564, 21.132
+     - 1.124 to 1.212, mean 1.160
+     - 0.192 x 0.024 on M4, 0.256 x 0.032 on M6
+     - bit 0 south, rising northward
+   * - ``scan_out[15:0]``
+     - East
+     - M6 on even bits, M4 on odd bits
+     - 339.532, 22.288
+     - 339.564, 39.708
+     - 1.116 to 1.196, mean 1.161
+     - 0.192 x 0.024 on M4, 0.256 x 0.032 on M6
+     - bit 0 south, rising northward
+   * - ``VSS``
+     - Over the block
+     - M9
+     - 4.036, 42.390
+     - 324.036, 42.390
+     - 20.000
+     - 1.600 x 83.718
+     - 17 straps
+   * - ``VDD``
+     - Over the block
+     - M9
+     - 7.636, 42.390
+     - 327.636, 42.390
+     - 20.000
+     - 1.600 x 83.718
+     - 17 straps
+
+.. End of the tables generated by scripts/pin_table.py

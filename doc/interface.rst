@@ -3,7 +3,7 @@ Interface
 
 ENAMEL-TMU matches MPI message headers against posted receives and posted receives against unexpected messages, and returns one completion for every post, in posting order. This page gives what you see at the ports and registers of ``enamel_tmu``. It is written so that you can verify the block from it without looking inside.
 
-Every port is synchronous to ``clk`` (1.111 ns in functional mode). ``rst_n`` is an active-low reset, sampled on the rising edge of ``clk``. The parameter ``NUM_ENGINES`` (3 to 6, default 4) sets the number of list-walk engines and changes only throughput and the ``ID`` register.
+Every port is synchronous to ``clk`` (1.111 ns in functional mode). ``rst_n`` is an active-low reset, sampled on the rising edge of ``clk``. The parameter ``NUM_ENGINES`` (3 to 6, default 4) sets the number of list-walk engines and changes only throughput and the ``ID`` register. The block is built and signed off with four engines, and the timing figures below hold for four. Other counts were not taken through timing closure.
 
 Ports
 -----
@@ -176,7 +176,7 @@ A post is *outstanding* from the cycle in which it is accepted on the command po
 Pool and backpressure
 ---------------------
 
-Unmatched posts and headers are stored in a pool of 2,048 entries. Each list that has been used since reset also holds one empty end entry, so the first post or header appended to a communicator's list of a bin takes two entries and every later one takes one. An entry that is removed by a match is freed. Lists are not shortened to release their end entries, so after reset ``POOL_STATUS.free`` reads 2,048 and falls by two at the first miss of each list.
+Unmatched posts and headers are stored in a pool of 2,048 entries. Each list that has been used since reset also holds one empty end entry, so the first post or header appended to a communicator's list of a bin takes two entries and every later one takes one. An entry that is removed by a match is freed. Lists are not shortened to release their end entries, so after reset ``POOL_STATUS.free`` reads 2,048 and falls by two at the first miss of each list. ``free`` counts the entries that are not allocated to a list. A reservation is not subtracted, so ``free`` falls only when an entry is written and rises when one is freed.
 
 Lists are kept per bin, and several communicators can share a bin. The bin of a communicator is
 
@@ -194,7 +194,7 @@ Headers may not use the last 192 free entries. These are kept for posts: 128 for
 - The header ingress holds at most four headers, counting the header in its input register and a header that waits at the head of the queue. Once it holds four, ``hdr_ready`` stays low. No header is dropped.
 - The command queue works in the same way, and the two queues never block each other.
 
-The only state in which nothing can move is a pool whose free entries are all kept for posts, a header at the queue head that can't reserve and matches no stored post, and 128 outstanding posts of which the oldest has not matched. Later posts may have matched, but their completions wait behind the oldest, so the window stays full. No port can then accept anything that ends the state, so the block stays in it until it is reset. The watchdog reports it.
+The only state in which nothing can move is a pool whose free entries are all kept for posts, a header at the queue head that can't reserve and matches no stored post, and 128 outstanding posts of which the oldest has not matched. Later posts may have matched, but their completions wait behind the oldest, so the window stays full. A header that is already queued behind the waiting one and would match the oldest post waits with it. No port can then accept anything that ends the state, so the block stays in it until it is reset. The watchdog reports it.
 
 Each interface registers its ready. The sender sees a fall of ready one cycle after the block decides to stop, so one more transfer can arrive after that decision, and the input register holds it (see UCIe, Module 13, Backpressure, section 6).
 
@@ -367,4 +367,4 @@ No port accepts a transfer while the logic behind it is in reset. A requester ma
 Figures
 -------
 
-The block holds these figures when it is not contended. An engine walks one list entry per hop, and a hop, from one read request of an engine to its next, takes 5 cycles at every bank and at most 8. With one engine active, the time from accepting a post to offering its completion grows by exactly one hop for each further UMQ entry that the post walks past. With four engines the block sustains one match every 5 cycles or better when traffic is spread evenly over at least 16 communicators in different bins, used in rotation, and each match lies within the first two entries of its list.
+The block holds these figures when it is not contended. An engine walks one list entry per hop, and a hop, from one read request of an engine to its next, takes 5 cycles at every bank with four engines and at most 8. With one engine active, the time from accepting a post to offering its completion grows by exactly one hop for each further UMQ entry that the post walks past. With four engines the block sustains one match every 5 cycles or better when traffic is spread evenly over at least 16 communicators in different bins, used in rotation, and each match lies within the first two entries of its list.

@@ -210,7 +210,7 @@ A hop runs from an engine's read request to its next read request. It takes five
 
 The request register of cycle 1 and the one loaded in cycle 6 are the same register, which makes the hop five cycles. The specification's limit is eight, which leaves three cycles spare. If the farthest banks' legs do not close, one more register can go on the request leg and one on the return leg of those banks. Their hop then takes seven cycles, within the limit, and the five-cycle figure of :doc:`interface` changes with it. Bank conflicts add cycles that are outside this budget.
 
-The farthest leg runs from bank 0 to the farthest engine. Bank 0's channel is 138 um west of the middle of the 315.5 um macro row (157.8 - 16.7 - 3.0), and the farthest engine is about 50 um east of the middle, which makes about 188 um east-west. The pins run up to 42 um along the channel, and the engines sit about 20 um into the south band, which adds about 62 um north-south. The leg is therefore about 250 um. Buffered M4 and M6 at SS take 0.6 to 0.8 ps/um, or 150 to 200 ps for the leg. With the clock-to-output of the launching register, the 4:1 arbitration or the 128-bit 8:1 select, and the setup of the capturing register, the leg takes about 560 ps of the 1,111 ps cycle. These are floorplan estimates, and the per-bank slack table from the signed-off database replaces them. The macro read of 218 ps in the typical view is 240 ps with the 10% derate.
+The farthest leg runs from bank 0 to the farthest engine. Bank 0's channel is 138 um west of the middle of the 315.5 um macro row (157.8 - 16.7 - 3.0), and the farthest engine is about 50 um east of the middle, which makes about 188 um east-west. The pins run up to 42 um along the channel, and the engines sit about 20 um into the south band, which adds about 62 um north-south. The leg is therefore about 250 um. Buffered M4 and M6 at SS take 0.6 to 0.8 ps/um, or 150 to 200 ps for the leg. With the clock-to-output of the launching register, the 4:1 arbitration or the 128-bit 8:1 select, and the setup of the capturing register, the leg takes about 560 ps of the 1,111 ps cycle. These were floorplan estimates, and they fall well short. The routed block leaves +12.8 ps on bank 0's request path at SS, so that leg takes about 1,060 ps of the cycle, and the per-bank table of the exit criteria gives the measured slack of every bank (A5 in :doc:`design_review`). The macro read of 218 ps in the typical view is 240 ps with the 10% derate.
 
 Throughput
 ----------
@@ -238,14 +238,14 @@ Dispatch prefetches the bin rows, and the unlink, free and completion writes are
 
 Three engines have no margin against the target, which is why four is the default.
 
-Each bin table serves one access per cycle. A match costs the tables at most 5 accesses. The post reads its bin's two rows and writes the PRQ tail, and the header reads the PRQ row and, on a first-entry hit, writes the head. In a bin of one parity, at most 4 of these fall on one table and 1 on the other. With traffic spread evenly over both parities each table takes at most 2.5 accesses per match. The tables then allow 2.5 cycles per match, which is the six-engine figure. A second-entry hit writes no row and costs the tables only 4 accesses, or 2.0 cycles per match. Traffic on bins of one parity alone would cap the block at 3 to 4 cycles per match whatever the engine count. The banks see at most 4 accesses per match (two reads, one unlink and one append), which spread over 8 banks is 0.5 per bank per match, or about 13% of a bank's cycles at 3.75 cycles per match. Contention at the banks is therefore low, and its waits are reported apart from the hop figure.
+Each bin table serves one access per cycle. A match costs the tables 5 accesses while the header's UMQ is unused. The post reads its bin's two rows and writes the PRQ tail, and the header reads the PRQ row and, on a first-entry hit, writes the head. A header also reads its UMQ row at dispatch once that list is in use, because a miss appends to it, and the match then costs 6. In a bin of one parity, at most 4 of these fall on one table and 1 on the other. With traffic spread evenly over both parities each table takes at most 2.5 accesses per match. The tables then allow 2.5 cycles per match, which is the six-engine figure. The workload stores no header, so its UMQ rows stay unused. Traffic that keeps both lists of its bins in use costs 6 accesses and is bounded at 3.0 cycles per match. A second-entry hit writes no row and costs the tables only 4 accesses, or 2.0 cycles per match. Traffic on bins of one parity alone would cap the block at 3 to 4 cycles per match whatever the engine count. The banks see at most 4 accesses per match (two reads, one unlink and one append), which spread over 8 banks is 0.5 per bank per match, or about 13% of a bank's cycles at 3.75 cycles per match. Contention at the banks is therefore low, and its waits are reported apart from the hop figure.
 
 A bin stays locked for its operation plus one write round trip, about 5 cycles more. A post that misses therefore holds its bin for about 8 cycles, a first-entry hit for about 12 and a second-entry hit for about 17. Because the post and the header of one match share a communicator, a match keeps its bin locked for at most 25 cycles. At 3.75 cycles per match, four busy engines keep 25 / 3.75, or about 7, bins locked at any time, and six engines about 10. These bins must all be different, and each queue stops while its head names a locked bin. Suppose the traffic cycles through N communicators with different bins, with the header stream D matches behind the post stream. A bin then returns to each queue head every N x 3.75 cycles. The post's lock must end before the header of its bin arrives and the header's lock before the next post of that bin:
 
 - D x 3.75 >= 8, so D >= 3,
 - (N - D) x 3.75 >= 17, so N - D >= 5,
 
-and four engines need N >= 8. Six engines (2.5 cycles per match) need D >= 4 and N - D >= 7, or N >= 11. The senders set D, and the block cannot. With 16 communicators four engines keep their rate for any D from 3 to 11 and six for any D from 4 to 9, and the 16 bins split into 8 of each parity for the bin tables. The throughput figure of :doc:`interface` therefore holds for 16 or more communicators in rotation. A random choice of communicators gives no such spacing and needs many more of them for the same rate.
+and four engines need N >= 8. Six engines (2.5 cycles per match) need D >= 4 and N - D >= 7, or N >= 11. The senders set D, and the block cannot. With 16 communicators four engines keep their rate for any D from 3 to 11 and six for any D from 4 to 9, and the 16 bins split into 8 of each parity for the bin tables. The throughput figure of :doc:`interface` therefore holds for 16 or more communicators in rotation. On one communicator every operation waits for the bin lock of the one before it, because a header must see every earlier post of its communicator, and ``make throughput_one`` measures 19.3 cycles per match at four engines (A2 in :doc:`design_review`). A random choice of communicators gives no such spacing and needs many more of them for the same rate.
 
 Backpressure and skids
 ----------------------
@@ -254,7 +254,7 @@ Every ready that the block drives is registered, so the headroom behind it follo
 
 The header and command ingress each have an input register, a registered ready and a 4-entry queue. A transfer passes the input register and enters the queue on the next edge, and the queue must hold everything that the port has accepted. The ready path has one registered boundary, the ready flip-flop, and the sender can launch one transfer per cycle, so one transfer can still arrive after the decision to stop. The ingress therefore raises its ready for the next cycle only while the queue has room for everything already accepted (its entries, the operation in the input register and a transfer on the current edge) and for that one transfer more. With 4 entries the port keeps one transfer per cycle while dispatch pops every cycle, and 4 operations wait when dispatch stops. The window check counts in the same way, with the posts in the input register and on the current edge counted as outstanding. It keeps ``cmd_ready`` high only while at most 127 posts are outstanding, and the transfer that can follow never takes the count past 128.
 
-The completion output is the one place where the ready is not registered inside the block. ``cpl_ready`` steers the output register in the same cycle, and it reaches the block with 500 ps of input delay, which leaves 1,111 - 500 - 35 = 576 ps for the select and the enable of the 129 output flip-flops. The window read is not steered by ``cpl_ready``, because it would then have to reach the regfile's read enable in the same cycle. Reads are issued from registered state, and one regfile read takes one cycle. When ``cpl_ready`` falls in cycle *t*, the read issued in cycle *t* - 1 is in the regfile and the read issued in cycle *t* is starting, so two completions are in flight behind the output register and must be held there. The read data is taken in the cycle after every read, into the output register or into a two-entry skid, so the design does not rely on the macro holding its read data, which the kit's views do not state. A read is issued only while the output register, the skid and the read in flight hold at most 2 completions, which leaves room for the new one whatever ``cpl_ready`` does. With that rule ``cpl_valid`` stays high in back-to-back cycles while ``cpl_ready`` is high.
+The completion output is the one place where the ready is not registered inside the block. ``cpl_ready`` steers the output register in the same cycle, and it reaches the block with 500 ps of input delay, which leaves 1,111 - 500 - 35 = 576 ps for the wire from the pin to the retire logic, up to about 150 um or 120 ps at SS, and the select and the enable of the 129 output flip-flops. The window read is not steered by ``cpl_ready``, because it would then have to reach the regfile's read enable in the same cycle. Reads are issued from registered state, and one regfile read takes one cycle. When ``cpl_ready`` falls in cycle *t*, the read issued in cycle *t* - 1 is in the regfile and the read issued in cycle *t* is starting, so two completions are in flight behind the output register and must be held there. The read data is taken in the cycle after every read, into the output register or into a two-entry skid, so the design does not rely on the macro holding its read data, which the kit's views do not state. A read is issued only while the output register, the skid and the read in flight hold at most 2 completions, which leaves room for the new one whatever ``cpl_ready`` does. With that rule ``cpl_valid`` stays high in back-to-back cycles while ``cpl_ready`` is high.
 
 Pool reservation
 ----------------
@@ -272,7 +272,7 @@ A post that needs n entries has U + n <= 192 after its reservation, so n <= 192 
 
 A header that cannot reserve is still searched. It is dispatched search-only from the head of its queue, takes its bin lock and an engine, and searches the PRQ. A hit completes normally, frees the post's entry and takes the header off the queue. A miss writes nothing and unlocks the bin, and the header stays at the head of its queue. It is searched again after the next PRQ append or the next free, the only kinds of event that can change its outcome. An event during the header's search counts, to avoid losing the wake-up. Without this rule a header that matched a stored post could wait for entries that only a miss needs, for as long as no post arrived and nothing was freed.
 
-One stall remains, and it comes from the requirements themselves. The unreserved free entries are all within the reserve, the header at the queue head matches no stored post, and the window is full of posts that match no stored header. No header can be stored, no post can be accepted, and no stored pair matches. The ports accept nothing that can end this state, and only a reset ends it. The watchdog's header-queue and retire monitors report it, and ``POOL_STATUS.header_wait`` is high.
+One stall remains, and it comes from the reserve rule. Headers see a pool of 1,856 entries less what posts hold, and they stall when unexpected headers fill that share. The header at the queue head can't reserve and matches no stored post, and the headers behind it wait, even one that matches a stored post. A post that hits a stored header frees an entry and restarts them. If the window is full, because its oldest post has not matched and the later completions wait behind it, no post can be accepted and only a reset ends the state. The watchdog's header-queue and retire monitors report it, and ``POOL_STATUS.header_wait`` is high. Lending the reserve to headers while the window is full, with the same search-only path for posts, would leave a stall only when the whole pool is exhausted. That changes the rule above and is not made in release 1.0 (A1 in :doc:`design_review`).
 
 Clocking
 --------
@@ -283,7 +283,7 @@ The clock pins of the 16 bank macros are tapped from the tree ahead of their ban
 
 Wide data registers are clock gated through ``tmu_clock_gate``. These are the queue entries, the engine probe and held words, the bank input and output registers, the crossbar return registers and the retire output data. Valid bits and state bits are never gated, because a synchronous reset reaches a gated flip-flop only while its gate is open. The test enable of each gate is ``scan_en``, which opens the gates for scan shift.
 
-The clock tree keeps every clock net short, so that clock-pin slew stays within the specification's 60 ps at TT. ``route-4`` reached 154 ps on 215 register clock pins, through three kinds of long net: one clock gate driving registers spread over up to 240 um, leaf buffers of 20 registers grouped by count alone over up to 166 um, and the builder's last H-tree level driving up to 15 cluster buffers over about 100 um. The flow now clones each clock gate before the tree is built, so that each clone clocks the registers of one region at most 30 um wide and tall and stands at their centre. Below each gate or clone, leaf buffers take at most 16 registers within 20 um. Every net of the built tree whose driver and loads spread more than 30 um is split into groups within 30 um, each with a ``BUFx12`` at its centre, and a group farther than 30 um from the driver is reached through repeaters. ``make clock_slew`` reads the slew at every clock-tree pin of the final layout at SS, TT and FF in both modes, and fails on any pin over 60 ps at TT.
+The clock tree keeps every clock net short, so that clock-pin slew stays within the specification's 60 ps at TT. ``route-4`` reached 154 ps on 215 register clock pins, through three kinds of long net: one clock gate driving registers spread over up to 240 um, leaf buffers of 20 registers grouped by count alone over up to 166 um, and the builder's last H-tree level driving up to 15 cluster buffers over about 100 um. The flow now clones each clock gate before the tree is built, so that each clone clocks the registers of one region at most 30 um wide and tall and stands at their centre. Below each gate or clone, leaf buffers take at most 16 registers within 20 um. Every net of the built tree whose driver and loads spread more than 30 um is split into groups within 30 um, each with a ``BUFx12`` at its centre, and a group farther than 30 um from the driver is reached through repeaters. ``make clock_slew`` reads the slew at every clock-tree pin of the final layout at SS, TT and FF in both modes, and fails on any pin over 60 ps at TT. In ``route-11`` the worst pin reads 54.2 ps at TT, 62.3 ps at SS and 50.6 ps at FF, each at ``clock_split15703/A``. The constraints set no slew limit on clock paths, so the tree is not held to 60 ps at SS (A3 in :doc:`design_review`).
 
 Registers at ports must take the clock within 5% of the period (55.6 ps) of the mean arrival at all registers, at every corner, because the port budgets count from that mean. The split nets keep the loads of one net in step but not the branches of the tree, and in ``route-5`` the free registers at the two ends of the strip came up to 110 ps after the mean. The clock tree stage therefore moves each leaf of the free tree whose registers arrive more than 30 ps from the free registers' mean to the tree net that brings them nearest to it, reached through repeaters where it lies up to 100 um away. The clock gates' delay chains then align the gated registers to the same mean.
 
@@ -344,12 +344,12 @@ Reset
      - Running
      - ``hdr_ready`` and ``cmd_ready`` 1
 
-The units are in reset for as many edges as ``rst_n`` is low, two edges later. The minimum of four edges counts two edges for the two stages of the tree, which bring all units into reset in the same cycle, and two edges for the ingress and retire handshakes. These discard the transfer that was taken on edge *k* into an ingress input register and the window read that was issued in the last running cycle towards the retire skid. Because each valid bit and pointer is cleared at the first edge at which its leaf is asserted, one edge of ``rst_n`` low would clear the block as specified here, and the other three are margin.
+The units are in reset for as many edges as ``rst_n`` is low, two edges later. The minimum of four edges counts two edges for the two stages of the tree, which bring all units into reset in the same cycle, and two edges for the ingress and retire handshakes. These discard the transfer that was taken on edge *k* into an ingress input register and the window read that was issued in the last running cycle towards the retire skid. Fewer edges are not enough. With one, ``port_enable`` is still high at the next edge, and a header taken then is discarded without notice (A7 in :doc:`design_review`).
 
 Test
 ----
 
-Every flip-flop is scanned. The 16 chains are stitched by location after placement, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the east edge. Each chain takes one of 16 bands of equal flop count, from south to north, runs west along the south half of its band and back east along its north half. Both ends of every chain therefore lie at the east edge beside its ports, and no link of a chain crosses the die. In ``route-4`` the chains took slabs from east to west, and the chain of the westmost slab drove ``scan_out[14]`` over about 320 um, 81 ps late at SS and over its output load limit. The ASAP7 scan flip-flop has only a QN output, so the chains invert at each stage, and the shift pattern of a chain depends on the parity of its length. The chain lengths and their parities come from the scan stitching run. The macros are not on the chains. After the clock tree is built, each chain is regrouped by clock leaf: it keeps its flops, ports and course but takes all the flops of one leaf together, because a chain link has no logic between its flops and is a hold path across any skew between two leaves.
+Every flip-flop is scanned. The 16 chains are stitched by location after placement, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the east edge. Each chain takes one of 16 bands of equal flop count, from south to north, runs west along the south half of its band and back east along its north half. Both ends of every chain therefore lie at the east edge beside its ports, and no link of a chain crosses the die. In ``route-4`` the chains took slabs from east to west, and the chain of the westmost slab drove ``scan_out[14]`` over about 320 um, 81 ps late at SS and over its output load limit. The ASAP7 scan flip-flop has only a QN output, so the chains invert at each stage, and the shift pattern of a chain depends on the parity of its length. The chain lengths and their parities come from the scan stitching run. The macros are not on the chains. A regroup of each chain by clock leaf after the tree, which keeps its flops, ports and course, was tried in ``route-7`` and is off (``TMU_SCAN_REGROUP``), because that run routed worse.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ Every flip-flop is scanned. The 16 chains are stitched by location after placeme
      - 10 ns
      - Free and timed with its port budget
 
-``scan_en`` is not held in ``scan_shift``, because an enable that keeps one value in every mode leaves the scan-enable network to every flip-flop and clock gate untimed.
+``scan_en`` is not held in ``scan_shift``, because an enable that keeps one value in every mode leaves the scan-enable network to every flip-flop and clock gate untimed. The requirements set no budget for the scan ports on the east edge. The constraints give ``scan_en``, ``scan_in`` and ``scan_out`` 40% of the period in both modes (444 ps in ``func`` and 4 ns in ``scan_shift``), which leaves the block the larger part for the scan-enable tree and the chain ends (A8 in :doc:`design_review`).
 
 Floorplan
 ---------
@@ -405,7 +405,7 @@ The halo area includes the two regfiles' halos at the die edge (review item R12)
 
 The 16 bank macros form one row flush with the north edge, banks 0 to 3 west of the middle and 4 to 7 east of it. Each bank has its key macro in MY and its link macro in R0, so that both face their pins into a shared channel of 6 um. The channel holds the bank's input and output registers and runs the macro pins south. Neighbouring banks abut on their pinless sides. The row is 16 x 16.72 + 8 x 6 = 315.52 um wide and 42 um tall. A bank's input and output registers are about 270 scan flip-flops (address, both write words and control in, both read words and the acknowledge out), or about 100 um2 of ``SDFHx1_ASAP7_75t_L`` cells in a channel of 252 um2. The channel has room for these registers and little else. The free map (256 flip-flops) is therefore placed in the south band below its bank, and the halos on the channel side must be narrow enough to leave the channel placeable.
 
-The south band below the row is the die height minus 42 um, or 36.9 um at the smallest width that holds the row (78.9 - 42). Header ingress, dispatch, both bin tables, the allocator and the engines sit at its middle. The retire unit and the command ingress sit south of them, next to their pins. The two regfiles are 33.6 um tall, nearly the height of the band. They stand upright at the south edge under the east end of the bank row, 8 um apart with their pins facing each other, because a regfile turned by 90 degrees would bring its M4 supply pins parallel to the M5 straps. In the middle of the band they would block M1 to M4 where the bank buses of the whole east half cross (see R12 in the design review). At the east end only bank 7's buses pass them, and the retire logic sits between and west of them, about 100 um from the completion pins. The register block sits at the west end of the band. The crossbar buses run east and west along the band on M2, M4 and M6, and over the macros on M6. Header pins spread over the north edge above banks 3 and 4 and cross the row on M5 and M7 to the header ingress, about 100 um away.
+The south band below the row is the die height minus 42 um, or 36.9 um at the smallest width that holds the row (78.9 - 42). Header ingress, dispatch, both bin tables, the allocator and the engines sit at its middle. The command ingress sits south of them, next to its pins. The two regfiles are 33.6 um tall, nearly the height of the band. They stand upright at the south edge under the east end of the bank row, 8 um apart with their pins facing each other, because a regfile turned by 90 degrees would bring its M4 supply pins parallel to the M5 straps. In the middle of the band they would block M1 to M4 where the bank buses of the whole east half cross (see R12 in the design review). At the east end only bank 7's buses pass them. The placer puts the retire logic between them and the completion pins, which span x = 172 to 226 um, so the window read data and the completion outputs travel up to about 150 um (A4 in :doc:`design_review`). The register block sits at the west end of the band. The crossbar buses run east and west along the band on M2, M4 and M6, and over the macros on M6. Header pins spread over the north edge above banks 3 and 4 and cross the row on M5 and M7 to the header ingress, about 100 um away.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -474,7 +474,61 @@ Verification figures
      - About 1,111 - 35 - 560 = 516 ps on the farthest bank, before on-chip variation (estimate)
      - 0
      - Per-bank slack table from the signed-off database
-     - From the signed-off ECO database of ``route-11``: request paths +12.8 ps at bank 0 and +18.8 to +160.3 ps at banks 1 to 7, return paths +65.3 to +177.0 ps, at SS (``route-4``, not signed off: -72.6 ps at bank 0)
+     - .. Generated by scripts/plan_bank_table.py from build/backend/reports/bank_slack.txt (make bank_slack),
+          timed on the signed-off ECO database of route-11, sha256 6625d84584a942a8a3ec45f2e515af5dc9d38b788337963d8c8adc2b21e3f91f. Do not edit.
+
+       .. list-table:: Setup slack at SS per bank, ``route-11``
+          :header-rows: 1
+
+          * - Bank
+            - Request path (ps)
+            - Request endpoint
+            - Return path (ps)
+            - Return endpoint
+          * - 0
+            - +12.8
+            - ``g_bank[0].u_bank.access_key[14]$_DFF_P_/D``
+            - +152.2
+            - ``u_xbar.g_return[2].u_return_gate.u_icg_clone6/ENA``
+          * - 1
+            - +18.8
+            - ``g_bank[1].u_bank.access_key[49]$_DFF_P_/D``
+            - +171.9
+            - ``u_xbar.g_return[1].u_return_gate.u_icg_clone7/ENA``
+          * - 2
+            - +27.1
+            - ``g_bank[2].u_bank.access_key[50]$_DFF_P_/D``
+            - +177.0
+            - ``u_xbar.g_return[2].u_return_gate.u_icg_clone6/ENA``
+          * - 3
+            - +95.7
+            - ``g_bank[3].u_bank.access_link[33]$_DFF_P_/D``
+            - +65.3
+            - ``u_xbar.g_return[1].u_return_gate.u_icg_clone7/ENA``
+          * - 4
+            - +160.3
+            - ``g_bank[4].u_bank.access_link[38]$_DFF_P_/D``
+            - +161.1
+            - ``u_xbar.g_return[2].u_return_gate.u_icg_clone6/ENA``
+          * - 5
+            - +117.9
+            - ``g_bank[5].u_bank.access_link[0]$_DFF_P_/D``
+            - +117.0
+            - ``u_xbar.g_return[1].u_return_gate.u_icg_clone7/ENA``
+          * - 6
+            - +79.6
+            - ``g_bank[6].u_bank.access_link[9]$_DFF_P_/D``
+            - +122.4
+            - ``u_xbar.g_return[1].u_return_gate.u_icg_clone7/ENA``
+          * - 7
+            - +40.6
+            - ``g_bank[7].u_bank.access_link[6]$_DFF_P_/D``
+            - +123.8
+            - ``u_xbar.g_return[1].u_return_gate.u_icg_clone7/ENA``
+
+       .. End of the generated per-bank table
+
+       ``route-4``, not signed off, had -72.6 ps at bank 0.
    * - Static IR drop per rail
      - Budget 18.9 mV
      - 3%

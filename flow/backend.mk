@@ -267,22 +267,46 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.odb $@
 
+# Scan chain list for the test team, written from the signed final netlist
+SCAN_LIST := $(BACKEND_ROOT)/doc/scan_chains.csv
+SCAN_LIST_RUN ?= route-11
+.PHONY: scan_list scan_list_fails cell_kinds
+scan_list: $(SIGNED_ODB)
+	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_chain_list.py --run $(SCAN_LIST_RUN) \
+	  $(SIGNED_RESULTS)/6_final.v $(SCAN_LIST)
+
 # Shift a random pattern through every chain of the scan-inserted netlist
+# Every flush also holds the chains to the committed list.
 scan_flush: $(BACKEND_BUILD)/scan.odb
-	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py $(BACKEND_BUILD)/scan.v \
-	  $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush
+	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py --chain-list $(SCAN_LIST) \
+	  $(BACKEND_BUILD)/scan.v $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush
 
 # The same flush must fail once chain 5 is cut at its middle flop
 scan_flush_fails: $(BACKEND_BUILD)/scan.odb
-	if taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py --break-chain 5 \
+	if taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py --break-chain 5 --chain-list $(SCAN_LIST) \
 	  $(BACKEND_BUILD)/scan.v $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush_broken; then \
 	  echo "Scan flush: passed with chain 5 cut"; exit 1; \
 	else echo "Scan flush: failed on the cut chain, as it must"; fi
 
+# The flush must fail on a copy of the list with chain 9's polarity turned over
+SCAN_LIST_BAD := $(BACKEND_BUILD)/scan_list_bad
+scan_list_fails: $(BACKEND_BUILD)/scan.odb
+	mkdir -p $(SCAN_LIST_BAD)
+	awk -F, -v OFS=, '$$1 == 9 { $$6 = ($$6 == "inverting") ? "non-inverting" : "inverting" } 1' $(SCAN_LIST) \
+	  > $(SCAN_LIST_BAD)/scan_chains.csv
+	if cmp -s $(SCAN_LIST) $(SCAN_LIST_BAD)/scan_chains.csv; then echo "Scan list: the copy did not change"; exit 1; fi
+	if taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py \
+	  --chain-list $(SCAN_LIST_BAD)/scan_chains.csv $(BACKEND_BUILD)/scan.v $(BACKEND_REPORTS)/scan_chains.txt \
+	  $(SCAN_LIST_BAD) > $(SCAN_LIST_BAD)/flush.log 2>&1; then \
+	  cat $(SCAN_LIST_BAD)/flush.log; echo "Scan list: flush passed on a wrong list"; exit 1; \
+	elif grep "chain  9.*FAIL" $(SCAN_LIST_BAD)/flush.log; then \
+	  echo "Scan list: flush failed on chain 9 of the wrong list, as it must"; \
+	else cat $(SCAN_LIST_BAD)/flush.log; echo "Scan list: flush failed, but not on chain 9"; exit 1; fi
+
 # Flush the final netlist, with its clock tree and hold buffers
 scan_flush_final: $(SIGNED_ODB)
-	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py $(SIGNED_RESULTS)/6_final.v \
-	  $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush_final
+	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py --chain-list $(SCAN_LIST) \
+	  $(SIGNED_RESULTS)/6_final.v $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush_final
 
 # Slew at every clock-tree pin of the final layout, at each corner in both modes
 # The specification limits clock slew at TT to 60 ps. SS and FF are reported.
@@ -320,6 +344,13 @@ bank_slack_fails: $(BACKEND_BUILD)/scan.odb
 	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/bank_slack.tcl; then \
 	  echo "Bank slack: passed on an unrouted database"; exit 1; \
 	else echo "Bank slack: failed on the unrouted database, as it must"; fi
+
+# Cells of the signed database by kind, against the synthesized netlist
+cell_kinds: $(SIGNED_ODB)
+	cd $(BACKEND_ROOT) && TMU_ODB=$(SIGNED_RESULTS)/6_final.odb TMU_SYNTH=$(FLOW_BUILD)/synth.v \
+	  TMU_REPORT=$(BACKEND_REPORTS)/cell_kinds.txt \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/cell_kinds.tcl
+	cat $(BACKEND_REPORTS)/cell_kinds.txt
 
 backend_clean:
 	rm -rf $(BACKEND_WORK) $(BACKEND_KEYS) $(BACKEND_REPORTS) \

@@ -37,7 +37,7 @@ define stage_key
 	  else mv $(FLOW_KEYS)/$(1).new $(FLOW_KEYS)/$(1).key; echo "Flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_fails flow_units flow_clean FORCE
+.PHONY: synth floorplan place check_floorplan check_floorplan_fails placement_digest flow_units flow_clean FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -85,6 +85,13 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_KEYS)/place.key
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 # Floorplan and scan targets on the placed design
+# Every placed instance and net, and their digest, to compare two placements
+placement_digest: $(FLOW_BUILD)/placed.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	cd $(FLOW_ROOT) && TMU_ODB=$< TMU_DUMP=$(FLOW_BUILD)/reports/placed_digest.txt \
+	  openroad -exit -no_splash -threads 1 scripts/placement_digest.tcl
+	cd $(FLOW_BUILD)/reports && sha256sum placed_digest.txt
+
 check_floorplan: $(FLOW_BUILD)/placed.odb
 	cd $(FLOW_ROOT) && TMU_ODB=$< openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 

@@ -38,10 +38,15 @@ endef
 
 VIEWS := $(addprefix $(VIEWS_DIR)/enamel_tmu,.gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib .sdc _scan_shift.sdc)
 
+# Constraints, reports and pin lists of the hand-off
+include $(BACKEND_ROOT)/flow/views_sdc.mk
+include $(BACKEND_ROOT)/flow/views_reports.mk
+include $(BACKEND_ROOT)/flow/views_pins.mk
+
 .PHONY: views views_check views_check_fails views_clean views_force
 views_force:
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEWS_EXTRA)
 
 # Layout, from the final database's GDS
 $(VIEWS_DIR)/enamel_tmu.gds: $(VIEWS_ODB)
@@ -88,24 +93,15 @@ $(VIEWS_DIR)/enamel_tmu_slow.lib $(VIEWS_DIR)/enamel_tmu_fast.lib: $(VIEWS_DIR)/
 	  TMU_SPEF=$(VIEWS_DIR)/enamel_tmu_$*.spef TMU_SDC=$(VIEWS_DIR)/enamel_tmu_model.sdc \
 	  TMU_LIBERTY="$(VIEWS_LIBERTY_$*)" TMU_FLOW_SCAN=1)
 
-# Constraints of both modes
-$(VIEWS_DIR)/enamel_tmu.sdc: $(BACKEND_ROOT)/constraints/func.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/enamel_tmu_scan_shift.sdc: $(BACKEND_ROOT)/constraints/scan_shift.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 # Every port of the database in the LEF and in both models
 VIEWS_MODELS = $(VIEWS_DIR)/enamel_tmu_slow.lib $(VIEWS_DIR)/enamel_tmu_fast.lib
 VIEWS_CHECK = TMU_ODB=$(VIEWS_ODB) TMU_MODELS="$(VIEWS_MODELS)"
-views_check: $(VIEWS_DIR)/enamel_tmu.lef $(VIEWS_MODELS)
+views_check: $(VIEWS_DIR)/enamel_tmu.lef $(VIEWS_MODELS) $(VIEWS_CHECKS)
 	$(call views_session,check,views_check.tcl,$(VIEWS_CHECK) TMU_LEF=$<)
 
 # The same check must fail on a LEF without one of its pins
 VIEWS_CUT_PIN := reg_irq
-views_check_fails: $(VIEWS_DIR)/enamel_tmu.lef $(VIEWS_MODELS)
+views_check_fails: $(VIEWS_DIR)/enamel_tmu.lef $(VIEWS_MODELS) $(VIEWS_CHECK_FAILS)
 	@mkdir -p $(VIEWS_WORK)
 	sed '/^  PIN $(VIEWS_CUT_PIN)$$/,/^  END $(VIEWS_CUT_PIN)$$/d' $< > $(VIEWS_WORK)/cut_pin.lef
 	@test $$(grep -c '^  PIN ' $(VIEWS_WORK)/cut_pin.lef) -eq $$(($$(grep -c '^  PIN ' $<) - 1)) || \

@@ -62,11 +62,15 @@ proc worst_path { from to } {
   return [list [sta::time_sta_ui [$path slack]] [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
 }
 
+# Name the database at the top, so that the table can be traced to it
+set table [open $report_file w]
+puts $table "# Setup slack at SS of $odb_file, sha256 [lindex [exec sha256sum $odb_file] 0]"
+
 # Request: engine request registers to the bank's input registers
 # Input: any register to the bank's input registers, the arbiter included
 # Return: the bank's output registers to the crossbar's return registers
-set table [open $report_file w]
-puts $table [format "%-4s %12s %12s %12s  %s" bank "request ps" "input ps" "return ps" "worst input and return endpoints"]
+puts $table [format "%-4s %12s %12s %12s  %s" bank "request ps" "input ps" "return ps" \
+  "request endpoint, input endpoint, return endpoint"]
 set failed 0
 set worst 1e9
 for { set bank 0 } { $bank < 8 } { incr bank } {
@@ -74,7 +78,8 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
   lassign [worst_path {g_engine*.u_engine.request*} "g_bank?$bank?.u_bank.access*"] request request_from request_to
   lassign [worst_path "" "g_bank?$bank?.u_bank.access*"] input input_from input_to
   lassign [worst_path "g_bank?$bank?.u_bank.response*" {u_xbar.g_return*}] return return_from return_to
-  puts $table [format "%-4d %12.1f %12.1f %12.1f  %s, %s" $bank $request $input $return $input_to $return_to]
+  puts $table [format "%-4d %12.1f %12.1f %12.1f  %s, %s, %s" $bank $request $input $return \
+    $request_to $input_to $return_to]
   foreach slack [list $request $input $return] {
     set worst [expr {min($worst, $slack)}]
     if { $slack < 0 } {

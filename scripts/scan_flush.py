@@ -2,14 +2,15 @@
 """Scan flush simulation of a gate-level netlist."""
 
 import argparse
+import hashlib
 import os
 import random
 import re
 import subprocess
 import sys
 
-LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
-LIBRARY_DATES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
+from scan_chain_list import LIBRARY_DATES, LIBRARY_GROUPS, TraceError, read_list, read_netlist, trace_all
+
 MACRO_MODELS = ["rtl/models/fakeram_256x64.sv", "rtl/models/fakeram7_64x28.sv", "rtl/models/fakeregfile_128x64.sv"]
 PERIOD_NS = 10
 
@@ -157,6 +158,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains", help="chain report of the stitching run")
     parser.add_argument("out_dir")
+    parser.add_argument("--chain-list", required=True, help="committed scan chain list")
+    parser.add_argument("--list-source", action="store_true", help="the list must be written from this netlist")
     parser.add_argument("--break-chain", type=int, default=None)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -164,11 +167,67 @@ def main():
     os.makedirs(args.out_dir, exist_ok=True)
     chains = read_chains(args.chains)
     progress(f"{len(chains)} chains, lengths {min(chains.values())} to {max(chains.values())}")
+    try:
+        listed, listed_digest = read_list(args.chain_list)
+    except (OSError, TraceError) as error:
+        raise SystemExit(f"scan flush: FAIL, cannot read the chain list: {error}")
+    if sorted(listed) != sorted(chains):
+        raise SystemExit(f"scan flush: FAIL, the chain list holds chains {sorted(listed)}, the report {sorted(chains)}")
 
-    with open(args.netlist) as handle:
-        text = handle.read()
+    try:
+        with open(args.netlist, "rb") as handle:
+            data = handle.read()
+    except OSError as error:
+        raise SystemExit(f"scan flush: FAIL, cannot read the netlist: {error}")
+    same_netlist = hashlib.sha256(data).hexdigest() == listed_digest
+    text = data.decode()
     if args.break_chain is not None:
         text = break_chain(text, args.break_chain)
+
+    # Trace the chains of the netlist as simulated
+    progress("tracing the chains through the netlist")
+    failures = {}
+    try:
+        traced, problems = trace_all(read_netlist(text))
+    except TraceError as error:
+        raise SystemExit(f"scan flush: FAIL, cannot trace the netlist: {error}")
+    for chain, problem in problems:
+        progress(f"{'chain ' + str(chain) if chain is not None else 'netlist'}: FAIL, {problem}")
+        failures.setdefault(chain, []).append(problem)
+    progress(f"{len(traced)} chains traced, {sum(record['length'] for record in traced.values())} flops on them")
+
+    # Compare the traced chains with the list
+    # The list is written from the final netlist. On any other netlist, such as
+    # the stitched one before the clock tree, inverters that later stages put on
+    # a chain would turn its polarity over, so there the polarity is compared
+    # net of each netlist's own inverters.
+    progress(f"comparing with {args.chain_list}, "
+             f"{'the netlist it was written from' if same_netlist else 'written from another netlist'}")
+    if args.list_source and not same_netlist:
+        progress(f"netlist: FAIL, {args.chain_list} was not written from {args.netlist}")
+        failures.setdefault(None, []).append("list written from another netlist")
+    expected_inversion = {}
+    for chain, row in sorted(listed.items()):
+        inversion = int(row["polarity"] == "inverting")
+        record = traced.get(chain)
+        if record is None:
+            expected_inversion[chain] = inversion
+            continue
+        if not same_netlist:
+            inversion ^= (row["inverters"] ^ record["inverters"]) & 1
+        expected_inversion[chain] = inversion
+        differences = [f"{field} {record[field]} against {row[field]} listed"
+                       for field in ("scan_in", "scan_out", "length", "first_flop", "last_flop")
+                       if record[field] != row[field]]
+        if same_netlist and record["inverters"] != row["inverters"]:
+            differences.append(f"inverters {record['inverters']} against {row['inverters']} listed")
+        traced_inversion = int(record["polarity"] == "inverting")
+        if traced_inversion != inversion:
+            differences.append(f"{record['polarity']} against {row['polarity']} listed")
+        for difference in differences:
+            progress(f"chain {chain:2d}: FAIL, netlist and list differ, {difference}")
+            failures.setdefault(chain, []).append(difference)
+
     # Prefix the instance names, because the flow names some cells like nets
     text = re.sub(r"^(\s*\w+_ASAP7_75t_\w+\s+)(\\?)(\S)", r"\1\2cell_\3", text, flags=re.M)
     netlist = os.path.join(args.out_dir, "netlist.v")
@@ -184,7 +243,9 @@ def main():
         handle.write(stub_models(missing_cells(text, models_text)))
 
     # Drive a random bit into every chain in every cycle
-    cycles = max(chains.values()) + 64
+    longest = max([*chains.values(), *(row["length"] for row in listed.values()),
+                   *(record["length"] for record in traced.values())])
+    cycles = longest + 64
     generator = random.Random(args.seed)
     patterns = [generator.getrandbits(16) for _ in range(cycles)]
     bench = write_bench(args.out_dir, netlist_ports(text), cycles, patterns)
@@ -210,28 +271,50 @@ def main():
     if len(observed) != cycles:
         raise SystemExit(f"scan flush: FAIL, {len(observed)} of {cycles} cycles observed\n{run.stdout[-2000:]}")
 
-    # Each chain returns its input after its length, inverted when the length is odd
-    failures = 0
-    for chain, length in sorted(chains.items()):
-        inverted = length % 2
+    def wrong_bits(chain, length, inverted):
         errors = []
         for cycle in range(length - 1, cycles):
             bit = observed[cycle][15 - chain]
             expected = str(((patterns[cycle - length + 1] >> chain) & 1) ^ inverted)
             if bit != expected:
                 errors.append((cycle, bit, expected))
+        return errors
+
+    # Each chain returns its input after its length, inverted as the netlist
+    # traces it, or when the length is odd if it cannot be traced
+    for chain, length in sorted(chains.items()):
+        record = traced.get(chain)
+        inverted = int(record["polarity"] == "inverting") if record else length % 2
+        errors = wrong_bits(chain, length, inverted)
         if errors:
-            failures += 1
             cycle, bit, expected = errors[0]
             progress(f"chain {chain:2d} length {length}: FAIL, {len(errors)} wrong bits, "
                      f"first in cycle {cycle} ({bit} for {expected})")
-        else:
-            progress(f"chain {chain:2d} length {length}: {cycles - length + 1} bits through, "
-                     f"{'inverted' if inverted else 'not inverted'}")
+            failures.setdefault(chain, []).append("wrong bits")
+            continue
+
+        # The shift seen must also be the one the list gives
+        row = listed[chain]
+        listed_inverted = expected_inversion[chain]
+        if row["length"] != length or listed_inverted != inverted:
+            listed_errors = wrong_bits(chain, row["length"], listed_inverted)
+            seen = f"{length} cycles, {'inverted' if inverted else 'not inverted'}"
+            wanted = f"{row['length']} cycles, {'inverted' if listed_inverted else 'not inverted'}"
+            progress(f"chain {chain:2d} length {length}: FAIL, shifts in {seen}, the list gives {wanted} "
+                     f"({len(listed_errors)} wrong bits against it)")
+            failures.setdefault(chain, []).append("shift differs from the list")
+            continue
+        progress(f"chain {chain:2d} length {length}: {cycles - length + 1} bits through, "
+                 f"{'inverted' if inverted else 'not inverted'}, as listed")
+
     if failures:
-        print(f"scan flush: FAIL, {failures} of {len(chains)} chains")
+        numbers = [str(chain) for chain in sorted(chain for chain in failures if chain is not None)]
+        named = [f"chain{'s' if len(numbers) > 1 else ''} {', '.join(numbers)}"] if numbers else []
+        if None in failures:
+            named.append("the netlist as a whole")
+        print(f"scan flush: FAIL on {' and on '.join(named)}")
         sys.exit(1)
-    print(f"scan flush: PASS, {len(chains)} chains")
+    print(f"scan flush: PASS, {len(chains)} chains, as listed in {args.chain_list}")
 
 
 if __name__ == "__main__":
