@@ -31,4 +31,10 @@ tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
+# Drop the source attributes
+# They name the checkout's path, which would make every later stage key depend
+# on where the project lies. No later stage needs them.
+setattr -unset src
+setattr -mod -unset src
+
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
