@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO. ``route-8`` ran ``route-6``'s flow again, which rebuilt ``route-6``'s databases figure for figure, tried the marker repair stage and signed off the database of the in-place ECO. ``route-9`` ran it with the clock tree builder's doubled-spacing rule taken off every clock net, and ``route-10`` added a second slew repair at global routing and let the router run to 30 iterations. ``route-11`` ran only the ECO stage, with its routed slew repair, on ``route-10``'s final database, and gave the first ``SIGNOFF PASS``.
+Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO. ``route-8`` ran ``route-6``'s flow again, which rebuilt ``route-6``'s databases figure for figure, tried the marker repair stage and signed off the database of the in-place ECO. ``route-9`` ran it with the clock tree builder's doubled-spacing rule taken off every clock net, and ``route-10`` added a second slew repair at global routing and let the router run to 30 iterations. ``route-11`` ran only the ECO stage, with its routed slew repair, on ``route-10``'s final database, and gave the first ``SIGNOFF PASS``. ``release-1.0`` rebuilt the block from a clean checkout of the release commit and gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +169,18 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - 0 router markers; no DRC marker; no LVS short; 0 pins over the slew limit
      - 64,373 cells routed, 9,391.6 um2 of cells
      - :doc:`route-11`
+   * - ``release-1.0``
+     - 0015836
+     - ``make signoff`` from a clean checkout: every stage from synthesis to the ECO's GDS, full sign-off run (SIGNOFF PASS), ``--release`` run (SIGNOFF PASS), hand-off views and their checks
+     - +11.3 at sign-off
+     - 0.0 at sign-off
+     - +19.2 at SS, +4.1 at FF (sign-off)
+     - 0
+     - 0 router markers; no DRC marker; no LVS short; 0 pins over the slew limit
+     - 64,373 cells routed, 9,391.6 um2 of cells
+     - :doc:`release-1.0`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-11``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-11``.
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-11``. ``runs/layout.png`` is written by ``make picture_readme`` and ``runs/ir_drop.png`` by ``make ir_map``, both from ``release-1.0``, which wrote them byte for byte as they were first drawn from ``route-11``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-11``.
 
 Other records:
 
