@@ -17,8 +17,8 @@ Verdicts
      - ``SIGNOFF PASS enamel_tmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with ``release`` true in its report and nothing left out. Its figures equal those of ``make signoff``'s run but the RTL simulation's run time (1.845 s against 1.789 s)
    * - ``make views views_check views_check_fails``
      - Passed. ``views_check``: 507 ports in the LEF and both models, the pin list held to the LEF (507 pins, 539 shapes), and both hand-off SDC files read back in OpenSTA at SS and FF within 1 ps of ``constraints/`` on every interface. ``views_check_fails`` failed where it must, on the cut pin, the moved pin and the changed north budget
-   * - ``.ci/run`` on a clean clone of 0015836, empty home directory, 7 cores
-     - ``6 passed, 0 failed`` in 19 minutes
+   * - ``.ci/run`` on clean clones, empty home directory, 7 cores
+     - ``6 passed, 0 failed`` on 0015836 (19 minutes) and on d49515f, the commit that records the release (21 minutes)
 
 Synthesis without source attributes
 -----------------------------------
