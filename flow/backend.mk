@@ -55,6 +55,13 @@ BACKEND_SETTINGS += TMU_LEAF_BALANCE_PS=30
 # route left 138 markers in the hotspot against route-6's 45. Off until the
 # regroup keeps each chain's links within its neighbourhood.
 BACKEND_SETTINGS += TMU_SCAN_REGROUP=0
+# With TMU_SCAN_ORDER=1 each chain is ordered again after the tree, for the
+# least wire plus a charge for each hold buffer that a link between clock
+# leaves is predicted to need, with its wire held within 8% of the stitched
+# order (flow/scan_order.tcl, flow/scan_order.py). Release 1.0's order, by
+# place alone, stays the default until a run shows the new one better.
+TMU_SCAN_ORDER ?= 0
+BACKEND_SETTINGS += TMU_SCAN_ORDER=$(TMU_SCAN_ORDER)
 
 # Repair margins for both corners
 # Hold keeps 10 ps over the SDC's uncertainty, because sign-off extracts afresh.
@@ -104,7 +111,7 @@ endef
 
 SCAN_INPUTS = $(BACKEND_PLACED) $(BACKEND_PLACED_SDC) $(BACKEND_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS = $(BACKEND_BUILD)/scan.odb $(BACKEND_ROOT)/constraints/func.sdc \
-  $(addprefix $(BACKEND_ROOT)/flow/,cts_prepare.tcl cts.tcl cts_repair.tcl scan_regroup.tcl)
+  $(addprefix $(BACKEND_ROOT)/flow/,cts_prepare.tcl cts.tcl cts_repair.tcl scan_regroup.tcl scan_order.tcl scan_order.py)
 GRT_INPUTS = $(BACKEND_BUILD)/cts.odb $(addprefix $(BACKEND_ROOT)/flow/,route.tcl route_slew.tcl route_judge.tcl)
 ROUTE_INPUTS = $(BACKEND_BUILD)/grt.odb
 CLEAN_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_BUILD)/route_drc.rpt \

@@ -20,6 +20,14 @@ if { $::env(TMU_SCAN_REGROUP) == 1 } {
   source [file join [file dirname [file normalize [info script]]] scan_regroup.tcl]
 }
 
+# Or order them with the clock tree (flow/scan_order.tcl)
+if { $::env(TMU_SCAN_ORDER) == 1 } {
+  if { $::env(TMU_SCAN_REGROUP) == 1 } {
+    error "Scan: TMU_SCAN_REGROUP and TMU_SCAN_ORDER exclude each other"
+  }
+  source [file join [file dirname [file normalize [info script]]] scan_order.tcl]
+}
+
 # Repair slew, setup and hold at SS and FF, then legalize
 estimate_parasitics -placement
 repair_design_helper
