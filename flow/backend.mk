@@ -13,7 +13,7 @@ BACKEND_PLACED_SDC ?= $(BACKEND_ROOT)/build/flow/placed.sdc
 # Eight threads on eight fixed cores
 # Every run keeps to the same cores, so that runs repeat exactly.
 BACKEND_THREADS := 8
-BACKEND_CPUS := 7-14
+BACKEND_CPUS ?= 7-14
 
 # Detailed routing, the longest stage, runs on fourteen threads on fourteen
 # fixed cores of the fifteen, and leaves one for other work. Its thread count
@@ -61,7 +61,12 @@ BACKEND_SETTINGS += TMU_SCAN_REGROUP=0
 # order (flow/scan_order.tcl, flow/scan_order.py). Release 1.0's order, by
 # place alone, stays the default until a run shows the new one better.
 TMU_SCAN_ORDER ?= 0
+TMU_SCAN_ORDER_MEMBERSHIP ?= stitched
+TMU_SCAN_ORDER_WEIGHT ?= cap
 BACKEND_SETTINGS += TMU_SCAN_ORDER=$(TMU_SCAN_ORDER)
+ifeq ($(TMU_SCAN_ORDER),1)
+  BACKEND_SETTINGS += TMU_SCAN_ORDER_MEMBERSHIP=$(TMU_SCAN_ORDER_MEMBERSHIP) TMU_SCAN_ORDER_WEIGHT=$(TMU_SCAN_ORDER_WEIGHT)
+endif
 
 # Repair margins for both corners
 # Hold keeps 10 ps over the SDC's uncertainty, because sign-off extracts afresh.
@@ -277,33 +282,41 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 # Scan chain list for the test team, written from the signed final netlist
 SCAN_LIST := $(BACKEND_ROOT)/doc/scan_chains.csv
 SCAN_LIST_RUN ?= release-1.0
-.PHONY: scan_list scan_list_fails cell_kinds
+.PHONY: scan_list scan_list_fails cell_kinds scan_links scan_links_cts scan_links_fails power_split
 scan_list: $(SIGNED_ODB)
 	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_chain_list.py --run $(SCAN_LIST_RUN) \
 	  $(SIGNED_RESULTS)/6_final.v $(SCAN_LIST)
 
-# Shift a random pattern through every chain of the scan-inserted netlist
-# Every flush also holds the chains to the committed list.
-scan_flush: $(BACKEND_BUILD)/scan.odb
+# Netlist of the clock tree stage, the first with the chains in their final order
+$(BACKEND_BUILD)/cts.v: $(BACKEND_BUILD)/cts.odb $(BACKEND_ROOT)/flow/write_netlist.tcl
+	cd $(BACKEND_ROOT) && TMU_ODB=$(BACKEND_BUILD)/cts.odb TMU_NETLIST=$@.new \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 flow/write_netlist.tcl
+	mv $@.new $@
+
+# Shift a random pattern through every chain of the clock tree stage's netlist
+# Every flush also holds the chains to the committed list. The chains may be
+# ordered again after the tree (TMU_SCAN_ORDER=1), so the flush reads the
+# netlist after it, with its tree and hold buffers.
+scan_flush: $(BACKEND_BUILD)/cts.v
 	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py --chain-list $(SCAN_LIST) \
-	  $(BACKEND_BUILD)/scan.v $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush
+	  $(BACKEND_BUILD)/cts.v $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush
 
 # The same flush must fail once chain 5 is cut at its middle flop
-scan_flush_fails: $(BACKEND_BUILD)/scan.odb
+scan_flush_fails: $(BACKEND_BUILD)/cts.v
 	if taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py --break-chain 5 --chain-list $(SCAN_LIST) \
-	  $(BACKEND_BUILD)/scan.v $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush_broken; then \
+	  $(BACKEND_BUILD)/cts.v $(BACKEND_REPORTS)/scan_chains.txt $(BACKEND_BUILD)/scan_flush_broken; then \
 	  echo "Scan flush: passed with chain 5 cut"; exit 1; \
 	else echo "Scan flush: failed on the cut chain, as it must"; fi
 
 # The flush must fail on a copy of the list with chain 9's polarity turned over
 SCAN_LIST_BAD := $(BACKEND_BUILD)/scan_list_bad
-scan_list_fails: $(BACKEND_BUILD)/scan.odb
+scan_list_fails: $(BACKEND_BUILD)/cts.v
 	mkdir -p $(SCAN_LIST_BAD)
 	awk -F, -v OFS=, '$$1 == 9 { $$6 = ($$6 == "inverting") ? "non-inverting" : "inverting" } 1' $(SCAN_LIST) \
 	  > $(SCAN_LIST_BAD)/scan_chains.csv
 	if cmp -s $(SCAN_LIST) $(SCAN_LIST_BAD)/scan_chains.csv; then echo "Scan list: the copy did not change"; exit 1; fi
 	if taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_flush.py \
-	  --chain-list $(SCAN_LIST_BAD)/scan_chains.csv $(BACKEND_BUILD)/scan.v $(BACKEND_REPORTS)/scan_chains.txt \
+	  --chain-list $(SCAN_LIST_BAD)/scan_chains.csv $(BACKEND_BUILD)/cts.v $(BACKEND_REPORTS)/scan_chains.txt \
 	  $(SCAN_LIST_BAD) > $(SCAN_LIST_BAD)/flush.log 2>&1; then \
 	  cat $(SCAN_LIST_BAD)/flush.log; echo "Scan list: flush passed on a wrong list"; exit 1; \
 	elif grep "chain  9.*FAIL" $(SCAN_LIST_BAD)/flush.log; then \
@@ -359,6 +372,26 @@ cell_kinds: $(SIGNED_ODB)
 	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/cell_kinds.tcl
 	cat $(BACKEND_REPORTS)/cell_kinds.txt
 
+# Delay cells, clock leaves and wire of the scan links, on the signed database
+# and on the clock tree stage's; the report must refuse the placed database,
+# whose scan inputs are not yet stitched
+scan_links: $(SIGNED_ODB)
+	cd $(BACKEND_ROOT) && TMU_ODB=$(SIGNED_RESULTS)/6_final.odb TMU_REPORT=$(BACKEND_REPORTS)/scan_links.txt \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/scan_links.tcl
+scan_links_cts: $(BACKEND_BUILD)/cts.odb
+	cd $(BACKEND_ROOT) && TMU_ODB=$(BACKEND_BUILD)/cts.odb TMU_REPORT=$(BACKEND_REPORTS)/scan_links_cts.txt \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/scan_links.tcl
+scan_links_fails: $(BACKEND_PLACED)
+	cd $(BACKEND_ROOT) && if TMU_ODB=$(BACKEND_PLACED) TMU_REPORT=$(BACKEND_REPORTS)/scan_links_placed.txt \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/scan_links.tcl; then \
+	  echo "Scan links: passed on the unstitched database"; exit 1; \
+	else echo "Scan links: failed on the unstitched database, as it must"; fi
+
+# Logic power and leakage at sign-off's corner, the macros left aside, from a sign-off run
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+power_split:
+	python3 $(BACKEND_ROOT)/scripts/power_split.py $(POWER_RUN)
+
 backend_clean:
 	rm -rf $(BACKEND_WORK) $(BACKEND_KEYS) $(BACKEND_REPORTS) \
-	  $(addprefix $(BACKEND_BUILD)/,scan.odb scan.v cts.odb grt.odb route.odb route_drc.rpt clean.odb final.odb)
+	  $(addprefix $(BACKEND_BUILD)/,scan.odb scan.v cts.odb cts.v grt.odb route.odb route_drc.rpt clean.odb final.odb)

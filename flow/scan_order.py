@@ -268,6 +268,14 @@ def improve(design, chain, start, weight):
     return path[1:-1]
 
 
+def order_fixed(arguments):
+    design, chain, start, weight = arguments
+    order = improve(design, chain, start, weight)
+    if sorted(order) != sorted(start):
+        fail(f"chain {chain} lost flops in the search")
+    return chain, weight, order
+
+
 def order_chain(arguments):
     design, chain = arguments
     start = design.chains[chain]
@@ -281,6 +289,82 @@ def order_chain(arguments):
             break
         best = (weight, order)
     return chain, best[0], best[1]
+
+
+def serpentine(design, nodes, westward):
+    """Order flops as the stitching stage does: columns of 2.7 um, alternating."""
+    columns = {}
+    for i in nodes:
+        columns.setdefault(int(design.x[i] // 2.7), []).append(i)
+    order = []
+    northward = True
+    for key in sorted(columns, reverse=westward):
+        column = sorted(columns[key], key=lambda i: (design.y[i], i))
+        order += column if northward else column[::-1]
+        northward = not northward
+    return order
+
+
+def leaf_membership(design):
+    """Give each clock leaf whole to one chain, keeping every chain's length.
+
+    Each leaf goes to the chain that holds most of its flops as stitched. The
+    chains are then brought back to their lengths from south to north: a chain
+    with too many flops hands its northmost leaves (whole while they fit, then
+    the northmost flops of one more) to the next chain, and one with too few
+    takes the southmost of the next chain's. Each chain is then ordered as the
+    stitching stage orders a band: west along its southern half, back east
+    along its northern half.
+    """
+    sizes = {c: len(m) for c, m in design.chains.items()}
+    owner = {}
+    for c, members in design.chains.items():
+        for i in members:
+            owner[i] = c
+    leaves = {}
+    for i in sorted(owner):
+        leaves.setdefault(design.leaf[i], []).append(i)
+    for flops in leaves.values():
+        counts = {}
+        for i in flops:
+            counts[owner[i]] = counts.get(owner[i], 0) + 1
+        chain = min(counts, key=lambda c: (-counts[c], c))
+        for i in flops:
+            owner[i] = chain
+    chains = sorted(sizes)
+
+    def members(c):
+        return [i for i in sorted(owner) if owner[i] == c]
+
+    def hand_over(source, target, count, northmost):
+        groups = {}
+        for i in members(source):
+            groups.setdefault(design.leaf[i], []).append(i)
+        centre = {leaf: sum(design.y[i] for i in flops) / len(flops) for leaf, flops in groups.items()}
+        for leaf in sorted(groups, key=lambda l: (-centre[l] if northmost else centre[l], l)):
+            if count == 0:
+                break
+            flops = sorted(groups[leaf], key=lambda i: (-design.y[i] if northmost else design.y[i], i))
+            for i in flops[:count]:
+                owner[i] = target
+            count -= min(count, len(flops))
+
+    for c, following in zip(chains, chains[1:]):
+        surplus = len(members(c)) - sizes[c]
+        if surplus > 0:
+            hand_over(c, following, surplus, True)
+        elif surplus < 0:
+            hand_over(following, c, -surplus, False)
+    result = {}
+    for c in chains:
+        group = members(c)
+        if len(group) != sizes[c]:
+            fail(f"chain {c} holds {len(group)} flops after the leaves were given out, not {sizes[c]}")
+        ys = sorted(design.y[i] for i in group)
+        middle = ys[len(ys) // 2]
+        result[c] = (serpentine(design, [i for i in group if design.y[i] < middle], True)
+                     + serpentine(design, [i for i in group if design.y[i] >= middle], False))
+    return result
 
 
 def summary(design, chains):
@@ -303,16 +387,32 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--target", type=float, required=True, help="repair's hold target slack, ps")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--membership", choices=("stitched", "leaf"), default="stitched",
+                        help="keep each chain's stitched flops, or give each clock leaf whole to one chain")
+    parser.add_argument("--weight", type=float, default=None,
+                        help="um of wire per predicted hold buffer; without it, the largest weight within the wire limit")
     args = parser.parse_args()
     design = Design(args.folder, args.target)
     print("Scan order: K fitted " + ", ".join(f"{c} {design.k[c]:.1f} ps" for c in CORNERS))
     before = summary(design, design.chains)
-    jobs = [(design, chain) for chain in design.chains]
+    if args.membership == "leaf":
+        if args.weight is None:
+            fail("--membership leaf needs --weight, since the chains' stitched wire no longer applies")
+        starts = leaf_membership(design)
+        function = order_fixed
+        jobs = [(design, chain, starts[chain], args.weight) for chain in design.chains]
+        print(f"Scan order: clock leaves given whole to chains, serpentine wire {summary(design, starts)[0]:.0f} um")
+    elif args.weight is not None:
+        function = order_fixed
+        jobs = [(design, chain, design.chains[chain], args.weight) for chain in design.chains]
+    else:
+        function = order_chain
+        jobs = [(design, chain) for chain in design.chains]
     if args.threads > 1:
         with multiprocessing.Pool(args.threads) as pool:
-            results = pool.map(order_chain, jobs, chunksize=1)
+            results = pool.map(function, jobs, chunksize=1)
     else:
-        results = [order_chain(job) for job in jobs]
+        results = [function(job) for job in jobs]
     chains = {chain: order for chain, _, order in results}
     after = summary(design, chains)
     for label, (wire, cross, short, buffers) in (("stitched", before), ("ordered", after)):

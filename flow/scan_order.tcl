@@ -9,10 +9,13 @@
 # the 7,300 links between leaves fell short of the repair's target, and none
 # of the 3,170 inside one leaf.
 #
-# This step keeps each chain's flops, ports and length, and orders the flops
-# inside each chain again (flow/scan_order.py) for the least wire plus a
-# charge for every hold buffer that a link is predicted to need, with the
-# chain's wire held within 8% of its stitched order. It writes the clock
+# This step keeps each chain's ports and length, and orders its flops again
+# (flow/scan_order.py) for the least wire plus a charge for every hold buffer
+# that a link is predicted to need. TMU_SCAN_ORDER_MEMBERSHIP is stitched to
+# keep each chain's flops, or leaf to give each clock leaf whole to one chain
+# first. TMU_SCAN_ORDER_WEIGHT is the charge in um of wire per buffer, or cap
+# for the largest charge that holds each chain's wire within 8% of its
+# stitched order. It writes the clock
 # arrivals, the tree and the SI slacks of the present order to a folder,
 # reads the new order back, stitches it, and checks it.
 
@@ -211,8 +214,12 @@ close $file
 
 # Order the chains
 set order_script [file join [file dirname [file normalize [info script]]] scan_order.py]
-set log [exec python3 $order_script $order_dir --target $::env(HOLD_SLACK_MARGIN) \
-  --threads $::env(NUM_CORES) 2>@1]
+set order_args [list --target $::env(HOLD_SLACK_MARGIN) --threads $::env(NUM_CORES) \
+  --membership $::env(TMU_SCAN_ORDER_MEMBERSHIP)]
+if { $::env(TMU_SCAN_ORDER_WEIGHT) ne "cap" } {
+  lappend order_args --weight $::env(TMU_SCAN_ORDER_WEIGHT)
+}
+set log [exec python3 $order_script $order_dir {*}$order_args 2>@1]
 puts $log
 
 # Read the new order back
