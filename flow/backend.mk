@@ -387,6 +387,21 @@ scan_links_fails: $(BACKEND_PLACED)
 	  echo "Scan links: passed on the unstitched database"; exit 1; \
 	else echo "Scan links: failed on the unstitched database, as it must"; fi
 
+# Figures of the global-routed database, to judge a change before detailed
+# routing: cells by kind, scan links, the hotspot's route demand and the
+# routing judgement
+.PHONY: grt_figures
+grt_figures: $(BACKEND_BUILD)/grt.odb
+	cd $(BACKEND_ROOT) && TMU_ODB=$(BACKEND_BUILD)/grt.odb TMU_SYNTH=$(FLOW_BUILD)/synth.v \
+	  TMU_REPORT=$(BACKEND_REPORTS)/cell_kinds_grt.txt \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/cell_kinds.tcl > /dev/null
+	cat $(BACKEND_REPORTS)/cell_kinds_grt.txt
+	cd $(BACKEND_ROOT) && TMU_ODB=$(BACKEND_BUILD)/grt.odb TMU_REPORT=$(BACKEND_REPORTS)/scan_links_grt.txt \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_splash -threads 1 scripts/scan_links.tcl | grep "^Scan links"
+	cd $(BACKEND_ROOT) && TMU_ODB=$(BACKEND_BUILD)/grt.odb \
+	  taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash scripts/hotspot_demand.tcl | grep "^Hotspot demand"
+	grep "^Global routing" $(BACKEND_WORK)/logs/asap7/enamel_tmu/base/5_1_judge.log
+
 # Logic power and leakage at sign-off's corner, the macros left aside, from a sign-off run
 POWER_RUN ?= $(SIGNOFF_OUT)/full
 power_split:

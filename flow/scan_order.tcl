@@ -236,6 +236,13 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 
+# Every scan flop lies on exactly one chain of the new order
+set flops_before [lsort [lmap inst [concat {*}$chains_before] { $inst getName }]]
+set flops_after [lsort [lmap inst [concat {*}[dict values $new_orders]] { $inst getName }]]
+if { $flops_after ne $flops_before } {
+  error "Scan order: the new order holds other flops than the stitched chains"
+}
+
 # Stitch each chain in its new order and move its scan_out buffer beside its last flop
 set summary [open $::env(TMU_REPORT_DIR)/scan_chains.txt w]
 set wire_before 0.0
@@ -246,7 +253,11 @@ for { set chain 0 } { $chain < $order_chains } { incr chain } {
     error "Scan order: no new order for chain $chain"
   }
   set after [dict get $new_orders $chain]
-  if { [lsort [lmap inst $after { $inst getName }]] ne [lsort [lmap inst $before { $inst getName }]] } {
+  if { [llength $after] != [llength $before] } {
+    error "Scan order: chain $chain holds [llength $after] flops in its new order, not [llength $before]"
+  }
+  if { $::env(TMU_SCAN_ORDER_MEMBERSHIP) eq "stitched" &&
+       [lsort [lmap inst $after { $inst getName }]] ne [lsort [lmap inst $before { $inst getName }]] } {
     error "Scan order: chain $chain has other flops in its new order"
   }
   set out_buffer [$order_block findInst "scan_out_buffer_$chain"]
