@@ -244,9 +244,9 @@ if { $flops_after ne $flops_before } {
 }
 
 # Stitch each chain in its new order and move its scan_out buffer beside its last flop
-set summary [open $::env(TMU_REPORT_DIR)/scan_chains.txt w]
 set wire_before 0.0
 set wire_after 0.0
+set out_buffers [dict create]
 for { set chain 0 } { $chain < $order_chains } { incr chain } {
   set before [lindex $chains_before $chain]
   if { ![dict exists $new_orders $chain] } {
@@ -264,16 +264,48 @@ for { set chain 0 } { $chain < $order_chains } { incr chain } {
   if { $out_buffer eq "NULL" } {
     error "Scan order: no scan_out_buffer_$chain"
   }
-  set previous [$order_block findNet "scan_in_buffered_$chain"]
-  foreach inst $after {
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set previous [[$inst findITerm QN] getNet]
+  dict set out_buffers $chain $out_buffer
+}
+
+# Stitch each chain in its new order. With each chain's own flops, one chain
+# at a time; with leaves given out to chains, a flop may move from one chain
+# to another, so every scan input and scan_out buffer comes off its link first.
+if { $::env(TMU_SCAN_ORDER_MEMBERSHIP) eq "stitched" } {
+  for { set chain 0 } { $chain < $order_chains } { incr chain } {
+    set previous [$order_block findNet "scan_in_buffered_$chain"]
+    foreach inst [dict get $new_orders $chain] {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set input [[dict get $out_buffers $chain] findITerm A]
+    $input disconnect
+    $input connect $previous
   }
-  set input [$out_buffer findITerm A]
-  $input disconnect
-  $input connect $previous
+} else {
+  foreach chain [dict keys $new_orders] {
+    foreach inst [dict get $new_orders $chain] {
+      [$inst findITerm SI] disconnect
+    }
+    [[dict get $out_buffers $chain] findITerm A] disconnect
+  }
+  for { set chain 0 } { $chain < $order_chains } { incr chain } {
+    set previous [$order_block findNet "scan_in_buffered_$chain"]
+    foreach inst [dict get $new_orders $chain] {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    [[dict get $out_buffers $chain] findITerm A] connect $previous
+  }
+}
+
+# Read each chain back, move its scan_out buffer beside its last flop, and report it
+set summary [open $::env(TMU_REPORT_DIR)/scan_chains.txt w]
+for { set chain 0 } { $chain < $order_chains } { incr chain } {
+  set before [lindex $chains_before $chain]
+  set after [dict get $new_orders $chain]
+  set out_buffer [dict get $out_buffers $chain]
   if { [order_chain_flops $chain] ne $after } {
     error "Scan order: chain $chain does not read back in its new order"
   }
