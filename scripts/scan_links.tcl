@@ -16,7 +16,9 @@
 # shift order, and from the last flop east to the die edge, in um.
 #
 # Each link is also classed by the clock nets at the two flops' CLK pins:
-# the same leaf net, or two leaf nets.
+# the same leaf net, or two leaf nets; and links between two leaves by the
+# clock gates above them: both under one gate cell, under two gate cells,
+# one gated and one free, or both free.
 #
 # The run fails on a chain that does not reach its scan_out port, on a flop
 # left off every chain, and on a chain count other than 16.
@@ -43,6 +45,47 @@ proc net_driver { net } {
     }
   }
   return NULL
+}
+
+# The clock gate cell above a clock net, or "" for a free net
+proc leaf_gate { net } {
+  global gate_of
+  set name [$net getName]
+  if { [info exists gate_of($name)] } {
+    return $gate_of($name)
+  }
+  set gate ""
+  set current $net
+  for { set depth 0 } { $depth < 100 } { incr depth } {
+    set driver [net_driver $current]
+    if { $driver eq "NULL" } { break }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set gate [$inst getName]
+      break
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } { break }
+    set current [$input getNet]
+  }
+  set gate_of($name) $gate
+  return $gate
+}
+
+proc link_class { leaf_a leaf_b } {
+  if { [$leaf_a getName] eq [$leaf_b getName] } {
+    return "one leaf"
+  }
+  set a [leaf_gate $leaf_a]
+  set b [leaf_gate $leaf_b]
+  if { $a ne "" && $a eq $b } {
+    return "two leaves, one gate cell"
+  } elseif { $a ne "" && $b ne "" } {
+    return "two leaves, two gate cells"
+  } elseif { $a ne "" || $b ne "" } {
+    return "two leaves, gated and free"
+  }
+  return "two leaves, both free"
 }
 
 proc centre { inst } {
@@ -126,6 +169,12 @@ set links_cross 0
 set own_same 0
 set own_cross 0
 set seen [dict create]
+set class_links [dict create]
+set class_own [dict create]
+foreach class {{one leaf} {two leaves, one gate cell} {two leaves, two gate cells} {two leaves, gated and free} {two leaves, both free}} {
+  dict set class_links $class 0
+  dict set class_own $class 0
+}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -194,8 +243,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     foreach name $names {
       if { [string match hold* $name] } { incr hold_total }
     }
-    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set leaf_net [[$inst findITerm CLK] getNet]
+    set leaf [$leaf_net getName]
     if { $previous_leaf ne "" } {
+      set class [link_class $previous_leaf_net $leaf_net]
+      dict incr class_links $class
+      dict incr class_own $class $own
       if { $leaf eq $previous_leaf } {
         incr links_same
         incr own_same $own
@@ -205,6 +258,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       }
     }
     set previous_leaf $leaf
+    set previous_leaf_net $leaf_net
     lassign [centre $inst] x y
     set length [expr {$length + double(abs($x - $previous_x) + abs($y - $previous_y)) / $dbu}]
     set previous_x $x
@@ -235,6 +289,9 @@ if { $off > 0 } {
 }
 set summary [format "Scan links: %d flops on %d chains, %d links inside one clock leaf and %d between leaves; %d delay cells of the links' own (%d named hold*), %d on links between leaves; %d cells shared with other loads (%d named hold*); chain wire %.0f um" \
   $flops_total $chain_count $links_same $links_cross $own_total $hold_total $own_cross $shared_total $::shared_hold $wire_total]
+dict for {class count} $class_links {
+  puts $file [format "links %-28s %5d, own delay cells %5d" "$class:" $count [dict get $class_own $class]]
+}
 puts $file $summary
 close $file
 puts $summary
