@@ -402,6 +402,12 @@ grt_figures: $(BACKEND_BUILD)/grt.odb
 	  taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash scripts/hotspot_demand.tcl | grep "^Hotspot demand"
 	grep "^Global routing" $(BACKEND_WORK)/logs/asap7/enamel_tmu/base/5_1_judge.log
 
+# Hold cells that the clock tree stage's repair inserts with every scan input
+# left out of hold (scripts/hold_floor.tcl), on the tree before repair
+.PHONY: hold_floor
+hold_floor: $(BACKEND_BUILD)/cts.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/scripts/hold_floor.tcl RUN_LOG_NAME_STEM=4_9_hold_floor
+
 # Logic power and leakage at sign-off's corner, the macros left aside, from a sign-off run
 POWER_RUN ?= $(SIGNOFF_OUT)/full
 power_split:
