@@ -122,7 +122,7 @@ ROUTE_INPUTS = $(BACKEND_BUILD)/grt.odb
 CLEAN_INPUTS = $(BACKEND_BUILD)/route.odb $(BACKEND_BUILD)/route_drc.rpt \
   $(addprefix $(BACKEND_ROOT)/flow/,clean.tcl eco_clean.tcl route.tcl)
 FINAL_INPUTS = $(BACKEND_BUILD)/clean.odb $(BACKEND_ROOT)/flow/final_prepare.tcl
-ECO_INPUTS = $(BACKEND_BUILD)/final.odb $(BACKEND_ROOT)/constraints/func.sdc \
+ECO_INPUTS = $(BACKEND_BUILD)/final.odb $(BACKEND_BUILD)/route_drc.rpt $(BACKEND_ROOT)/constraints/func.sdc \
   $(addprefix $(BACKEND_ROOT)/flow/,eco.tcl eco_vt.tcl eco_slew.tcl eco_clean.tcl route.tcl)
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/enamel_tmu/eco
 
@@ -260,6 +260,9 @@ $(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
 # (flow/eco_slew.tcl), repairs timing if the swaps left it failing, and
 # routes the changed nets again. TMU_ECO_ROUTE=0 stops after the swaps.
 TMU_ECO_ROUTE ?= 1
+# The markers that the routed database still holds: the detailed route's,
+# or the marker repair stage's when it ran
+ECO_MARKERS = $(if $(filter 1,$(TMU_CLEAN_ROUTE)),$(BACKEND_REPORTS)/clean_drc.rpt,$(BACKEND_BUILD)/route_drc.rpt)
 $(BACKEND_KEYS)/eco.key: $(BACKEND_BUILD)/final.odb FORCE
 	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS) \
 	  route=$(TMU_ECO_ROUTE))
@@ -273,7 +276,7 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
 	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) FLOW_VARIANT=eco TMU_ECO_ROUTE=$(TMU_ECO_ROUTE) \
-	  run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
+	  TMU_DRC_REPORT=$(ECO_MARKERS) TMU_CLEAN_MARGIN=0.5 run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds

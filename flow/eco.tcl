@@ -74,6 +74,16 @@ set met [expr {[worst_slack_ps max slow] >= 0 && [worst_slack_ps min slow] >= 0 
 set timing_met [expr {[worst_slack_ps max slow] >= 0 && [worst_slack_ps min slow] >= 0 \
   && [worst_slack_ps min fast] >= 0}]
 
+# Markers that the detailed route left
+# The routed repair also takes the wires off the nets at and around each
+# marker that the flow's detailed route left (flow/eco_clean.tcl), and routes
+# them again with the changed nets. order-1's route left one short, between a
+# signal net and VSS on M4, which the router's last 8 passes did not clear.
+source [file join [file dirname [info script]] eco_clean.tcl]
+set markers [tmu_read_markers $::env(TMU_DRC_REPORT)]
+puts "ECO: [llength $markers] markers left by the detailed route"
+set met [expr {$met && [llength $markers] == 0}]
+
 # The repair that adds cells and routes again runs with TMU_ECO_ROUTE=1
 # Without it, the ECO ends with the swaps and leaves what they could not
 # repair to sign-off, which lists it.
@@ -101,7 +111,6 @@ if { $met || ![info exists ::env(TMU_ECO_ROUTE)] || $::env(TMU_ECO_ROUTE) != 1 }
 # the rest move to a BUFx6f, whose input takes half of a BUFx5's load. The
 # stock repair_design is not used here: it changed every net that its
 # estimate put over a limit, 161 cells on route-6's database.
-source [file join [file dirname [info script]] eco_clean.tcl]
 source [file join [file dirname [info script]] eco_slew.tcl]
 remove_fillers
 set start [instance_states]
@@ -159,13 +168,19 @@ dict for {name state} [instance_states] {
     dict set rerouted [$net getName] $net
   }
 }
+if { [llength $markers] > 0 } {
+  foreach net [tmu_marker_nets $markers $::env(TMU_CLEAN_MARGIN) 40] {
+    dict set rerouted [$net getName] $net
+  }
+}
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $changed] cells added or changed, [dict size $rerouted] nets to route again"
+puts "ECO: [llength $changed] cells added or changed, [dict size $rerouted] nets to route again,\
+ those of [llength $markers] router markers among them"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # Route the changed nets, repair antennas on them, and refill the rows
