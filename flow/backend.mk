@@ -262,10 +262,13 @@ $(BACKEND_BUILD)/final.odb: $(BACKEND_KEYS)/final.key
 TMU_ECO_ROUTE ?= 1
 # The markers that the routed database still holds: the detailed route's,
 # or the marker repair stage's when it ran
+# A clock tree net over this slew at SS (ps) gets a stronger driver in the
+# ECO: SS reads 12 to 15% above TT, where the specification's limit is 60 ps
+TMU_ECO_CLOCK_SLEW_PS := 66
 ECO_MARKERS = $(if $(filter 1,$(TMU_CLEAN_ROUTE)),$(BACKEND_REPORTS)/clean_drc.rpt,$(BACKEND_BUILD)/route_drc.rpt)
 $(BACKEND_KEYS)/eco.key: $(BACKEND_BUILD)/final.odb FORCE
 	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS) \
-	  route=$(TMU_ECO_ROUTE))
+	  route=$(TMU_ECO_ROUTE) clock_slew=$(TMU_ECO_CLOCK_SLEW_PS))
 
 $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	@echo "Backend: timing ECO"
@@ -276,7 +279,8 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
 	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) FLOW_VARIANT=eco TMU_ECO_ROUTE=$(TMU_ECO_ROUTE) \
-	  TMU_DRC_REPORT=$(ECO_MARKERS) TMU_CLEAN_MARGIN=0.5 run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
+	  TMU_DRC_REPORT=$(ECO_MARKERS) TMU_CLEAN_MARGIN=0.5 TMU_ECO_CLOCK_SLEW_PS=$(TMU_ECO_CLOCK_SLEW_PS) \
+	  run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds

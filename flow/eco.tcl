@@ -84,6 +84,87 @@ set markers [tmu_read_markers $::env(TMU_DRC_REPORT)]
 puts "ECO: [llength $markers] markers left by the detailed route"
 set met [expr {$met && [llength $markers] == 0}]
 
+# Clock tree slew
+# The specification limits clock slew at TT to 60 ps, and make clock_slew
+# holds every pin of the tree to it on the extracted final layout. This
+# session has SS and FF loaded, where SS reads 12 to 15% above TT (release
+# 1.0: 62.3 ps at SS for 54.2 at TT; order-1: 71.2 for 63.4, on the same
+# pin). A tree net whose worst pin reads over TMU_ECO_CLOCK_SLEW_PS at SS gets
+# the smallest stronger buffer of the same threshold voltage that brings it
+# under, or the strongest one, and is routed again with the changed cells.
+# order-1's route gave the 36 um net from clock_balance16594 to
+# clock_split15703 22% more resistance than release 1.0's, and a BUFx16f
+# driving it read 57.7 ps at TT on the same wires, against 63.4.
+set clock_slew_limit $::env(TMU_ECO_CLOCK_SLEW_PS)
+set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
+proc tmu_clock_tree_nets { } {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getName]] } { continue }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set inst [$iterm getInst]
+      if { ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] } { continue }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc tmu_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if { $slew eq "" } {
+      error "ECO: no slew at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+set clock_resized {}
+foreach net [tmu_clock_tree_nets] {
+  set slew [tmu_net_slew $net]
+  if { $slew <= $clock_slew_limit } { continue }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+  }
+  if { $driver eq "" || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt] } {
+    error "ECO: clock net [$net getName] reads $slew ps at SS, and its driver is no buffer that can be resized"
+  }
+  set start [lsearch $clock_sizes $size]
+  if { $start < 0 } {
+    error "ECO: clock buffer [$driver getName] is a $size, not one of $clock_sizes"
+  }
+  set from [[$driver getMaster] getName]
+  if { $start == [llength $clock_sizes] - 1 } {
+    error "ECO: clock net [$net getName] reads $slew ps at SS, and its driver [$driver getName] is already a $size"
+  }
+  set after $slew
+  foreach larger [lrange $clock_sizes [expr {$start + 1}] end] {
+    replace_cell [$driver getName] ${larger}_ASAP7_75t_$vt
+    set after [tmu_net_slew $net]
+    if { $after <= $clock_slew_limit } { break }
+  }
+  lappend clock_resized [$driver getName]
+  puts [format "Clock ECO: %s read %.1f ps at SS; its driver %s went from %s to %s, %.1f ps on the same wires" \
+    [$net getName] $slew [$driver getName] $from [[$driver getMaster] getName] $after]
+}
+puts "ECO: [llength $clock_resized] clock tree drivers resized"
+set met [expr {$met && [llength $clock_resized] == 0}]
+
 # The repair that adds cells and routes again runs with TMU_ECO_ROUTE=1
 # Without it, the ECO ends with the swaps and leaves what they could not
 # repair to sign-off, which lists it.
@@ -98,6 +179,7 @@ if { $met || ![info exists ::env(TMU_ECO_ROUTE)] || $::env(TMU_ECO_ROUTE) != 1 }
   puts $file $vt_line
   puts $file "$swapped cells swapped to a twin of another threshold voltage, no wire changed"
   puts $file "$slew_pins pins over the slew limit at SS"
+  puts $file "[llength $clock_resized] clock tree drivers resized"
   puts $file [expr {$met ? "setup, hold and slew met without routing" : "not met; the routed repair was not run"}]
   close $file
   puts "ECO: [expr {$met ? {met} : {not met}}] by $swapped swaps, no routing"
