@@ -141,8 +141,12 @@ foreach net [tmu_clock_tree_nets] {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
   }
-  if { $driver eq "" || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt] } {
-    error "ECO: clock net [$net getName] reads $slew ps at SS, and its driver is no buffer that can be resized"
+  # Nets that a clock gate or the port drives are left to make clock_slew:
+  # a gate's output reads much further above TT at SS (order-1:
+  # gated_leaf16512/A 68.0 ps at SS, under 55 at TT)
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } { continue }
+  if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt] } {
+    error "ECO: clock net [$net getName] reads $slew ps at SS, and its driver [[$driver getMaster] getName] is no buffer of the list"
   }
   set start [lsearch $clock_sizes $size]
   if { $start < 0 } {
