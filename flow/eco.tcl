@@ -94,7 +94,8 @@ set met [expr {$met && [llength $markers] == 0}]
 # under, or the strongest one, and is routed again with the changed cells.
 # order-1's route gave the 36 um net from clock_balance16594 to
 # clock_split15703 22% more resistance than release 1.0's, and a BUFx16f
-# driving it read 57.7 ps at TT on the same wires, against 63.4.
+# driving it read 57.7 ps at TT on the same wires, against 63.4 (a BUFx12
+# 59.9).
 set clock_slew_limit $::env(TMU_ECO_CLOCK_SLEW_PS)
 set clock_sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
 proc tmu_clock_tree_nets { } {
@@ -133,7 +134,7 @@ proc tmu_net_slew { net } {
   }
   return $worst
 }
-set clock_resized {}
+set clock_targets {}
 foreach net [tmu_clock_tree_nets] {
   set slew [tmu_net_slew $net]
   if { $slew <= $clock_slew_limit } { continue }
@@ -148,26 +149,13 @@ foreach net [tmu_clock_tree_nets] {
   if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt] } {
     error "ECO: clock net [$net getName] reads $slew ps at SS, and its driver [[$driver getMaster] getName] is no buffer of the list"
   }
-  set start [lsearch $clock_sizes $size]
-  if { $start < 0 } {
-    error "ECO: clock buffer [$driver getName] is a $size, not one of $clock_sizes"
-  }
-  set from [[$driver getMaster] getName]
-  if { $start == [llength $clock_sizes] - 1 } {
+  if { $size eq [lindex $clock_sizes end] } {
     error "ECO: clock net [$net getName] reads $slew ps at SS, and its driver [$driver getName] is already a $size"
   }
-  set after $slew
-  foreach larger [lrange $clock_sizes [expr {$start + 1}] end] {
-    replace_cell [$driver getName] ${larger}_ASAP7_75t_$vt
-    set after [tmu_net_slew $net]
-    if { $after <= $clock_slew_limit } { break }
-  }
-  lappend clock_resized [$driver getName]
-  puts [format "Clock ECO: %s read %.1f ps at SS; its driver %s went from %s to %s, %.1f ps on the same wires" \
-    [$net getName] $slew [$driver getName] $from [[$driver getMaster] getName] $after]
+  lappend clock_targets [list $net $driver $slew [lindex $clock_sizes end]_ASAP7_75t_$vt]
 }
-puts "ECO: [llength $clock_resized] clock tree drivers resized"
-set met [expr {$met && [llength $clock_resized] == 0}]
+puts "ECO: [llength $clock_targets] clock tree nets over $clock_slew_limit ps at SS"
+set met [expr {$met && [llength $clock_targets] == 0}]
 
 # The repair that adds cells and routes again runs with TMU_ECO_ROUTE=1
 # Without it, the ECO ends with the swaps and leaves what they could not
@@ -183,7 +171,6 @@ if { $met || ![info exists ::env(TMU_ECO_ROUTE)] || $::env(TMU_ECO_ROUTE) != 1 }
   puts $file $vt_line
   puts $file "$swapped cells swapped to a twin of another threshold voltage, no wire changed"
   puts $file "$slew_pins pins over the slew limit at SS"
-  puts $file "[llength $clock_resized] clock tree drivers resized"
   puts $file [expr {$met ? "setup, hold and slew met without routing" : "not met; the routed repair was not run"}]
   close $file
   puts "ECO: [expr {$met ? {met} : {not met}}] by $swapped swaps, no routing"
@@ -202,6 +189,15 @@ remove_fillers
 set start [instance_states]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+set clock_resized {}
+foreach target $clock_targets {
+  lassign $target net driver slew master
+  set from [[$driver getMaster] getName]
+  replace_cell [$driver getName] $master
+  lappend clock_resized [$driver getName]
+  puts [format "Clock ECO: %s read %.1f ps at SS; its driver %s went from %s to %s, %.1f ps on the same wires" \
+    [$net getName] $slew [$driver getName] $from $master [tmu_net_slew $net]]
+}
 set split_buffers {}
 if { $slew_pins > 0 } {
   set split_buffers [tmu_slew_split $report_dir/eco_slew_split.txt 0.75 BUFx6f_ASAP7_75t_L]
@@ -366,5 +362,6 @@ puts $file "[llength $split_buffers] buffers added to split the far loads of net
 puts $file $after
 puts $file "[llength $changed] cells added or changed, [dict size $rerouted] nets routed again, $restarts restarts on DRT-1231"
 puts $file "$violations router violations left"
+puts $file "[llength $clock_resized] clock tree drivers resized: $clock_resized"
 puts $file "$slew_after pins over the slew limit at SS"
 close $file
