@@ -19,7 +19,7 @@ BACKEND_CPUS ?= 7-14
 # fixed cores of the fifteen, and leaves one for other work. Its thread count
 # is part of its stage key, since the route depends on it.
 BACKEND_ROUTE_THREADS := 14
-BACKEND_ROUTE_CPUS := 1-14
+BACKEND_ROUTE_CPUS ?= 1-14
 
 backend_orfs = cd $(BACKEND_WORK) && env -u MAKEFLAGS -u MFLAGS taskset -c $(1) \
   $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -58,8 +58,15 @@ BACKEND_SETTINGS += TMU_SCAN_REGROUP=0
 # With TMU_SCAN_ORDER=1 each chain is ordered again after the tree, for the
 # least wire plus a charge for each hold buffer that a link between clock
 # leaves is predicted to need, with its wire held within 8% of the stitched
-# order (flow/scan_order.tcl, flow/scan_order.py). Release 1.0's order, by
-# place alone, stays the default until a run shows the new one better.
+# order (flow/scan_order.tcl, flow/scan_order.py). order-1 did so: hold cells
+# fell from release 1.0's 7,509 to 4,465, those on the links from 6,046 to
+# 2,371 and the cell area from 9,391.6 to 9,079.1 um2, for 6.3% more chain
+# wire, but its ECO's clock resize left hold at FF at +3.8 ps against release
+# 1.0's +4.1. order-2 and order-3 gave each clock leaf whole to one chain
+# (MEMBERSHIP=leaf) at charges of 10 and 20 um per buffer: 1,112 and 922 hold
+# cells on the links, for 38% and 50% more chain wire. Release 1.0's order,
+# by place alone, stays the default until a run shows the new one better on
+# every figure.
 TMU_SCAN_ORDER ?= 0
 TMU_SCAN_ORDER_MEMBERSHIP ?= stitched
 TMU_SCAN_ORDER_WEIGHT ?= cap
@@ -106,10 +113,13 @@ BACKEND_GRT_MARGINS := SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30
 BACKEND_GRT_MARGINS += POST_GLOBAL_ROUTE_TCL=$(BACKEND_ROOT)/flow/route_slew.tcl TMU_POST_GRT_SLEW_MARGIN=40
 
 # Write a stage key from the content of its inputs, touching it only on a change
+# The checkout's path is taken out of the file names and the settings, whose
+# hook scripts are named by their full path, so that a clone at another path
+# with the same build folder reruns nothing.
 define backend_key
 	@mkdir -p $(BACKEND_KEYS)
 	@for file in $(2); do test -f $$file || { echo "Backend: missing input $$file"; exit 1; }; done
-	@{ sha256sum $(2) | sed 's|$(BACKEND_ROOT)/||'; echo '$(3)'; } | sha256sum > $(BACKEND_KEYS)/$(1).new
+	@{ sha256sum $(2) | sed 's|$(BACKEND_ROOT)/||'; echo '$(subst $(BACKEND_ROOT)/,,$(3))'; } | sha256sum > $(BACKEND_KEYS)/$(1).new
 	@if cmp -s $(BACKEND_KEYS)/$(1).new $(BACKEND_KEYS)/$(1).key; then rm $(BACKEND_KEYS)/$(1).new; \
 	  else mv $(BACKEND_KEYS)/$(1).new $(BACKEND_KEYS)/$(1).key; echo "Backend: $(1) inputs changed"; fi
 endef
@@ -265,10 +275,12 @@ TMU_ECO_ROUTE ?= 1
 # A clock tree net over this slew at SS (ps) gets a stronger driver in the
 # ECO: SS reads 12 to 15% above TT, where the specification's limit is 60 ps
 TMU_ECO_CLOCK_SLEW_PS := 66
+# Hold margin (ps) of the ECO's repair after a clock driver is resized
+TMU_ECO_HOLD_PS := 6
 ECO_MARKERS = $(if $(filter 1,$(TMU_CLEAN_ROUTE)),$(BACKEND_REPORTS)/clean_drc.rpt,$(BACKEND_BUILD)/route_drc.rpt)
 $(BACKEND_KEYS)/eco.key: $(BACKEND_BUILD)/final.odb FORCE
 	$(call backend_key,eco,$(ECO_INPUTS),$(BACKEND_SETTINGS) $(BACKEND_ROUTE_SETTINGS) threads=$(BACKEND_ROUTE_THREADS) \
-	  route=$(TMU_ECO_ROUTE) clock_slew=$(TMU_ECO_CLOCK_SLEW_PS))
+	  route=$(TMU_ECO_ROUTE) clock_slew=$(TMU_ECO_CLOCK_SLEW_PS) hold=$(TMU_ECO_HOLD_PS))
 
 $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	@echo "Backend: timing ECO"
@@ -280,7 +292,7 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 	cp $(BACKEND_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
 	$(BACKEND_ORFS_ROUTE) $(BACKEND_ROUTE_SETTINGS) FLOW_VARIANT=eco TMU_ECO_ROUTE=$(TMU_ECO_ROUTE) \
 	  TMU_DRC_REPORT=$(ECO_MARKERS) TMU_CLEAN_MARGIN=0.5 TMU_ECO_CLOCK_SLEW_PS=$(TMU_ECO_CLOCK_SLEW_PS) \
-	  run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
+	  TMU_ECO_HOLD_PS=$(TMU_ECO_HOLD_PS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(BACKEND_ORFS) FLOW_VARIANT=eco do-gds

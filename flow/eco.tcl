@@ -207,6 +207,19 @@ if { !$timing_met } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
+# Hold after the clock resize
+# A stronger clock driver brings its registers' clock earlier. On order-1 the
+# BUFx16f on clock_balance16594 took the FF hold of u_cmd_in.head[111] from
+# +4.8 to +3.8 ps after routing. Where a clock driver was resized and hold at
+# SS or FF reads under TMU_ECO_HOLD_PS, the hold repair runs to that margin.
+if { [llength $clock_resized] > 0 && $timing_met } {
+  set hold_now [expr {min([worst_slack_ps min slow], [worst_slack_ps min fast])}]
+  puts [format "ECO: hold WNS %.1f ps after the clock resize, margin %s ps" $hold_now $::env(TMU_ECO_HOLD_PS)]
+  if { $hold_now < $::env(TMU_ECO_HOLD_PS) } {
+    repair_timing -hold -hold_margin $::env(TMU_ECO_HOLD_PS)
+  }
+}
+
 # Legalize only the new and resized cells
 # Every cell that repair left as it was is locked, so that the detailed
 # placer moves none of them and their wires stay. The new and resized cells
