@@ -79,9 +79,9 @@ Reset the block together with its neighbours. A transfer that completes on the f
 Scan
 ----
 
-Every flip-flop of the block is on one of 16 chains, stitched by location, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains invert at each flip-flop, because the ASAP7 scan flip-flop has only a QN output. ``scan_en`` opens the block's clock gates during shift. The macros are not on the chains and have no test logic, so scan does not test their contents.
+Every flip-flop of the block is on one of 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains are stitched by location and, from release 1.1 on, ordered again inside each chain once the clock tree is built, so that fewer links pass between two clock leaves and need hold delay. Release 1.1's chains run through their flip-flops in another order than release 1.0's, and most begin or end at another flip-flop; their ports, their lengths (656 flip-flops on chains 0 to 5 and 655 on chains 6 to 15), their polarity and the membership of every chain are those of release 1.0. Patterns written for release 1.0's chain order do not apply to release 1.1: take the order from the chain list and the netlist of the same release. The chains invert at each flip-flop, because the ASAP7 scan flip-flop has only a QN output. ``scan_en`` opens the block's clock gates during shift. The macros are not on the chains and have no test logic, so scan does not test their contents.
 
-The chain list ``doc/scan_chains.csv`` gives, for each chain, its ``scan_in`` and ``scan_out`` port, its length in flip-flops, its polarity from ``scan_in`` to ``scan_out`` and its first and last flip-flop by instance name. ``make scan_list`` writes it from the final netlist of the signed-off database, tracing each chain through the hold buffers that the flow put on it, none of which inverts. Chains 0 to 5 hold 656 flip-flops and do not invert, and chains 6 to 15 hold 655 and invert. ``make scan_flush`` and ``make scan_flush_final`` shift a random pattern through every chain and fail if a chain's length, polarity or end flip-flops differ from the list.
+The chain list ``doc/scan_chains.csv`` gives, for each chain, its ``scan_in`` and ``scan_out`` port, its length in flip-flops, its polarity from ``scan_in`` to ``scan_out`` and its first and last flip-flop by instance name. ``make scan_list`` writes it from the final netlist of the signed-off database, tracing each chain through the hold buffers that the flow put on it, none of which inverts. The committed list was written from run ``order-1b``, whose flow release 1.1 rebuilds. Chains 0 to 5 hold 656 flip-flops and do not invert, and chains 6 to 15 hold 655 and invert. ``make scan_flush`` and ``make scan_flush_final`` shift a random pattern through every chain and fail if a chain's length, polarity or end flip-flops differ from the list.
 
 Power
 -----

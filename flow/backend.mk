@@ -55,19 +55,18 @@ BACKEND_SETTINGS += TMU_LEAF_BALANCE_PS=30
 # route left 138 markers in the hotspot against route-6's 45. Off until the
 # regroup keeps each chain's links within its neighbourhood.
 BACKEND_SETTINGS += TMU_SCAN_REGROUP=0
-# With TMU_SCAN_ORDER=1 each chain is ordered again after the tree, for the
-# least wire plus a charge for each hold buffer that a link between clock
-# leaves is predicted to need, with its wire held within 8% of the stitched
-# order (flow/scan_order.tcl, flow/scan_order.py). order-1 did so: hold cells
-# fell from release 1.0's 7,509 to 4,465, those on the links from 6,046 to
-# 2,371 and the cell area from 9,391.6 to 9,079.1 um2, for 6.3% more chain
-# wire, but its ECO's clock resize left hold at FF at +3.8 ps against release
-# 1.0's +4.1. order-2 and order-3 gave each clock leaf whole to one chain
-# (MEMBERSHIP=leaf) at charges of 10 and 20 um per buffer: 1,112 and 922 hold
-# cells on the links, for 38% and 50% more chain wire. Release 1.0's order,
-# by place alone, stays the default until a run shows the new one better on
-# every figure.
-TMU_SCAN_ORDER ?= 0
+# With TMU_SCAN_ORDER=1, the default since order-1b, each chain is ordered
+# again after the tree, for the least wire plus a charge for each hold buffer
+# that a link between clock leaves is predicted to need, with its wire held
+# within 8% of the stitched order (flow/scan_order.tcl, flow/scan_order.py).
+# order-1b did so and signed off: hold cells fell from release 1.0's 7,509 to
+# 4,474, those on the links from 6,046 to 2,376 and the cell area from 9,391.6
+# to 9,080.1 um2, for 6.3% more chain wire, with hold at FF at +5.0 ps (+4.1)
+# and less logic power and leakage. order-2 and order-3 gave each clock leaf
+# whole to one chain (MEMBERSHIP=leaf) at charges of 10 and 20 um per buffer:
+# 1,112 and 922 hold cells on the links, for 38% and 50% more chain wire.
+# 0 keeps release 1.0's order, by place alone.
+TMU_SCAN_ORDER ?= 1
 TMU_SCAN_ORDER_MEMBERSHIP ?= stitched
 TMU_SCAN_ORDER_WEIGHT ?= cap
 BACKEND_SETTINGS += TMU_SCAN_ORDER=$(TMU_SCAN_ORDER)

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO. ``route-8`` ran ``route-6``'s flow again, which rebuilt ``route-6``'s databases figure for figure, tried the marker repair stage and signed off the database of the in-place ECO. ``route-9`` ran it with the clock tree builder's doubled-spacing rule taken off every clock net, and ``route-10`` added a second slew repair at global routing and let the router run to 30 iterations. ``route-11`` ran only the ECO stage, with its routed slew repair, on ``route-10``'s final database, and gave the first ``SIGNOFF PASS``. ``release-1.0`` rebuilt the block from a clean checkout of the release commit and gave the same figures.
+Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO. ``route-8`` ran ``route-6``'s flow again, which rebuilt ``route-6``'s databases figure for figure, tried the marker repair stage and signed off the database of the in-place ECO. ``route-9`` ran it with the clock tree builder's doubled-spacing rule taken off every clock net, and ``route-10`` added a second slew repair at global routing and let the router run to 30 iterations. ``route-11`` ran only the ECO stage, with its routed slew repair, on ``route-10``'s final database, and gave the first ``SIGNOFF PASS``. ``release-1.0`` rebuilt the block from a clean checkout of the release commit and gave the same figures. ``order-1`` to ``order-3`` ordered the scan chains with the clock tree from release 1.0's placed database, and ``order-1b`` ran ``order-1``'s ECO again with a hold repair after its clock resize.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +179,50 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - 0 router markers; no DRC marker; no LVS short; 0 pins over the slew limit
      - 64,373 cells routed, 9,391.6 um2 of cells
      - :doc:`release-1.0`
+   * - ``order-1``
+     - bcf1a64, ECO of 21bb0ec
+     - Scan chains ordered with the clock tree within 8% of their wire; clock tree to ECO (clock driver resized); full sign-off run with ``--record``: SIGNOFF PASS
+     - +12.3 at sign-off
+     - 0.0 at sign-off
+     - +20.1 at SS, +3.8 at FF (sign-off)
+     - 0
+     - 1 router marker after 29 passes, cleared by the ECO's route; no DRC marker; no LVS short
+     - 61,318 cells routed, 9,079.2 um2 of cells; 4,465 hold cells
+     - :doc:`order-1`
+   * - ``order-1b``
+     - bcf1a64, ECO of 71c58f7
+     - ``order-1``'s final database through the ECO with a hold repair after the clock resize; full sign-off run with ``--record``: SIGNOFF PASS
+     - +12.3 at sign-off
+     - 0.0 at sign-off
+     - +23.2 at SS, +5.0 at FF (sign-off)
+     - 0
+     - 0 router markers after the ECO's route; no DRC marker; no LVS short
+     - 61,327 cells routed, 9,080.1 um2 of cells; 4,474 hold cells
+     - :doc:`order-1`
+   * - ``order-2``
+     - eaae06f
+     - Each clock leaf whole to one chain, 10 um per buffer; clock tree and global routing
+     - +50.0 at global routing
+     - not read
+     - +18.5 at SS, +10.0 at FF (global routing)
+     - 0
+     - not routed in detail
+     - 60,256 cells, 8,973.1 um2; 3,430 hold cells
+     - :doc:`order-2`
+   * - ``order-3``
+     - a3ea653
+     - Each clock leaf whole to one chain, 20 um per buffer; clock tree and global routing
+     - +37.5 at global routing
+     - not read
+     - +17.8 at SS, +10.0 at FF (global routing)
+     - 0
+     - not routed in detail
+     - 60,272 cells, 8,982.0 um2; 3,336 hold cells
+     - :doc:`order-3`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-11``. ``runs/layout.png`` is written by ``make picture_readme`` and ``runs/ir_drop.png`` by ``make ir_map``, both from ``release-1.0``, which wrote them byte for byte as they were first drawn from ``route-11``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``route-11``.
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-11``. ``runs/layout.png`` is written by ``make picture_readme`` and ``runs/ir_drop.png`` by ``make ir_map``, both from ``release-1.0``, which wrote them byte for byte as they were first drawn from ``route-11``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``order-1b``, whose order is the flow's default.
 
 Other records:
 
 - :doc:`mutants-1`: the mutant draws on the RTL testbench and every survivor with its reason.
+- :doc:`drc-draws-1`: seven more DRC draws on release 1.0's database, and the windows that the eight draws on it left unchecked.

@@ -10,6 +10,8 @@ The picture shows the signed-off block (`make picture_readme` on the ECO databas
 
 Release 1.0 is commit 0015836. From a clean checkout of that commit with an empty build folder, run `release-1.0` (`runs/release-1.0.rst`) built the block from the RTL to GDS with `make signoff`, which printed `SIGNOFF PASS` with nothing pending and every project check passing (`8 passed, 0 failed`), then `signoff run --release` on the same database printed `SIGNOFF PASS` as well, and `make views views_check views_check_fails` passed. Of the 113 sign-off figures, 112 equal those of run `route-11`, the database first signed off, and the one that differs is the RTL simulation's run time. The placed database and the final netlist are the same as `route-11`'s, and so are the hand-off views but for their dates and the database's checksum. The RTL has been frozen since commit 2bd3e0b, and the outline (339.66 x 84.288 um) and pin edges since RTL freeze.
 
+Release 1.1 is in progress: the scan chains ordered with the clock tree after it is built, to recover the area and power of the hold repair, with no change of function. Run `order-1b` (`runs/order-1.rst`) built that order from release 1.0's placed database and signed it off (`SIGNOFF PASS`); it kept every bar of sign-off and improved on release 1.0 in every figure of the scan order's table below but the chain wire, which stayed within its limit, and its order is now the flow's default (`TMU_SCAN_ORDER=1`); `runs/signoff.csv` holds its figures. Its clean rebuild from a checkout, which makes it release 1.1, has not run yet, so the table below still gives release 1.0. The scan order's own figures stand in the next section.
+
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run |
@@ -29,11 +31,30 @@ Release 1.0 is commit 0015836. From a clean checkout of that commit with an empt
 | Electrical limits | Liberty slew and capacitance | worst slew 0.2991 ns at SS against 0.32; worst capacitance 13.72 fF against 23.04 | 0015836, `release-1.0` |
 | Static IR drop per rail | at most 3% | 2.79% (17.6 mV) on VDD, 2.05% (12.9 mV) on VSS, worst at the bin table `u_bin_a`; 128.2 mW in all at SS on the workload | 0015836, `release-1.0` |
 | DRC and LVS | no class of error beyond a stock block's | DRC passes on sign-off's draw of 62 of 306 windows; LVS passes | 0015836, `release-1.0` |
-| Scan | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on chains of 655 and 656 (`doc/scan_chains.csv`); the flush passes on the stitched and the final netlist | 0015836, `release-1.0` |
+| Scan | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on chains of 655 and 656; the flush passes on the stitched and the final netlist | 0015836, `release-1.0` |
 | Testbench, coverage, mutants | the specification's bars | 11 runs pass; lines 98.66%, branches 98.10%; mutants 96.7% (29 of 30) and 95% (19 of 20) | 0015836, `release-1.0` |
 | Full sign-off | SIGNOFF PASS, nothing pending | `make signoff`: SIGNOFF PASS, 29 pass, 5 not applicable (frozen, antenna, rebuilt, levels, faults), lock and goals passing, signoff/pending empty; `signoff run --release`: SIGNOFF PASS, 29 pass | 0015836, `release-1.0` |
 
 The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
+
+### Scan chains ordered with the clock tree (release 1.1, in progress)
+
+Each figure is from the final database of one run, measured as release 1.0's were (`make cell_kinds`, `make scan_links`, `make power_split` on the sign-off run). `order-1b` is `order-1`'s database through the ECO of commit 71c58f7.
+
+| Figure | Release 1.0 (0015836, `release-1.0`) | `order-1b` (bcf1a64 with the ECO of 71c58f7) | Target | Met |
+|---|---|---|---|---|
+| Hold repair cells | 7,509 | 4,474 | at most 2,000 | no |
+| Hold cells on scan chain links | 6,046 | 2,376 | at most 1,000 | no |
+| Cell area, fill, taps and macros left aside | 9,391.6 um2 | 9,080.1 um2 | at most 8,900 um2 | no |
+| Scan chain wire | 22,145 um | 23,534 um (+6.3%) | at most 24,360 um | yes |
+| Hold slack at FF, func | +4.1 ps | +5.0 ps | at least +4.1 ps | yes |
+| Logic power at SS on the workload, and its leakage | 20.249 mW, 0.894 mW | 20.160 mW, 0.879 mW | lower | yes |
+| Routing | 0 overflow, 0 violations after 19 passes | 0 overflow; 1 short after 29 passes, in the hotspot, cleared by the ECO's route in 6 passes | 0 and 0 | yes |
+
+Three orders were tried (`runs/order-1.rst`, `runs/order-2.rst`, `runs/order-3.rst`). The targets of 1,000 hold cells on the links, 2,000 hold cells and 8,900 um2 stay open:
+
+- Links between two clock leaves lose about a tenth of the clock below the point where their two clock paths part to the SDC's early and late derates, and the 509 clock gate cells overlap in place, so a local chain keeps passing between them. Within the wire limit, the order's own estimate does not fall much below 2,300 hold cells on the links; giving each clock leaf whole to one chain took them to 1,112 (`order-2`) and 922 (`order-3`, which met the links' target), for 38% and 50% more chain wire.
+- The functional paths alone keep 2,488 hold cells (`make hold_floor`: the clock tree stage's repair with every scan input left out of hold), so no chain order meets 2,000 hold cells, and the cell area cannot fall below about 8,890 um2.
 
 ## Building and testing
 
@@ -50,8 +71,9 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make views_check` | Holds the views to the database: every port in the LEF and both models, the committed pin list against the LEF, and the hand-off SDC read back in OpenSTA against the sign-off constraints (`views_check_fails` shows each check failing on a broken copy) |
 | `make bench-run`, `make throughput`, `make throughput_one` | Every testbench run, the workload at 3 and 6 engines, and the workload on one communicator |
 | `make model` | The Murphi models and their failing variants (about 8 minutes) |
-| `make scan_flush`, `make scan_list` | The flush through every chain, held to the committed chain list, and the list itself |
+| `make scan_flush`, `make scan_list` | The flush through every chain of the clock tree stage's netlist (the first with the chains in their final order), held to the committed chain list, and the list itself |
 | `make pin_list`, `make plan_bank_table`, `make cell_kinds`, `make picture_readme`, `make ir_map` | The generated pin list and pin tables, the per-bank slack table of the plan, the count of cells by kind, and the two pictures in `runs/` |
+| `make scan_links`, `make hold_floor`, `make grt_figures`, `make power_split` | The scan links' hold cells, clock leaves and wire on the signed database; the hold cells of the clock tree stage's repair with the scan inputs left out; the figures of the global-routed database (cells by kind, scan links, the hotspot's route demand); and the logic and macro power of a sign-off run |
 
 ## Documents
 
@@ -69,7 +91,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 - Hold at FF passes by 4.1 ps, below the flow's own 10 ps repair margin. Setup at SS passes by 11.3 ps, after 33 threshold-voltage swaps in the ECO.
 - Clock slew: the worst tree pin reads 62.3 ps at SS (`clock_split15703/A`). The specification limits clock-pin slew at TT only (60 ps, 50.2 ps measured), and the constraints set no clock-path slew limit (A3).
 - Signal slew: the worst pin is 20.9 ps inside the limit at SS. The ECO's restart on a router stop (DRT-1231) has never run.
-- DRC: sign-off checks a draw of 62 of the die's 306 windows. Twelve draws on `route-11` covered 208 windows, 45 of the 136 over the macro row. The other 98 were not checked.
+- DRC: sign-off checks a draw of 62 of the die's 306 windows. Twelve draws on `route-11` covered 208 windows, 45 of the 136 over the macro row. Eight draws on release 1.0's own database covered 191, 34 of those over the macro row, and left 115 unchecked, listed in `runs/drc-draws-1.rst`.
+- Scan order (release 1.1, in progress): the targets of 1,000 hold cells on the links, 2,000 hold cells and 8,900 um2 of cells are not met, for the reasons in the section above.
 - The clock tree builder's doubled-spacing rule came off every clock net, the trunk's too, and there is no crosstalk analysis. The kit has one set of extraction rules, so both SPEF files carry the same RC.
 - Power and IR: sign-off gives each macro its typical Liberty's power plus the specification's figure, which may count the same power twice. The worst drop, 17.6 mV, leaves 1.3 mV of the 18.9 mV budget. Every figure that rests on the macros is an estimate.
 - The hand-off SDC counts the budgets from one register clock pin for all corners, and sign-off picks the nearest pin at each corner. Interface slacks agree within 0.14 ps with the constraints read the same way, and within about 1 ps with sign-off's own figures.
