@@ -225,4 +225,4 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
 Other records:
 
 - :doc:`mutants-1`: the mutant draws on the RTL testbench and every survivor with its reason.
-- :doc:`drc-draws-1`: seven more DRC draws on release 1.0's database, and the windows that the eight draws on it left unchecked.
+- :doc:`drc-draws-1`: nine more DRC draws on release 1.0's database, and the windows that the ten draws on it left unchecked.

@@ -91,7 +91,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 - Hold at FF passes by 4.1 ps, below the flow's own 10 ps repair margin. Setup at SS passes by 11.3 ps, after 33 threshold-voltage swaps in the ECO.
 - Clock slew: the worst tree pin reads 62.3 ps at SS (`clock_split15703/A`). The specification limits clock-pin slew at TT only (60 ps, 50.2 ps measured), and the constraints set no clock-path slew limit (A3).
 - Signal slew: the worst pin is 20.9 ps inside the limit at SS. The ECO's restart on a router stop (DRT-1231) has never run.
-- DRC: sign-off checks a draw of 62 of the die's 306 windows. Twelve draws on `route-11` covered 208 windows, 45 of the 136 over the macro row. Eight draws on release 1.0's own database covered 191, 34 of those over the macro row, and left 115 unchecked, listed in `runs/drc-draws-1.rst`.
+- DRC: sign-off checks a draw of 62 of the die's 306 windows. Twelve draws on `route-11` covered 208 windows, 45 of the 136 over the macro row. Ten draws on release 1.0's own database covered 200, 39 of those over the macro row, and left 106 unchecked, listed in `runs/drc-draws-1.rst`.
 - Scan order (release 1.1, in progress): the targets of 1,000 hold cells on the links, 2,000 hold cells and 8,900 um2 of cells are not met, for the reasons in the section above.
 - The clock tree builder's doubled-spacing rule came off every clock net, the trunk's too, and there is no crosstalk analysis. The kit has one set of extraction rules, so both SPEF files carry the same RC.
 - Power and IR: sign-off gives each macro its typical Liberty's power plus the specification's figure, which may count the same power twice. The worst drop, 17.6 mV, leaves 1.3 mV of the 18.9 mV budget. Every figure that rests on the macros is an estimate.
