@@ -282,7 +282,7 @@ Its figures went to ``runs/signoff.csv``. Against release 1.0's sign-off: hold +
 Verdict
 -------
 
-``order-1b`` improves on release 1.0 in every figure of the table above but the chain wire, which stays 3.7 points inside its limit, and signs off. Its order became the flow's default (``TMU_SCAN_ORDER=1``), with its chain list in ``doc/scan_chains.csv`` and its figures in ``runs/signoff.csv``; release 1.1 is its rebuild from a clean checkout, which has not run yet.
+``order-1b`` improves on release 1.0 in every figure of the table above but the chain wire, which stays 3.7 points inside its limit, and signs off. Its order became the flow's default (``TMU_SCAN_ORDER=1``), with its chain list in ``doc/scan_chains.csv`` and its figures in ``runs/signoff.csv``; release 1.1 is its rebuild from a clean checkout, which has not run yet. The step as committed at 0ab9a2e (its stitching loop laid out again for ``MEMBERSHIP=leaf``), run in the flow's own session on release 1.0's tree before repair, wrote the same four dump files and the same order as ``order-1``'s step, byte for byte; that the rest of the rebuild repeats ``order-1b`` was not shown.
 
 Three targets are missed, as ``order-2`` and ``order-3`` also missed them:
 
