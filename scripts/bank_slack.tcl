@@ -37,9 +37,12 @@ if { $unrouted > 0 } {
 # The timer sees extracted wires only once they are read back from a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef_file [file rootname $report_file].spef
+# The file takes the session's process id, so that two sessions writing the
+# same report never read each other's parasitics.
+set spef_file [file rootname $report_file].[pid].spef
 write_spef $spef_file
 read_spef $spef_file
+file delete $spef_file
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
