@@ -118,7 +118,7 @@ After R12, C1 and C2 had changed the floorplan and the pool rules, the plan as b
      - Serious
      - The documents now state the stall as what it is. Headers may not use the last 192 entries, so they see a pool of 1,856 entries less what posts hold, and the stall is the exhaustion of that share while the window is full behind an unmatched post. A header that is already queued and matches the oldest post, such as Y, waits behind the header at the queue head. The state is the one that :doc:`interface` names, and the RTL behaves as specified. A design that lends the reserve to headers while the window is full, and gives posts the same search-only path, would leave a stall only when the whole pool is exhausted. It changes the reserve rule that the plan is built on and would need the pool model, the testbench and timing closure again, so it is not in release 1.0 and is listed as an open item.
      - Run ``test=pool``, sub-cases ``pool_stall_at_reserve`` (the case above: no completion, ``header_wait`` set, the watchdog's header-queue and retire bits, both readies low, and a clean block after reset) and ``pool_wake_at_reserve`` (the same start with 101 posts outstanding, where a post that hits a stored header restarts X and all 102 completions come out in posting order)
-     - Passes at 27a0250, and on both netlists in the sign-off runs of ``release-1.0``
+     - Passes at 27a0250, and on both netlists in the sign-off runs of ``release-1.0`` and ``release-1.1``
    * - A2
      - Every post and header uses one communicator. The bin lock serializes the operations of one bin, so the four engines can't share the work, and the block takes far more than 5 cycles per match.
      - Serious
@@ -130,13 +130,13 @@ After R12, C1 and C2 had changed the floorplan and the pool rules, the plan as b
      - Serious
      - No change. That request applies to an SDC that limits the slew on clock paths (``set_max_transition -clock_path``), and the constraints set no such limit. The specification's limit is sign-off's clock-pin slew at TT, 60 ps. ``make clock_slew`` reads every tree pin at SS, TT and FF in both modes and fails at TT. The plan now gives its figures at SS and FF as well.
      - ``make clock_slew`` on the signed-off database
-     - 54.2 ps at TT, 62.3 ps at SS and 50.6 ps at FF, each at ``clock_split15703/A`` (``route-11`` and ``release-1.0``)
+     - 54.2 ps at TT, 62.3 ps at SS and 50.6 ps at FF, each at ``clock_split15703/A`` (``route-11`` and ``release-1.0``); 55.9 ps at TT (``clkbuf_leaf_237_clk_regs/A``), 68.0 ps at SS (``gated_leaf16512/A``) and 53.7 ps at FF (``clock_balance16570/A``) in ``release-1.1``
    * - A4
      - The floorplan placed the retire logic both next to its pins and at the east end, about 100 um from them, and the budget of ``cpl_ready`` left out the wire to the retire logic.
      - Minor
      - The floorplan now says that the regfiles stand at the east end and that the placer puts the retire logic between them and the completion pins, and the ``cpl_ready`` budget counts the wire.
      - The port budgets in the sign-off timing check, and the interface table of the hand-off timing report
-     - Passes (``route-11``, ``release-1.0``)
+     - Passes (``route-11``, ``release-1.0``, ``release-1.1``)
    * - A5
      - The plan estimated 516 ps of slack on bank 0's request path, and the routed block has +12.8 ps. A six-engine block would likely need the optional hop registers, so the 5-cycle hop of the interface would not hold for every engine count.
      - Minor
@@ -160,7 +160,7 @@ After R12, C1 and C2 had changed the floorplan and the pool rules, the plan as b
      - Minor
      - The plan states the scan ports' budget of 40% of the period in both modes, as the constraints set it, and its reason.
      - The sign-off timing check, and the scan row of the hand-off timing report
-     - Passes (``route-11``, ``release-1.0``)
+     - Passes (``route-11``, ``release-1.0``, ``release-1.1``)
    * - A9
      - ``POOL_STATUS.free`` did not say whether a reservation counts, so a read during a burst of hits could not be checked.
      - Minor

@@ -81,21 +81,21 @@ Scan
 
 Every flip-flop of the block is on one of 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. The chains are stitched by location and, from release 1.1 on, ordered again inside each chain once the clock tree is built, so that fewer links pass between two clock leaves and need hold delay. Release 1.1's chains run through their flip-flops in another order than release 1.0's, and most begin or end at another flip-flop; their ports, their lengths (656 flip-flops on chains 0 to 5 and 655 on chains 6 to 15), their polarity and the membership of every chain are those of release 1.0. Patterns written for release 1.0's chain order do not apply to release 1.1: take the order from the chain list and the netlist of the same release. The chains invert at each flip-flop, because the ASAP7 scan flip-flop has only a QN output. ``scan_en`` opens the block's clock gates during shift. The macros are not on the chains and have no test logic, so scan does not test their contents.
 
-The chain list ``doc/scan_chains.csv`` gives, for each chain, its ``scan_in`` and ``scan_out`` port, its length in flip-flops, its polarity from ``scan_in`` to ``scan_out`` and its first and last flip-flop by instance name. ``make scan_list`` writes it from the final netlist of the signed-off database, tracing each chain through the hold buffers that the flow put on it, none of which inverts. The committed list was written from run ``order-1b``, whose flow release 1.1 rebuilds. Chains 0 to 5 hold 656 flip-flops and do not invert, and chains 6 to 15 hold 655 and invert. ``make scan_flush`` and ``make scan_flush_final`` shift a random pattern through every chain and fail if a chain's length, polarity or end flip-flops differ from the list.
+The chain list ``doc/scan_chains.csv`` gives, for each chain, its ``scan_in`` and ``scan_out`` port, its length in flip-flops, its polarity from ``scan_in`` to ``scan_out`` and its first and last flip-flop by instance name. ``make scan_list`` writes it from the final netlist of the signed-off database, tracing each chain through the hold buffers that the flow put on it, none of which inverts. The committed list was written from the final netlist of release 1.1 (run ``release-1.1``). Chains 0 to 5 hold 656 flip-flops and do not invert, and chains 6 to 15 hold 655 and invert. ``make scan_flush`` and ``make scan_flush_final`` shift a random pattern through every chain and fail if a chain's length, polarity or end flip-flops differ from the list.
 
 Power
 -----
 
 The block's supply pins are the M9 straps of its VDD and VSS mesh. Connect the chip's grid to every strap. The block routes signals on M1 to M7 and its grid on M8 and M9. Route no chip signals over the block.
 
-The block's static IR budget is 3% of 0.63 V (18.9 mV) on each rail, counted from its M9 pins. The drop of the chip's grid to those pins adds to it, and the chip's share of its IR limit must leave room for the block's. The specification assumes 3 mW for each 256x64 macro and 1 mW for each other macro, 52 mW in all. The full sign-off run of release 1.0 (run ``release-1.0``), with the activity of the workload run at SS, gave 128.2 mW in all and a static drop of 2.05% (12.9 mV) on VSS and 2.79% (17.6 mV) on VDD, worst at the bin table ``u_bin_a``. Sign-off gives each macro the power of its typical-only Liberty at the workload's activity (56.0 mW for the 20 macros) plus the specification's figure (52.0 mW), so the macros take 108.0 mW. The two may count the same power twice, which makes the drop pessimistic, and every figure that includes the macros is an estimate.
+The block's static IR budget is 3% of 0.63 V (18.9 mV) on each rail, counted from its M9 pins. The drop of the chip's grid to those pins adds to it, and the chip's share of its IR limit must leave room for the block's. The specification assumes 3 mW for each 256x64 macro and 1 mW for each other macro, 52 mW in all. The full sign-off run of release 1.1 (run ``release-1.1``), with the activity of the workload run at SS, gave 128.2 mW in all and a static drop of 2.05% (12.9 mV) on VSS and 2.79% (17.6 mV) on VDD, worst at the bin table ``u_bin_a``. Sign-off gives each macro the power of its typical-only Liberty at the workload's activity (56.0 mW for the 20 macros) plus the specification's figure (52.0 mW), so the macros take 108.0 mW. The two may count the same power twice, which makes the drop pessimistic, and every figure that includes the macros is an estimate.
 
 The hand-off holds ``reports/enamel_tmu_ir.rpt``, which ``make views`` writes from the IR and power results of the full sign-off run and refuses to write unless that run passed on the same database. It gives, at SS, the worst static drop on VDD and on VSS with its place, the power of each macro class and of the logic, and the total. ``runs/ir_drop.png`` (``make ir_map``) maps the drop of both rails over the die. Take the report's worst drop, 17.6 mV on VDD at ``u_bin_a``, when you set the chip grid's share of the IR limit.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/views/`` from the signed-off ECO database, with the timing and IR reports in ``build/views/reports/``, and ``make views_check`` holds every port of the database to the LEF and to both Liberty models, the pin list to the LEF and the hand-off SDC to the sign-off constraints. The views below were built from the database of release 1.0 (run ``release-1.0``), which printed SIGNOFF PASS in its full and its release sign-off runs, and ``make views_check`` passes on them (507 ports in the LEF and both models; ``views_check_fails`` fails on a LEF without ``reg_irq``, on a moved pin and on a changed budget, as it must). They equal the views of run ``route-11``, apart from the dates in the SPEF and GDS files. The 64 inputs that the design leaves unread (``cmd_data[127:98]``, ``hdr_data[127:96]``, ``reg_addr[1:0]``) have no arc in the models.
+``make views`` builds the hand-off views into ``build/views/`` from the signed-off ECO database, with the timing and IR reports in ``build/views/reports/``, and ``make views_check`` holds every port of the database to the LEF and to both Liberty models, the pin list to the LEF and the hand-off SDC to the sign-off constraints. The views below were built from the database of release 1.1 (run ``release-1.1``), which printed SIGNOFF PASS in its full and its release sign-off runs, and ``make views_check`` passes on them (507 ports in the LEF and both models; ``views_check_fails`` fails on a LEF without ``reg_irq``, on a moved pin and on a changed budget, as it must). Release 1.1 has the pins, ports and interface of release 1.0, and its pin list is release 1.0's unchanged. The 64 inputs that the design leaves unread (``cmd_data[127:98]``, ``hdr_data[127:96]``, ``reg_addr[1:0]``) have no arc in the models.
 
 .. list-table::
    :header-rows: 1
@@ -105,32 +105,34 @@ Hand-off views
      - Status
    * - GDS
      - Layout for chip assembly
-     - Built from ``release-1.0``
+     - Built from ``release-1.1``
    * - LEF
      - Abstract with pins, obstructions and supply straps, for placement against both neighbours
-     - Built from ``release-1.0``, 507 pins (2 supply), 9 blocked metal layers
+     - Built from ``release-1.1``, 507 pins (2 supply), 9 blocked metal layers
    * - Liberty
      - Timing model at SS and FF, for chip timing. Its figures rest on typical-only macro views and are estimates.
-     - Built from ``release-1.0``, 701 timing arc sets at each corner
+     - Built from ``release-1.1``, 701 timing arc sets at each corner
    * - Netlist
      - Scan-inserted gate-level netlist, for chip simulation, equivalence and test
-     - Built from ``release-1.0``, fill, decap and tap cells left out
+     - Built from ``release-1.1``, fill, decap and tap cells left out
    * - SPEF
      - Parasitics of the block, for flat chip timing
-     - Built from ``release-1.0``, 65,784 nets at each corner
+     - Built from ``release-1.1``, 62,738 nets at each corner
    * - SDC
      - Constraints of the block in ``func`` and ``scan_shift``, standalone
-     - Generated from ``constraints/`` and ``release-1.0``, read back by ``make views_check``
+     - Generated from ``constraints/`` and ``release-1.1``, read back by ``make views_check``
    * - Timing report
      - Setup and hold at SS, TT and FF in both modes, the ten worst paths, each interface against its budget, the insertion delay at the port registers and the per-bank table
-     - Written from ``release-1.0`` and its sign-off run
+     - Written from ``release-1.1`` and its sign-off run
    * - IR report
      - Worst static drop on each rail with its place, and the power of each macro class and of the logic
-     - Written from ``release-1.0``'s sign-off run
+     - Written from ``release-1.1``'s sign-off run
 
 The LEF gives every pin's layer and position. The pin edges do not change after RTL freeze.
 
-The Liberty models are written at one corner in each session, because a session with both corners loaded gives the fast model the slow clock-to-output and would hide hold misses at the chip level. They are written from a copy of the functional SDC without a driving cell on ``clk``, since the chip drives the clock from its own tree. The models leave out the 5% on-chip variation and the macro derates, which chip timing must apply. The kit has one set of extraction rules, so both SPEF files carry the same RC and differ from the slow and fast corners only in their cells. ``make views`` generates the hand-off SDC of each mode (``enamel_tmu.sdc`` for ``func`` and ``enamel_tmu_scan_shift.sdc`` for ``scan_shift``) from ``constraints/`` and the signed database, and you can read either file in any SDC reader without the sign-off installation, an environment variable or a path outside the file. The port budgets count from one register clock pin of the hand-off netlist, ``g_engine[0].u_engine.request[27]$_DFF_P_/CLK``, whose clock arrival lies within 0.09 ps of the mean arrival over the 10,486 registers at SS, TT and FF, and the comment above the budgets gives its offset at each corner. Read the file with the hand-off netlist and SPEF, because the reference takes its latency from the block's own clock tree, which the file marks as propagated. In ``func`` the file holds ``scan_en`` at 0 by case analysis. ``make views_check`` reads each file back in OpenSTA at SS and FF and holds the worst setup and hold slack of every interface to within 1 ps of ``constraints/`` on the same netlist and SPEF. On the views of release 1.0 the largest difference was 0.14 ps (hold at FF). The timing report's first line, like the IR report's, says which of its figures rest on the macros' typical-only views and are estimates.
+The Liberty models are written at one corner in each session, because a session with both corners loaded gives the fast model the slow clock-to-output and would hide hold misses at the chip level. They are written from a copy of the functional SDC without a driving cell on ``clk``, since the chip drives the clock from its own tree. The models leave out the 5% on-chip variation and the macro derates, which chip timing must apply. The kit has one set of extraction rules, so both SPEF files carry the same RC and differ from the slow and fast corners only in their cells. ``make views`` generates the hand-off SDC of each mode (``enamel_tmu.sdc`` for ``func`` and ``enamel_tmu_scan_shift.sdc`` for ``scan_shift``) from ``constraints/`` and the signed database, and you can read either file in any SDC reader without the sign-off installation, an environment variable or a path outside the file. The port budgets count from one register clock pin of the hand-off netlist, ``g_engine[0].u_engine.request[33]$_DFF_P_/CLK``, whose clock arrival lies within 0.09 ps of the mean arrival over the 10,486 registers at SS, TT and FF, and the comment above the budgets gives its offset at each corner. Read the file with the hand-off netlist and SPEF, because the reference takes its latency from the block's own clock tree, which the file marks as propagated. In ``func`` the file holds ``scan_en`` at 0 by case analysis. ``make views_check`` reads each file back in OpenSTA at SS and FF and holds the worst setup and hold slack of every interface to within 1 ps of ``constraints/`` on the same netlist and SPEF. On the views of release 1.1 the largest difference was 0.38 ps (hold of the south inputs at FF). The timing report's first line, like the IR report's, says which of its figures rest on the macros' typical-only views and are estimates.
+
+The block's worst hold slack in ``func`` is +5.0 ps at FF (``u_cmd_in.entry[111]$_DFF_P_`` to ``u_cmd_in.head[111]$_DFFE_PP_``) and +23.2 ps at SS. Chip timing that reads the block's netlist and SPEF flat, with the chip's own clock arrival and slew at ``clk``, can read hold inside the block a few picoseconds worse than the block's own sign-off. Run hold at FF flat over the block's registers, not only at its ports, and keep that margin in the chip's clock tree at ``clk``.
 
 Pin lists
 ---------
@@ -139,7 +141,7 @@ The tables below give the pins of each neighbour as they lie in the signed-off d
 
 ``make pin_list`` writes the list and these tables from the signed-off database. ``make views_check`` holds the list to the LEF of the hand-off, and fails unless every pin is in both, on the same layer, with its centre within 1 nm.
 
-.. Generated by scripts/pin_table.py from the signed-off database of run release-1.0. Do not edit down to the end marker, run make pin_list instead.
+.. Generated by scripts/pin_table.py from the signed-off database of run release-1.1. Do not edit down to the end marker, run make pin_list instead.
 
 .. list-table:: Receive packet parser, north edge
    :header-rows: 1

@@ -299,7 +299,7 @@ $(BACKEND_BUILD)/eco.odb: $(BACKEND_KEYS)/eco.key
 
 # Scan chain list for the test team, written from the signed final netlist
 SCAN_LIST := $(BACKEND_ROOT)/doc/scan_chains.csv
-SCAN_LIST_RUN ?= release-1.0
+SCAN_LIST_RUN ?= release-1.1
 .PHONY: scan_list scan_list_fails cell_kinds scan_links scan_links_cts scan_links_fails power_split
 scan_list: $(SIGNED_ODB)
 	taskset -c $(BACKEND_CPUS) python3 $(BACKEND_ROOT)/scripts/scan_chain_list.py --run $(SCAN_LIST_RUN) \

@@ -1,7 +1,7 @@
 # Hand-off pin lists
 
 # Run that signed off the database in VIEWS_ODB
-PINS_RUN ?= release-1.0
+PINS_RUN ?= release-1.1
 PINS_LIST := $(BACKEND_ROOT)/doc/enamel_tmu_pins.csv
 PINS_GUIDE := $(BACKEND_ROOT)/doc/integration.rst
 PINS_PYTHON = taskset -c $(VIEWS_CPUS) python3

@@ -39,7 +39,7 @@ VIEWS_EXTRA += $(VIEWS_TIMING_REPORT)
 
 # Per-bank table of the plan's exit criteria, from the bank slack report
 # PLAN_BANK_RUN names the run that signed off the database in SIGNED_RESULTS.
-PLAN_BANK_RUN ?= release-1.0
+PLAN_BANK_RUN ?= release-1.1
 plan_bank_table:
 	$(VIEWS_PYTHON) scripts/plan_bank_table.py --odb $(SIGNED_RESULTS)/6_final.odb --run $(PLAN_BANK_RUN) \
 	  $(BACKEND_REPORTS)/bank_slack.txt doc/plan.rst

@@ -219,10 +219,21 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - not routed in detail
      - 60,272 cells, 8,982.0 um2; 3,336 hold cells
      - :doc:`order-3`
+   * - ``release-1.1``
+     - 729bf65
+     - ``make signoff`` from a clean checkout with the scan order of ``order-1b``: every stage from synthesis to the ECO's GDS, full sign-off run (SIGNOFF PASS), ``--release`` run (SIGNOFF PASS), ``--record`` run, hand-off views and their checks; the final database is ``order-1b``'s, byte for byte
+     - +12.3 at sign-off
+     - 0.0 at sign-off
+     - +23.2 at SS, +5.0 at FF (sign-off)
+     - 0
+     - 1 router marker after 29 passes, cleared by the ECO's route; no DRC marker; no LVS short; 0 pins over the slew limit
+     - 61,327 cells routed, 9,080.1 um2 of cells; 4,474 hold cells
+     - :doc:`release-1.1`
 
-``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final`` from the ECO database of ``route-11``. ``runs/layout.png`` is written by ``make picture_readme`` and ``runs/ir_drop.png`` by ``make ir_map``, both from ``release-1.0``, which wrote them byte for byte as they were first drawn from ``route-11``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the full sign-off run of ``order-1b``, whose order is the flow's default.
+``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final``, ``runs/layout.png`` by ``make picture_readme`` and ``runs/ir_drop.png`` by ``make ir_map``, all three from the ECO database of ``release-1.1``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the ``--record`` run of ``release-1.1``.
 
 Other records:
 
 - :doc:`mutants-1`: the mutant draws on the RTL testbench and every survivor with its reason.
 - :doc:`drc-draws-1`: nine more DRC draws on release 1.0's database, and the windows that the ten draws on it left unchecked.
+- :doc:`drc-draws-2`: twenty more DRC draws on release 1.1's layout, and the windows that the 21 draws on it left unchecked.

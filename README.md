@@ -4,44 +4,44 @@ ENAMEL-TMU is the MPI tag-matching engine of an HPC NIC. It matches message head
 
 ![Floorplan of the signed-off block](runs/layout.png)
 
-The picture shows the signed-off block (`make picture_readme` on the ECO database of run `release-1.0`): the 16 bank macros (blue) in one row along the north edge, with each bank's pin channel between its two macros, the bin tables in the middle of the south band, the completion-window regfiles at its east end, and the logic cells (green). The power grid, the signal wires and the fill, decap and tap cells are left out, since the M8 and M9 straps cover everything else. `runs/routed.png` shows the routed layout with its wires.
+The picture shows the signed-off block (`make picture_readme` on the ECO database of run `release-1.1`): the 16 bank macros (blue) in one row along the north edge, with each bank's pin channel between its two macros, the bin tables in the middle of the south band, the completion-window regfiles at its east end, and the logic cells (green). The power grid, the signal wires and the fill, decap and tap cells are left out, since the M8 and M9 straps cover everything else. `runs/routed.png` shows the routed layout with its wires.
 
 ## Status
 
-Release 1.0 is commit 0015836. From a clean checkout of that commit with an empty build folder, run `release-1.0` (`runs/release-1.0.rst`) built the block from the RTL to GDS with `make signoff`, which printed `SIGNOFF PASS` with nothing pending and every project check passing (`8 passed, 0 failed`), then `signoff run --release` on the same database printed `SIGNOFF PASS` as well, and `make views views_check views_check_fails` passed. Of the 113 sign-off figures, 112 equal those of run `route-11`, the database first signed off, and the one that differs is the RTL simulation's run time. The placed database and the final netlist are the same as `route-11`'s, and so are the hand-off views but for their dates and the database's checksum. The RTL has been frozen since commit 2bd3e0b, and the outline (339.66 x 84.288 um) and pin edges since RTL freeze.
+Release 1.1 is commit 729bf65. From a clean checkout of that commit with an empty build folder, run `release-1.1` (`runs/release-1.1.rst`) built the block from the RTL to GDS with `make signoff`, which printed `SIGNOFF PASS` with nothing pending and every project check passing (`8 passed, 0 failed`); `signoff run --release` on the same database printed `SIGNOFF PASS` as well, and `make views views_check views_check_fails` passed. Its final database is the same file as that of run `order-1b`, where the new scan order was first signed off. Release 1.1 changes the back end only: the scan chains are ordered again once the clock tree is built, which takes the hold repair from 7,509 to 4,474 cells and the cell area from 9,391.6 to 9,080.1 um2, with the function, the ports, the chain lengths and the chains' membership unchanged (section below, and the chain-order note in `doc/integration.rst`).
 
-Release 1.1 is in progress: the scan chains ordered with the clock tree after it is built, to recover the area and power of the hold repair, with no change of function. Run `order-1b` (`runs/order-1.rst`) built that order from release 1.0's placed database and signed it off (`SIGNOFF PASS`); it kept every bar of sign-off and improved on release 1.0 in every figure of the scan order's table below but the chain wire, which stayed within its limit, and its order is now the flow's default (`TMU_SCAN_ORDER=1`); `runs/signoff.csv` holds its figures. Its clean rebuild from a checkout, which makes it release 1.1, has not run yet, so the table below still gives release 1.0. The scan order's own figures stand in the next section.
+Release 1.0 is commit 0015836 (run `release-1.0`, `runs/release-1.0.rst`). The RTL has been frozen since commit 2bd3e0b, and the outline (339.66 x 84.288 um) and pin edges since RTL freeze.
 
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Clock, functional mode | 1.111 ns (900 MHz), 5% OCV, both corners | setup WNS +11.3 ps at SS, +189.1 ps at TT, +261.2 ps at FF; hold +19.2 ps at SS, +4.1 ps at FF; TNS 0 | 0015836, `release-1.0` |
-| Clock, scan shift | 10 ns | setup +4.89 ns at SS; hold +4.1 ps at FF | 0015836, `release-1.0` |
-| Port budgets | north 445 ps, south 500 ps, register port 610 ps, scan 40% of the period | worst setup slack at SS on inputs: north +216.4 ps, south +63.5 ps, register port +62.6 ps, scan +277.2 ps; every output +265.2 ps or more | 0015836, `release-1.0` (timing report) |
-| Outline | frozen at 339.66 x 84.288 um (28,629.0 to 28,630.0 um2) | 28,629.26 um2, the specification's goal passes | 0015836, `release-1.0` |
-| Sustained throughput | at most 5 cycles per match with four engines, each match within two list entries | 3.433 cycles per match over 16 communicators in rotation (the specification's condition); 19.3 on one communicator, where the bin lock serializes every match (design review A2) | 0015836, `release-1.0` (`test=workload`); 27a0250, `make throughput_one` |
+| Clock, functional mode | 1.111 ns (900 MHz), 5% OCV, both corners | setup WNS +12.3 ps at SS, +191.6 ps at TT, +262.0 ps at FF; hold +23.2 ps at SS, +5.0 ps at FF; TNS 0 | 729bf65, `release-1.1` |
+| Clock, scan shift | 10 ns | setup +4.87 ns at SS; hold +5.0 ps at FF | 729bf65, `release-1.1` |
+| Port budgets | north 445 ps, south 500 ps, register port 610 ps, scan 40% of the period | worst setup slack at SS on inputs: north +208.8 ps, south +66.1 ps, register port +61.2 ps, scan +289.6 ps; every output +280.9 ps or more | 729bf65, `release-1.1` (timing report) |
+| Outline | frozen at 339.66 x 84.288 um (28,629.0 to 28,630.0 um2) | 28,629.26 um2, the specification's goal passes | 729bf65, `release-1.1` |
+| Sustained throughput | at most 5 cycles per match with four engines, each match within two list entries | 3.433 cycles per match over 16 communicators in rotation (the specification's condition); 19.3 on one communicator, where the bin lock serializes every match (design review A2) | 729bf65, `release-1.1` (`test=workload`); 27a0250, `make throughput_one` |
 | Throughput at 3 and 6 engines | scales with engines | 4.422 and 2.656 cycles per match | b0af209, `make throughput` |
-| Uncontended hop, every bank | at most 8 cycles | 5 cycles at each of the 8 banks | 0015836, `release-1.0` (`test=hop`) |
-| Setup slack per bank, request and return | no miss | worst +12.8 ps, on bank 0's request path (table in `doc/plan.rst`) | 0015836, `release-1.0` |
-| Cells | about 50,000 (ceiling 100,000) | 49,403 at synthesis, 64,373 routed (45,485 logic cells) | 0015836, `release-1.0` |
-| SLVT share | at most 25% of cells | 0.7% (434 of 64,373) | 0015836, `release-1.0` |
-| Routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations after 19 passes; the ECO's route of its 2 changed nets 0 after 6 passes; 0 opens, 0 shorts, no antenna violation | 0015836, `release-1.0` |
-| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | clock-pin slew 50.2 ps at TT (every tree pin 54.2 ps at TT, 62.3 ps at SS); port registers within 36.8 ps at SS, 26.7 at TT, 20.6 at FF of the mean (limit 55.6) | 0015836, `release-1.0` |
-| Electrical limits | Liberty slew and capacitance | worst slew 0.2991 ns at SS against 0.32; worst capacitance 13.72 fF against 23.04 | 0015836, `release-1.0` |
-| Static IR drop per rail | at most 3% | 2.79% (17.6 mV) on VDD, 2.05% (12.9 mV) on VSS, worst at the bin table `u_bin_a`; 128.2 mW in all at SS on the workload | 0015836, `release-1.0` |
-| DRC and LVS | no class of error beyond a stock block's | DRC passes on sign-off's draw of 62 of 306 windows; LVS passes | 0015836, `release-1.0` |
-| Scan | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on chains of 655 and 656; the flush passes on the stitched and the final netlist | 0015836, `release-1.0` |
-| Testbench, coverage, mutants | the specification's bars | 11 runs pass; lines 98.66%, branches 98.10%; mutants 96.7% (29 of 30) and 95% (19 of 20) | 0015836, `release-1.0` |
-| Full sign-off | SIGNOFF PASS, nothing pending | `make signoff`: SIGNOFF PASS, 29 pass, 5 not applicable (frozen, antenna, rebuilt, levels, faults), lock and goals passing, signoff/pending empty; `signoff run --release`: SIGNOFF PASS, 29 pass | 0015836, `release-1.0` |
+| Uncontended hop, every bank | at most 8 cycles | 5 cycles at each of the 8 banks | 729bf65, `release-1.1` (`test=hop`) |
+| Setup slack per bank, request and return | no miss | worst +19.2 ps, on bank 0's request path (table in `doc/plan.rst`) | 729bf65, `release-1.1` |
+| Cells | about 50,000 (ceiling 100,000) | 49,403 at synthesis, 61,327 routed (45,485 logic cells) | 729bf65, `release-1.1` |
+| SLVT share | at most 25% of cells | 0.6% (368 of 61,327) | 729bf65, `release-1.1` |
+| Routing | no overflow, no violation | global route 0 overflow; detailed route 1 short left after 29 passes, cleared by the ECO's route of its 39 nets in 6 passes; 0 violations, 0 opens, 0 shorts, no antenna violation | 729bf65, `release-1.1` |
+| Clock tree | clock-pin slew at most 60 ps at TT; port registers within 5% of the period of the mean arrival | clock-pin slew 43.8 ps at TT (every tree pin 55.9 ps at TT, 68.0 ps at SS); port registers within 36.0 ps at SS, 29.1 at TT, 25.5 at FF of the mean (limit 55.6) | 729bf65, `release-1.1` |
+| Electrical limits | Liberty slew and capacitance | worst slew 0.2813 ns at SS against 0.32; worst capacitance 14.0 fF (at FF) against 23.04 | 729bf65, `release-1.1` |
+| Static IR drop per rail | at most 3% | 2.79% (17.6 mV) on VDD, 2.05% (12.9 mV) on VSS, worst at the bin table `u_bin_a`; 128.2 mW in all at SS on the workload | 729bf65, `release-1.1` |
+| DRC and LVS | no class of error beyond a stock block's | DRC passes on sign-off's draw of 62 of 306 windows; LVS passes | 729bf65, `release-1.1` |
+| Scan | every flip-flop on 16 chains, flush passes | 10,486 flip-flops on chains of 655 and 656; the flush passes on the final netlist against the chain list | 729bf65, `release-1.1` |
+| Testbench, coverage, mutants | the specification's bars | 11 runs pass; lines 98.66%, branches 98.10%; mutants 96.7% (29 of 30) and 95% (19 of 20) | 729bf65, `release-1.1` |
+| Full sign-off | SIGNOFF PASS, nothing pending | `make signoff`: SIGNOFF PASS, 29 pass, 5 not applicable (frozen, antenna, rebuilt, levels, faults), lock and goals passing, signoff/pending empty; `signoff run --release`: SIGNOFF PASS, 29 pass | 729bf65, `release-1.1` |
 
 The SRAM views of the kit are typical only, so every figure that rests on them is an estimate.
 
-### Scan chains ordered with the clock tree (release 1.1, in progress)
+### Scan chains ordered with the clock tree (release 1.1)
 
-Each figure is from the final database of one run, measured as release 1.0's were (`make cell_kinds`, `make scan_links`, `make power_split` on the sign-off run). `order-1b` is `order-1`'s database through the ECO of commit 71c58f7.
+Each figure is from the final database of one run, measured as release 1.0's were (`make cell_kinds`, `make scan_links`, `make power_split` on the sign-off run). Release 1.1's final database is the same file as that of run `order-1b` (`order-1`'s database through the ECO of commit 71c58f7).
 
-| Figure | Release 1.0 (0015836, `release-1.0`) | `order-1b` (bcf1a64 with the ECO of 71c58f7) | Target | Met |
+| Figure | Release 1.0 (0015836, `release-1.0`) | Release 1.1 (729bf65, `release-1.1`) | Target | Met |
 |---|---|---|---|---|
 | Hold repair cells | 7,509 | 4,474 | at most 2,000 | no |
 | Hold cells on scan chain links | 6,046 | 2,376 | at most 1,000 | no |
@@ -49,9 +49,9 @@ Each figure is from the final database of one run, measured as release 1.0's wer
 | Scan chain wire | 22,145 um | 23,534 um (+6.3%) | at most 24,360 um | yes |
 | Hold slack at FF, func | +4.1 ps | +5.0 ps | at least +4.1 ps | yes |
 | Logic power at SS on the workload, and its leakage | 20.249 mW, 0.894 mW | 20.160 mW, 0.879 mW | lower | yes |
-| Routing | 0 overflow, 0 violations after 19 passes | 0 overflow; 1 short after 29 passes, in the hotspot, cleared by the ECO's route in 6 passes | 0 and 0 | yes |
+| Routing | 0 overflow, 0 violations after 19 passes | 0 overflow; 1 short after 29 passes, in the hotspot, cleared by the ECO's route in 6 passes; 0 violations | 0 and 0 | yes |
 
-Three orders were tried (`runs/order-1.rst`, `runs/order-2.rst`, `runs/order-3.rst`). The targets of 1,000 hold cells on the links, 2,000 hold cells and 8,900 um2 stay open:
+Three orders were tried (`runs/order-1.rst`, `runs/order-2.rst`, `runs/order-3.rst`), and release 1.1 takes the first, the best that signs off. The targets of 1,000 hold cells on the links, 2,000 hold cells and 8,900 um2 stay open:
 
 - Links between two clock leaves lose about a tenth of the clock below the point where their two clock paths part to the SDC's early and late derates, and the 509 clock gate cells overlap in place, so a local chain keeps passing between them. Within the wire limit, the order's own estimate does not fall much below 2,300 hold cells on the links; giving each clock leaf whole to one chain took them to 1,112 (`order-2`) and 922 (`order-3`, which met the links' target), for 38% and 50% more chain wire.
 - The functional paths alone keep 2,488 hold cells (`make hold_floor`: the clock tree stage's repair with every scan input left out of hold), so no chain order meets 2,000 hold cells, and the cell area cannot fall below about 8,890 um2.
@@ -82,18 +82,18 @@ The project needs these installed tools: the `signoff` command (the project's si
 - `doc/integration.rst`: notes for chip integration, with the pin lists of both neighbours
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/models.rst`: the protocol models
-- `runs/`: the run table and the record of each run that decided something, with `runs/release-1.0.rst`
+- `runs/`: the run table and the record of each run that decided something, with `runs/release-1.0.rst` and `runs/release-1.1.rst`
 
 ## Open items and known weaknesses
 
-- Pool stall at the post reserve (design review A1): headers may not use the last 192 pool entries, so once unexpected headers fill the rest, a header that can't be stored holds back the headers behind it, even one that matches a stored post, and with the window full behind an unmatched post only a reset ends the state. The behaviour is specified and tested (`test=pool`). Lending the reserve to headers while the window is full, with a search-only path for posts, would leave a stall only on a full pool. It changes the reserve rule and is not in release 1.0.
+- Pool stall at the post reserve (design review A1): headers may not use the last 192 pool entries, so once unexpected headers fill the rest, a header that can't be stored holds back the headers behind it, even one that matches a stored post, and with the window full behind an unmatched post only a reset ends the state. The behaviour is specified and tested (`test=pool`). Lending the reserve to headers while the window is full, with a search-only path for posts, would leave a stall only on a full pool. It changes the reserve rule and is in neither release.
 - Throughput needs traffic over 16 or more communicators (A2). On one communicator the bin lock serializes every match, 19.3 cycles per match at four engines.
-- Hold at FF passes by 4.1 ps, below the flow's own 10 ps repair margin. Setup at SS passes by 11.3 ps, after 33 threshold-voltage swaps in the ECO.
-- Clock slew: the worst tree pin reads 62.3 ps at SS (`clock_split15703/A`). The specification limits clock-pin slew at TT only (60 ps, 50.2 ps measured), and the constraints set no clock-path slew limit (A3).
-- Signal slew: the worst pin is 20.9 ps inside the limit at SS. The ECO's restart on a router stop (DRT-1231) has never run.
-- DRC: sign-off checks a draw of 62 of the die's 306 windows. Twelve draws on `route-11` covered 208 windows, 45 of the 136 over the macro row. Ten draws on release 1.0's own database covered 200, 39 of those over the macro row, and left 106 unchecked, listed in `runs/drc-draws-1.rst`.
-- Scan order (release 1.1, in progress): the targets of 1,000 hold cells on the links, 2,000 hold cells and 8,900 um2 of cells are not met, for the reasons in the section above.
+- Hold at FF passes by 5.0 ps, below the flow's own 10 ps repair margin. Setup at SS passes by 12.3 ps, after 28 threshold-voltage swaps in the ECO. Chip timing that times the block flat, with the chip's own clock arrival, may read hold inside the block a few picoseconds worse than the block's sign-off, so `doc/integration.rst` asks for a flat hold check at FF.
+- Clock slew: the worst tree pin reads 68.0 ps at SS (`gated_leaf16512/A`), against 62.3 ps in release 1.0. The specification limits clock-pin slew at TT only (60 ps; sign-off reads 43.8 ps, and the worst tree pin 55.9 ps), and the constraints set no clock-path slew limit (A3).
+- Signal slew: the worst pin is 38.7 ps inside the limit at SS. The ECO's restart on a router stop (DRT-1231) has never run.
+- DRC: sign-off checks a draw of 62 of the die's 306 windows. Twenty-one draws on release 1.1's layout covered 221 windows, 57 of the 136 over the macro row, and left 85 unchecked, 79 of them over the macro row, listed in `runs/drc-draws-2.rst`. Ten draws on release 1.0's database covered 200 (`runs/drc-draws-1.rst`).
+- Scan order (release 1.1): the targets of 1,000 hold cells on the links, 2,000 hold cells and 8,900 um2 of cells are not met, for the reasons in the section above. Release 1.1's crossbar hotspot markers were not counted pass by pass; its route repeated `order-1`'s pass for pass.
 - The clock tree builder's doubled-spacing rule came off every clock net, the trunk's too, and there is no crosstalk analysis. The kit has one set of extraction rules, so both SPEF files carry the same RC.
 - Power and IR: sign-off gives each macro its typical Liberty's power plus the specification's figure, which may count the same power twice. The worst drop, 17.6 mV, leaves 1.3 mV of the 18.9 mV budget. Every figure that rests on the macros is an estimate.
-- The hand-off SDC counts the budgets from one register clock pin for all corners, and sign-off picks the nearest pin at each corner. Interface slacks agree within 0.14 ps with the constraints read the same way, and within about 1 ps with sign-off's own figures.
+- The hand-off SDC counts the budgets from one register clock pin for all corners, and sign-off picks the nearest pin at each corner. Interface slacks agree within 0.38 ps with the constraints read the same way, and within about 1 ps with sign-off's own figures.
 - The testbench passes a run whose case files are missing (`+test=` with an unknown name prints BENCH PASS), and the header stream of `test=pool` fills 32,387 of the bench's 32,768 entries. Every run listed today has its case files.
