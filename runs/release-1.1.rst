@@ -24,6 +24,8 @@ Verdicts
      - ``SIGNOFF PASS enamel_tmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, 23 figures written to ``runs/signoff.csv`` (06:58 to 07:28, 5 cores). They equal the committed figures of ``order-1b``, so the file's content did not change
    * - ``make views views_check views_check_fails``
      - Passed. ``views_check``: 507 ports in the LEF and both models, the committed pin list held to the LEF unchanged (507 pins, 539 shapes), and both hand-off SDC files read back in OpenSTA at SS and FF within 1 ps of ``constraints/`` on every interface (largest difference 0.38 ps, hold of the south inputs at FF). ``views_check_fails`` failed where it must, on the cut pin, the moved pin and the changed north budget
+   * - ``.ci/run`` on a clean clone, empty home directory
+     - ``6 passed, 0 failed`` on 1df57e1, the commit that records the release (23 minutes). It was not run on 729bf65 itself, whose changes since 691c7d3, where it last passed, are records only
 
 A first try ran ``--release`` and ``--record`` in one command, which sign-off refuses (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``); the two runs above then ran separately.
 
