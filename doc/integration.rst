@@ -48,7 +48,7 @@ What each neighbour must do
 ---------------------------
 
 Receive packet parser
-   Drive ``hdr_valid`` and ``hdr_data`` from flip-flops and hold both steady from the raise of valid until the transfer. ``hdr_ready`` comes from a flip-flop in the block. The parser must be able to wait with ``hdr_ready`` low for as long as the block needs, because headers wait for pool entries or for the queue head and are never dropped. In the one stall that :doc:`interface` describes, ``hdr_ready`` stays low until the block is reset.
+   Drive ``hdr_valid`` and ``hdr_data`` from flip-flops and hold both steady from the raise of valid until the transfer. ``hdr_ready`` comes from a flip-flop in the block. The parser must be able to wait with ``hdr_ready`` low for as long as the block needs, because headers wait for pool entries or for the queue head and are never dropped. At pool exhaustion (below) ``hdr_ready`` stays low until a post frees an entry or the block is reset.
 
 Host command engine
    Drive ``cmd_valid`` and ``cmd_data`` from flip-flops under the same rules. ``cmd_ready`` also stays low while 128 posts are outstanding, so the host must never make the draining of completions wait for a post to be accepted.
@@ -63,6 +63,19 @@ Test controller
    Hold ``scan_en`` low in functional operation. In test, raise ``scan_en`` to shift, clock ``clk`` at 10 ns, and connect ``scan_in[15:0]`` and ``scan_out[15:0]`` to the chip's chains or tester channels.
 
 No port has a combinational path to another port, so you can connect neighbours without checking for loops through the block.
+
+Pool exhaustion
+---------------
+
+From release 1.2 the block stalls on the pool only when it is exhausted, and the software team must know how to read and end that state. Unexpected messages take pool entries until their receives are posted, and the block lends the entries kept for posts to headers while the window is full or while every accepted post has been searched. A header or a post that needs entries that are not free is still searched, and it completes if it matches. Otherwise it waits at the head of its queue, and ``POOL_STATUS`` shows ``header_wait`` (bit 16) or ``post_wait`` (bit 17). Bit 17 reads zero in releases 1.0 and 1.1, so software written for them reads the register unchanged.
+
+Exhaustion looks like this at the register port:
+
+- ``POOL_STATUS.free`` is 0 or 1 and ``header_wait`` is high,
+- ``WATCHDOG_SOURCE`` bit 8 (header queue head) fires once the watchdog limit passes, and ``hdr_ready`` stays low once four headers are queued,
+- ``UNEXPECTED_COUNT`` has stopped rising.
+
+While ``post_wait`` is low, you end it by posting receives that match stored messages. Each one that completes frees an entry and restarts the waiting header. A wildcard receive on a communicator matches its oldest stored message, which is the usual way for a runtime to drain unexpected messages that it can't place. Do not post a receive that matches nothing while ``free`` is below 2, since it then waits at the head of the command queue with ``post_wait`` high, and the posts behind it wait in posting order. With both wait bits high and ``ENGINE_STATUS`` zero, nothing can end the state, and ``WATCHDOG_SOURCE`` bit 9 fires as well. The block must then be reset, which drops every stored message and outstanding post.
 
 Clock
 -----

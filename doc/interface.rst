@@ -188,13 +188,14 @@ There are 64 bins, each with one PRQ and one UMQ, so at most 128 end entries exi
 
 Entries are given out in bank order. Counting from reset, the *n*-th entry taken comes from bank *n* mod 8, skipping a bank that has no free entry, and within a bank the lowest free row is used. Only timing depends on the bank.
 
-Headers may not use the last 192 free entries. These are kept for posts: 128 for the posts that the window allows and 64 for PRQ end entries. Posts therefore never wait for the pool.
+Headers keep the last 192 free entries for posts, 128 for the posts that the window allows and 64 for PRQ end entries, except while the block lends them. It lends them while 128 posts are outstanding, while every post that the command port has accepted has already been searched, or while a post waits at the head of the command queue, and then a header may take any free entry but two for each accepted post that has not yet been searched and is not queued behind a waiting post. A post may take any free entry. Free entries here are those that no operation in progress has reserved, which can be fewer than ``POOL_STATUS.free``.
 
-- A header that would need entries beyond this limit is still searched. If it matches a post, it completes normally and frees that post's entry. If it matches none, the block changes nothing, keeps the header at the head of the header queue, and searches it again after the next post is appended to a PRQ or the next entry is freed. An append or a free that happens while the search runs counts, so a header never waits for an event that has already passed. Later headers wait behind it. ``POOL_STATUS.header_wait`` is high while a header waits in this way.
+- A header or a post that would need entries beyond these limits is still searched. If it matches, it completes normally and frees the stored entry that it matched. If it matches nothing, the block changes nothing and keeps it at the head of its queue, and operations behind it wait. A waiting header is searched again after the next post is appended to a PRQ, the next entry is freed, the next reservation is returned or the next post starts to wait, and a waiting post after the next header is appended to a UMQ, the next entry is freed or the next reservation is returned. An event that happens while the search runs counts, so nothing waits for an event that has already passed. ``POOL_STATUS.header_wait`` and ``POOL_STATUS.post_wait`` are high while a header or a post waits in this way.
+- A header and a post that match each other while both wait at the heads of their queues complete together, with no entry taken. Whichever is searched second finds the other: a search that finds no match in its list also tries the operation that waits at the head of the other queue in the same bin, and that operation counts as younger than every stored entry of the bin.
 - The header ingress holds at most four headers, counting the header in its input register and a header that waits at the head of the queue. Once it holds four, ``hdr_ready`` stays low. No header is dropped.
 - The command queue works in the same way, and the two queues never block each other.
 
-The only state in which nothing can move is a pool whose free entries are all kept for posts, a header at the queue head that can't reserve and matches no stored post, and 128 outstanding posts of which the oldest has not matched. Later posts may have matched, but their completions wait behind the oldest, so the window stays full. A header that is already queued behind the waiting one and would match the oldest post waits with it. No port can then accept anything that ends the state, so the block stays in it until it is reset. The watchdog reports it.
+The only state in which nothing can move is pool exhaustion: every operation at a queue head needs more free entries than there are, and matches nothing that is stored or that waits at the other head. A header at the head then stays there, and ``header_wait`` is high. A post that reaches the head of the command queue and matches a stored header completes and frees that header's entry, which restarts the waiting header, so a host ends the state by posting receives that match stored messages (a wildcard receive matches the oldest one of its communicator). A post that reaches the head, needs an entry and matches nothing waits there with ``post_wait`` high, and the posts behind it wait in posting order. Once both wait bits are high and no engine is busy, no port can accept anything that ends the state, and the block stays in it until it is reset. The watchdog's header-queue and command-queue monitors report it, and with 128 posts outstanding the retire monitor as well.
 
 Each interface registers its ready. The sender sees a fall of ready one cycle after the block decides to stop, so one more transfer can arrive after that decision, and the input register holds it (see UCIe, Module 13, Backpressure, section 6).
 
@@ -219,7 +220,7 @@ Ordering where requests meet
    * - A completion write and a release of one window slot
      - Can't happen, because the slot's next post can't be accepted before the release.
    * - A full pool
-     - Headers wait as stated above. Posts never wait. Nothing is dropped.
+     - Headers and posts wait at their queue heads as stated above. Nothing is dropped.
    * - A full window
      - ``cmd_ready`` low until a completion leaves. Headers go on.
    * - Register write and a counter event in one cycle
@@ -271,7 +272,7 @@ Addresses are byte addresses of 32-bit registers, and ``reg_addr[1:0]`` is ignor
      - ``POOL_STATUS``
      - RO
      - 0x0000_0800
-     - [11:0] ``free``, free pool entries (0 to 2,048), [16] ``header_wait``
+     - [11:0] ``free``, free pool entries (0 to 2,048), [16] ``header_wait``, [17] ``post_wait``
    * - 0x018
      - ``WINDOW_STATUS``
      - RO
@@ -339,7 +340,7 @@ The watchdog has one monitor for each engine, for the head of each input queue, 
      - At least one post is outstanding
      - A completion is accepted on the completion port
 
-With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. The fire is seen at the register port within *L* + 4 cycles of the start of the wait. A monitor fires once per wait, and counts again after progress or after its wait ends. While ``WATCHDOG_LIMIT`` is 0, every monitor's count is held at zero, so a wait that began earlier is counted only from the cycle in which a non-zero limit takes effect. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes.
+With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. The fire is seen at the register port within *L* + 4 cycles of the start of the wait. A monitor fires once per wait, and counts again after progress or after its wait ends. While ``WATCHDOG_LIMIT`` is 0, every monitor's count is held at zero, so a wait that began earlier is counted only from the cycle in which a non-zero limit takes effect. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes. A header or a post that waits at the head of its queue for free entries fires that queue's monitor, since it does not leave the queue, and ``POOL_STATUS`` tells which is waiting.
 
 Reset
 -----

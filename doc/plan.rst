@@ -259,20 +259,28 @@ The completion output is the one place where the ready is not registered inside 
 Pool reservation
 ----------------
 
-An operation reserves pool entries when it leaves its queue, before its bin is locked, so an engine never waits for the pool. It reserves exactly what its miss would need. That is one entry when the target list already has its end entry (its row valid bit is set) and two when it does not. An operation leaves its queue only when its bin is unlocked, and the valid bit that it reads therefore includes all earlier appends to the list. A hit returns its reservation. Posts may take any free entry. Headers may not bring the unreserved free count below 192 (``tmu_pkg::POST_RESERVE``).
+An operation reserves pool entries when it leaves its queue, before its bin is locked, so an engine never waits for the pool. It reserves exactly what its miss would need. That is one entry when the target list already has its end entry (its row valid bit is set) and two when it does not. An operation leaves its queue only when its bin is unlocked, and the valid bit that it reads therefore includes all earlier appends to the list. A hit returns its reservation.
 
-The reserve is 192 = 128 + 64. At most 128 posts are outstanding, and only outstanding posts are stored in a PRQ or hold a reservation. The 64 PRQs hold at most one end entry each. Let U be the number of entries that posts hold, counting stored posts, reservations and PRQ end entries, so that U <= 192. The unreserved free count F is never below 192 - U:
+Dispatch keeps the unreserved free count F, the free entries less the reservations still held. Every room check below is made from F in dispatch, never from ``POOL_STATUS.free``, which does not subtract reservations (L3 in :doc:`design_review`). The check adds the reservation made in the cycle before, which waits one cycle in its own register, so no entry is booked twice.
 
-- after reset F = 2,048 and U = 0,
-- a header reservation leaves F >= 192,
-- a post's reservation lowers F and raises U by the same amount, and its return does the reverse,
-- a free of a post's entry raises F and lowers U by one, and a header's return or free raises F alone.
+The reserve of 192 = 128 + 64 (``tmu_pkg::POST_RESERVE``) exists so that every post that the window admits can store itself: at most 128 posts are outstanding, only outstanding posts are stored in a PRQ or hold a reservation, and the 64 PRQs hold at most one end entry each. Let U be the entries that posts hold (stored posts, their reservations and PRQ end entries), so that U <= 192. While headers keep F >= 192, F >= 192 - U, and a post that needs n entries has U + n <= 192, so n <= F. The count is exact only with exact reservation: if every post reserved two entries, 64 end entries and 127 stored posts give U = 191 and F can be 1.
 
-A post that needs n entries has U + n <= 192 after its reservation, so n <= 192 - U <= F and it never waits. The count is exact only with exact reservation. If every post reserved two entries, a post whose PRQ already had its end entry would count one entry too many. With 64 end entries and 127 stored posts, U is 191 and F can be 1, and the 128th post could not reserve. It would wait at the head of the command queue even when it matched a stored header and needed no entry at all, and nothing else would free one.
+Releases 1.0 and 1.1 held headers to F >= 192 at all times. That leaves a state that only a reset ends (A1 in :doc:`design_review`): unexpected headers fill the headers' share, the header at the queue head can't reserve and matches nothing, a header behind it that matches a stored post waits with it, and either the window is full behind an unmatched oldest post or the host offers no post, as in a blocking receive of that post (L1). An entry that no admitted post can still claim is idle, so release 1.2 lends the reserve to headers and gives posts the search-only path that headers already had.
 
-A header that cannot reserve is still searched. It is dispatched search-only from the head of its queue, takes its bin lock and an engine, and searches the PRQ. A hit completes normally, frees the post's entry and takes the header off the queue. A miss writes nothing and unlocks the bin, and the header stays at the head of its queue. It is searched again after the next PRQ append or the next free, the only kinds of event that can change its outcome. An event during the header's search counts, to avoid losing the wake-up. Without this rule a header that matched a stored post could wait for entries that only a miss needs, for as long as no post arrived and nothing was freed.
+Let N be the admitted posts that have not yet tried to reserve: the posts in the command ingress's input register and queue. A post is admitted when the command port accepts it. Once the post at the head of the command queue has been dispatched without a reservation, N is 0 until that post leaves the queue, because the posts behind it can't try before it does. Counting them would keep entries for posts that can't use them, and it would hold back a header that could reserve while a header behind it matches the waiting post, a stall that is not exhaustion. The rules are:
 
-One stall remains, and it comes from the reserve rule. Headers see a pool of 1,856 entries less what posts hold, and they stall when unexpected headers fill that share. The header at the queue head can't reserve and matches no stored post, and the headers behind it wait, even one that matches a stored post. A post that hits a stored header frees an entry and restarts them. If the window is full, because its oldest post has not matched and the later completions wait behind it, no post can be accepted and only a reset ends the state. The watchdog's header-queue and retire monitors report it, and ``POOL_STATUS.header_wait`` is high. Lending the reserve to headers while the window is full, with the same search-only path for posts, would leave a stall only when the whole pool is exhausted. That changes the rule above and is not made in release 1.0 (A1 in :doc:`design_review`).
+- A header that needs n entries reserves when F - n >= 192. It may also reserve below 192, lending the reserve, while the window is full (128 posts outstanding) or while N = 0, and then only when F - n >= 2N. Both conditions are read from registers. The command ingress holds at most four posts, its input register included, so N is at most 4 and the lend compares F with at most 12, a constant compare for each value of N.
+- A post that needs n entries reserves when F >= n. Outside a lend F >= 192 - U holds as above, so a post fails this check only after a lend has taken the entries that it would need.
+- An operation that can't reserve is still searched. It is dispatched search-only from the head of its queue, takes its bin lock and an engine, and searches its list (a header the PRQ, a post the UMQ). A hit completes normally, frees the stored entry and takes the operation off its queue. A miss writes nothing and unlocks the bin, and the operation stays at the head of its queue and waits (``header_wait``, ``post_wait``). A waiting header is searched again after the next PRQ append, entry free, returned reservation or post that starts to wait, and a waiting post after the next UMQ append, entry free or returned reservation. These are the only events that can change the outcome: an append may bring a match, a free or a return may bring room, and a post that starts to wait has tried, which lowers N and can open the lend. A post dispatched with a reservation also lowers N, and it is followed by its own append or free. An event during the search counts, so no wake-up is lost.
+- Waiting heads meet. A search that misses its list, with or without a reservation, also compares the operation at the head of the other queue when that one waits on the same bin, as if it were the list's last entry. The waiting operation is younger than every stored entry of its bin, since its search missed them and no append to its own list has happened since it began to wait, and older than everything queued behind it, so the oldest-match rule holds for both. On a match one completion is written for the post, with the header's fields, no entry is written or freed, the searching operation's reservation is returned and both leave their queues. Dispatch computes the masked compare of the two queue heads, which are both registers, and hands its result and the other head's fields (its handle, and a post's sequence number or a header's source and tag) to the engine with the job, so the compare is not on the walk's path (L2 in :doc:`design_review`). A meet frees no entry, so its returned reservation is a wake-up event of its own.
+
+Lending keeps every post that is admitted while the lend holds able to reserve: it keeps 2N entries, and a post needs at most two. Posts admitted after a lend may find fewer entries than they need. They take the search-only path, so a post that matches a stored header still completes, and one that matches a waiting header completes by the meet. A post that needs entries that are not there and matches nothing waits at the head of the command queue, and the posts behind it wait in posting order.
+
+The property that the rules give, checked by both protocol models (:doc:`models`) and exercised by ``test=pool``, is the drain property: from every reachable state, a host that may stop posting and a parser that sends only headers that match stored or waiting posts reach a drained state, in which both queues are empty and no post is outstanding. The only stall admitted is pool exhaustion: every operation at a queue head needs more entries than are free and matches nothing stored or waiting. In that state nothing in the block changes until a post hits a stored header, which frees its entry, or a reset. A post can end it only when it reaches the head of the command queue, so a stall in which a post waits at that head ends only with a reset. Both models keep release 1.1's rule, the lend without its condition on N and the window, and the lend without the meet as failing variants, each of which violates the drain property (L4 in :doc:`design_review`).
+
+The lend's condition keeps the reserve for posts while admitted posts wait to try, outside a full window. The models also check a lend without that condition, in which headers may always use the reserve down to 2N, and :doc:`models` gives its outcome.
+
+Dispatch gains the lend condition, the room check for posts and a wake-up for the command head, and the engine gains the meet state and the other head's fields. The room checks and the lend sit on the dispatch loop, the block's worst path, so the lend's compares are taken from registers only, ahead of the selects that the header's row valid bits drive.
 
 Clocking
 --------

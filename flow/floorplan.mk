@@ -3,6 +3,11 @@
 # Outline: 50% of the area left after macros and halos, 4:1 strip
 export TMU_UTILIZATION = 0.50
 export TMU_ASPECT = 4
+
+# Outline frozen at RTL freeze (commit 2bd3e0b), where the synthesized cells
+# took 7,538.6 um2. A later RTL keeps it and only reports its own derivation.
+export TMU_OUTLINE = 339.66 84.288
+export TMU_FREEZE_CELL_AREA = 7538.6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 
 # Macro halos, drawn as row cuts around every macro

@@ -80,7 +80,26 @@ if { !$converged } {
   error "Outline: the width did not settle in five passes"
 }
 
-# Compare the derived width with the macro row
+# Replace the derived outline with the frozen one
+set derived_width $width
+set derived_height $height
+lassign $::env(TMU_OUTLINE) width height
+set core_top [expr {$core_bottom + $row_height * floor(($height - $core_bottom) / $row_height)}]
+set trial_width $width
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $core_bottom $width $core_top] -site $::env(PLACE_SITE)
+source $::env(MACRO_PLACEMENT_TCL)
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set overhead [expr {$width * ($core_top - $core_bottom) - $row_area}]
+puts "Outline: this netlist derives [format %.3f $derived_width] x [format %.3f $derived_height] um,\
+  and the outline stays frozen at [format %.3f $width] x [format %.3f $height] um"
+
+# Compare the outline with the macro row
 puts "Outline: [format %.3f $width] x [format %.3f $height] um, aspect [format %.2f [expr {$width / $height}]],\
   halos [format %.1f [expr {$overhead - $macro_area}]] um2, starting utilization\
   [format %.3f [expr {$cell_area / ($width * ($core_top - $core_bottom) - $overhead)}]]"
@@ -96,6 +115,7 @@ if { $trial_width != $width } {
 
 # Record the figures for the floorplan check
 odb::dbDoubleProperty_create $block tmu_synth_cell_area $cell_area
+odb::dbDoubleProperty_create $block tmu_freeze_cell_area $::env(TMU_FREEZE_CELL_AREA)
 odb::dbDoubleProperty_create $block tmu_utilization $utilization
 
 # Hand the outline to the floorplan step, which sets up the rows again

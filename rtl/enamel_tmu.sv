@@ -112,6 +112,11 @@ module enamel_tmu
   logic [7:0]                           lowest_row [BANKS];
   logic [11:0]                          free_count;
   logic                                 header_wait;
+  logic                                 post_wait;
+  logic [2:0]                           cmd_queued;
+  logic [NUM_ENGINES-1:0]               engine_umq_append;
+  logic [NUM_ENGINES-1:0]               meet_header;
+  logic [NUM_ENGINES-1:0]               meet_post;
   logic                                 umq_append;
 
   logic [NUM_ENGINES-1:0]               cpl_request;
@@ -150,6 +155,7 @@ module enamel_tmu
     // verilator lint_off PINCONNECTEMPTY
     .outstanding(),
     .window_full(),
+    .queued(),
     // verilator lint_on PINCONNECTEMPTY
     .head_valid(hdr_head_valid),
     .head(hdr_head),
@@ -176,7 +182,8 @@ module enamel_tmu
     .head(cmd_head),
     .head_bins(cmd_head_bins),
     .head_pop(cmd_pop),
-    .accepted(cmd_accepted)
+    .accepted(cmd_accepted),
+    .queued(cmd_queued)
   );
 
   // dispatch operations
@@ -209,8 +216,15 @@ module enamel_tmu
     .unlock_valid(unlock_valid),
     .unlock_bin(unlock_bin),
     .prq_append(prq_append),
+    .umq_append(engine_umq_append),
     .free_valid(free_valid),
-    .header_wait(header_wait)
+    .meet_header(meet_header),
+    .meet_post(meet_post),
+    .cmd_queued(cmd_queued),
+    .cmd_accepted(cmd_accepted),
+    .window_full(window_full),
+    .header_wait(header_wait),
+    .post_wait(post_wait)
   );
 
   // split the bin tables by parity, A holding even PRQ and odd UMQ rows
@@ -272,6 +286,9 @@ module enamel_tmu
       .unlock_valid(unlock_valid[e]),
       .unlock_bin(unlock_bin[e]),
       .prq_append(prq_append[e]),
+      .umq_append(engine_umq_append[e]),
+      .meet_header(meet_header[e]),
+      .meet_post(meet_post[e]),
       .fill_valid({table_return_valid[1][e], table_return_valid[0][e]}),
       .fill_target(table_return_target),
       .fill_row(table_return_row),
@@ -413,6 +430,7 @@ module enamel_tmu
     .release_valid(release_valid),
     .free_count(free_count),
     .header_wait(header_wait),
+    .post_wait(post_wait),
     .hdr_accepted(hdr_accepted),
     .cmd_accepted(cmd_accepted),
     .match_valid(match_valid),

@@ -30,8 +30,15 @@ module tmu_dispatch
   input  logic [NUM_ENGINES-1:0]               unlock_valid,
   input  logic [BIN_BITS-1:0]                  unlock_bin [NUM_ENGINES],
   input  logic [NUM_ENGINES-1:0]               prq_append,
+  input  logic [NUM_ENGINES-1:0]               umq_append,
   input  logic [NUM_ENGINES-1:0]               free_valid,
-  output logic                                 header_wait
+  input  logic [NUM_ENGINES-1:0]               meet_header,
+  input  logic [NUM_ENGINES-1:0]               meet_post,
+  input  logic [2:0]                           cmd_queued,
+  input  logic                                 cmd_accepted,
+  input  logic                                 window_full,
+  output logic                                 header_wait,
+  output logic                                 post_wait
 );
 
   localparam int INDEX_BITS = $clog2(NUM_ENGINES);
@@ -46,7 +53,16 @@ module tmu_dispatch
   logic [11:0]             available;
   logic [11:0]             released;
   logic [4:1]              header_room;
+  logic [4:1]              lend_room;
+  logic [2:0]              untried;
+  logic                    lend;
   logic [2:0]              header_demand;
+  logic [4:1]              post_room;
+  logic [2:0]              post_demand;
+  logic                    post_search_only;
+  logic                    heads_meet;
+  logic                    header_meet;
+  logic                    post_meet;
   logic [1:0]              tables_free;
   logic                    engine_found;
   logic [INDEX_BITS-1:0]   engine;
@@ -67,10 +83,19 @@ module tmu_dispatch
   logic                    search_table;
   logic                    prefer_post;
   logic                    header_flight;
-  logic [INDEX_BITS-1:0]   flight_engine;
-  logic                    flight_done;
-  logic                    event_now;
-  logic                    event_seen;
+  logic [INDEX_BITS-1:0]   header_engine;
+  logic                    header_done;
+  logic                    header_event;
+  logic                    header_event_seen;
+  logic                    post_flight;
+  logic [INDEX_BITS-1:0]   post_engine;
+  logic                    post_done;
+  logic                    post_event;
+  logic                    post_event_seen;
+  logic                    post_tried;
+  logic                    returned;
+  logic                    header_met;
+  logic                    post_met;
 
   // count the pool entries not yet reserved
   assign available = unreserved - 12'(reserving);
@@ -118,17 +143,24 @@ module tmu_dispatch
   assign post_search_valid = (umq_valid & cmd_head_bins) != '0;
   assign post_target_valid = (prq_valid & cmd_head_bins) != '0;
   assign post_need = post_target_valid ? 2'd1 : 2'd2;
+  assign post_demand = 3'(post_need) + 3'(reserving);
+  assign post_search_only = !post_room[post_demand];
 
   always_comb begin
     post_tables = '0;
     post_tables[!cmd_head.bin[0]] = post_search_valid;
-    post_tables[cmd_head.bin[0]] = post_target_valid;
+    post_tables[cmd_head.bin[0]] = post_target_valid && !post_search_only;
   end
 
-  // Posts never wait for the pool: headers leave them 192 entries, which
-  // cover the 128 posts of the window and the 64 PRQ end entries.
-  assign post_go = cmd_head_valid && (lock & cmd_head_bins) == '0
+  assign post_go = cmd_head_valid && (lock & cmd_head_bins) == '0 && !post_flight && !post_wait
                  && engine_found && (post_tables & ~tables_free) == 2'b00;
+
+  // match the two queue heads, for a job that meets the other waiting head
+  // Both heads are registers, so the compare stays off the select paths.
+  assign heads_meet = hdr_head.bin == cmd_head.bin
+                    && ((hdr_head.key ^ cmd_head.key) & ~wildcard_mask(cmd_head.any_source, cmd_head.any_tag)) == 64'd0;
+  assign header_meet = header_wait && heads_meet;
+  assign post_meet = post_wait && heads_meet;
 
   // alternate when both queues can go
   assign pick_post = post_go && (!header_go || prefer_post);
@@ -137,10 +169,13 @@ module tmu_dispatch
   always_comb begin
     start_job.op = pick_post ? cmd_head : hdr_head;
     start_job.is_post = pick_post;
-    start_job.search_only = !pick_post && header_search_only;
+    start_job.search_only = pick_post ? post_search_only : header_search_only;
     start_job.search_valid = pick_post ? post_search_valid : header_search_valid;
     start_job.target_valid = pick_post ? post_target_valid : header_target_valid;
-    start_job.reserve = pick_post ? post_need : (header_search_only ? 2'd0 : header_need);
+    start_job.reserve = pick_post ? (post_search_only ? 2'd0 : post_need) : (header_search_only ? 2'd0 : header_need);
+    start_job.meet = pick_post ? header_meet : post_meet;
+    start_job.other.handle = pick_post ? hdr_head.handle : cmd_head.handle;
+    start_job.other.fields = pick_post ? {hdr_head.key.tag, hdr_head.key.source} : 48'(cmd_head.seq);
     select_tables = pick_post ? post_tables : header_tables;
     start_bins = pick_post ? cmd_head_bins : hdr_head_bins;
     search_table = start_job.op.bin[0] ^ pick_post;
@@ -151,10 +186,14 @@ module tmu_dispatch
     start[engine] = select;
   end
 
-  // pop a search-only header only when it matches
-  assign flight_done = header_flight && done[flight_engine];
-  assign cmd_pop = select && pick_post;
-  assign hdr_pop = (select && !pick_post && !header_search_only) || (flight_done && done_hit[flight_engine]);
+  // pop a search-only operation only when it matches, and a waiting head
+  // when a job meets it
+  assign header_done = header_flight && done[header_engine];
+  assign post_done = post_flight && done[post_engine];
+  assign header_met = meet_header != '0;
+  assign post_met = meet_post != '0;
+  assign hdr_pop = (select && !pick_post && !header_search_only) || (header_done && done_hit[header_engine]) || header_met;
+  assign cmd_pop = (select && pick_post && !post_search_only) || (post_done && done_hit[post_engine]) || post_met;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,39 +263,96 @@ module tmu_dispatch
     end
   end
 
-  // room for a header whose demand, with the last reservation, is 1 to 4
+  // count the admitted posts that have not yet tried to reserve
+  // Once the head has tried, the posts behind it can't try before it
+  // leaves, and keeping entries for them would hold headers that a lend
+  // lets through (a header that meets the waiting head may queue behind).
+  assign untried = post_tried ? 3'd0 : cmd_queued + 3'(cmd_accepted);
+  assign lend = window_full || post_tried || (cmd_queued == 3'd0 && !cmd_accepted);
+
+  // room for a demand of 1 to 4, with the last reservation
+  // A header keeps the post reserve unless the block lends it, and then
+  // keeps two entries for each untried post. The floor is selected from
+  // constant compares by the queue count and the input register, with no
+  // adder, to keep the lend off the dispatch loop.
   always_comb begin
     for (int k = 1; k <= 4; k++) begin
-      header_room[k] = unreserved >= 12'(POST_RESERVE + k);
+      lend_room[k] = unreserved >= 12'(k);
+      if (!post_tried) begin
+        for (int c = 0; c <= 4; c++) begin
+          if (cmd_queued == 3'(c)) begin
+            lend_room[k] = cmd_accepted ? unreserved >= 12'(2 * c + 2 + k) : unreserved >= 12'(2 * c + k);
+          end
+        end
+      end
+      header_room[k] = unreserved >= 12'(POST_RESERVE + k) || (lend && lend_room[k]);
+      post_room[k] = unreserved >= 12'(k);
     end
   end
 
-  // hold a missed header until a PRQ append or a free
-  assign event_now = prq_append != '0 || free_valid != '0;
+  // hold a missed operation until an event that can change its outcome
+  always_comb begin
+    returned = 1'b0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      returned = returned || reserve_return[e] != 2'd0;
+    end
+  end
+
+  // A post that starts to wait has tried, which can open the lend.
+  assign header_event = prq_append != '0 || free_valid != '0 || returned || (post_done && !done_hit[post_engine]);
+  assign post_event = umq_append != '0 || free_valid != '0 || returned;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       header_flight <= 1'b0;
-      event_seen <= 1'b0;
+      header_event_seen <= 1'b0;
       header_wait <= 1'b0;
     end else begin
-      event_seen <= event_seen || event_now;
-      if (select && start_job.search_only) begin
+      header_event_seen <= header_event_seen || header_event;
+      if (select && !pick_post && header_search_only) begin
         header_flight <= 1'b1;
-        event_seen <= event_now;
+        header_event_seen <= header_event;
       end
-      if (flight_done) begin
+      if (header_done) begin
         header_flight <= 1'b0;
-        header_wait <= !done_hit[flight_engine] && !event_seen && !event_now;
-      end else if (event_now) begin
+        header_wait <= !done_hit[header_engine] && !header_event_seen && !header_event;
+      end else if (header_event || header_met) begin
         header_wait <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select && start_job.search_only) begin
-      flight_engine <= engine;
+    if (rst) begin
+      post_flight <= 1'b0;
+      post_event_seen <= 1'b0;
+      post_wait <= 1'b0;
+      post_tried <= 1'b0;
+    end else begin
+      post_event_seen <= post_event_seen || post_event;
+      if (select && pick_post && post_search_only) begin
+        post_flight <= 1'b1;
+        post_event_seen <= post_event;
+        post_tried <= 1'b1;
+      end
+      if (cmd_pop) begin
+        post_tried <= 1'b0;
+      end
+      if (post_done) begin
+        post_flight <= 1'b0;
+        post_wait <= !done_hit[post_engine] && !post_event_seen && !post_event;
+      end else if (post_event || post_met) begin
+        post_wait <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select && !pick_post && header_search_only) begin
+      header_engine <= engine;
+    end
+    if (select && pick_post && post_search_only) begin
+      post_engine <= engine;
     end
   end
 
@@ -264,7 +360,16 @@ module tmu_dispatch
   dispatch_unlocked_bin: assert property (@(posedge clk) disable iff (rst) !select || !lock[start_job.op.bin]);
   unlock_locked_bin: assert property (@(posedge clk) disable iff (rst) (unlock_mask & ~lock) == '0);
   reservation_in_pool: assert property (@(posedge clk) disable iff (rst) unreserved >= 12'(reserving));
-  post_never_waits_for_pool: assert property (@(posedge clk) disable iff (rst)
-    !cmd_head_valid || available >= 12'(post_need));
+  header_keeps_reserve: assert property (@(posedge clk) disable iff (rst)
+    !(select && !pick_post && !header_search_only) || available >= 12'(header_need) + 12'(POST_RESERVE)
+    || (lend && available >= 12'(header_need) + 12'(2 * untried)));
+  post_reserves_free_entries: assert property (@(posedge clk) disable iff (rst)
+    !(select && pick_post && !post_search_only) || available >= 12'(post_need));
+  waiting_at_head: assert property (@(posedge clk) disable iff (rst)
+    (!header_wait || hdr_head_valid) && (!post_wait || cmd_head_valid));
+  met_head_waits: assert property (@(posedge clk) disable iff (rst)
+    (!header_met || (!header_flight && !(select && !pick_post))) && (!post_met || (!post_flight && !(select && pick_post))));
+  one_meet_per_queue: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(meet_header) && $onehot0(meet_post));
 
 endmodule

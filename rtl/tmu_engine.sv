@@ -15,6 +15,9 @@ module tmu_engine
   output logic                 unlock_valid,
   output logic [BIN_BITS-1:0]  unlock_bin,
   output logic                 prq_append,
+  output logic                 umq_append,
+  output logic                 meet_header,
+  output logic                 meet_post,
   input  logic [1:0]           fill_valid,
   input  logic [1:0]           fill_target,
   input  row_t                 fill_row [2],
@@ -48,6 +51,7 @@ module tmu_engine
   localparam state_t STATE_DROP = 3'd3;
   localparam state_t STATE_ALLOC = 3'd4;
   localparam state_t STATE_APPEND = 3'd5;
+  localparam state_t STATE_MEET = 3'd6;
 
   state_t          state;
   logic            job_clock;
@@ -111,6 +115,7 @@ module tmu_engine
   logic            hit_post;
   logic            append_post;
   logic            drop_post;
+  logic            meet_done;
   entry_t          append_address;
   completion_t     completion;
 
@@ -205,6 +210,7 @@ module tmu_engine
   assign append_post = state == STATE_APPEND && target_ready && request_free
                      && row_write_free && tracker_free;
   assign drop_post = state == STATE_DROP && tracker_free;
+  assign meet_done = state == STATE_MEET && target_ready && walk_ready;
 
   // place the appended entry
   assign append_address = job.target_valid ? target_now.tail : first_entry;
@@ -362,8 +368,22 @@ module tmu_engine
   end
 
   // build the completion of the pair
+  // A job that meets the other queue's waiting head takes that head's
+  // fields from the job instead of a returned entry.
   always_comb begin
-    if (job.is_post) begin
+    if (state == STATE_MEET && job.is_post) begin
+      completion.seq = job.op.seq;
+      completion.source = job.other.fields[15:0];
+      completion.tag = job.other.fields[47:16];
+      completion.receive_handle = job.op.handle;
+      completion.message_handle = job.other.handle;
+    end else if (state == STATE_MEET) begin
+      completion.seq = job.other.fields[SEQ_BITS-1:0];
+      completion.source = job.op.key.source;
+      completion.tag = job.op.key.tag;
+      completion.receive_handle = job.other.handle;
+      completion.message_handle = job.op.handle;
+    end else if (job.is_post) begin
       completion.seq = job.op.seq;
       completion.source = return_word.key.source;
       completion.tag = return_word.key.tag;
@@ -381,7 +401,7 @@ module tmu_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_request <= 1'b0;
-    end else if (hit_post) begin
+    end else if (hit_post || meet_done) begin
       cpl_request <= 1'b1;
     end else if (cpl_grant) begin
       cpl_request <= 1'b0;
@@ -390,7 +410,7 @@ module tmu_engine
 
   tmu_clock_gate u_cpl_gate (
     .clk(clk),
-    .enable(hit_post),
+    .enable(hit_post || meet_done),
     .test_enable(scan_en),
     .gated_clk(cpl_clock)
   );
@@ -439,7 +459,7 @@ module tmu_engine
       if (tracker_clearing) begin
         tracker_valid <= 1'b0;
       end
-      if (hit_post || append_post || drop_post) begin
+      if (hit_post || append_post || drop_post || meet_done) begin
         tracker_valid <= 1'b1;
         tracker_wait_bank <= issue_write;
         tracker_wait_row <= row_issue;
@@ -449,7 +469,7 @@ module tmu_engine
 
   always_ff @(posedge clk) begin
     unlock_bin <= tracker_bin;
-    if (hit_post || append_post || drop_post) begin
+    if (hit_post || append_post || drop_post || meet_done) begin
       tracker_bin <= job.op.bin;
     end
   end
@@ -461,11 +481,17 @@ module tmu_engine
       done_hit <= 1'b0;
       reserve_return <= '0;
       prq_append <= 1'b0;
+      umq_append <= 1'b0;
+      meet_header <= 1'b0;
+      meet_post <= 1'b0;
     end else begin
-      done <= hit_post || append_post || drop_post;
-      done_hit <= hit_post;
-      reserve_return <= hit_post ? job.reserve : 2'd0;
+      done <= hit_post || append_post || drop_post || meet_done;
+      done_hit <= hit_post || meet_done;
+      reserve_return <= (hit_post || meet_done) ? job.reserve : 2'd0;
       prq_append <= append_post && job.is_post;
+      umq_append <= append_post && !job.is_post;
+      meet_header <= meet_done && job.is_post;
+      meet_post <= meet_done && !job.is_post;
     end
   end
 
@@ -490,6 +516,8 @@ module tmu_engine
         STATE_IDLE: begin
           if (start && start_job.search_valid) begin
             state <= STATE_ROWS;
+          end else if (start && start_job.meet) begin
+            state <= STATE_MEET;
           end else if (start && start_job.search_only) begin
             state <= STATE_DROP;
           end else if (start) begin
@@ -500,7 +528,9 @@ module tmu_engine
           alloc_remaining <= (start && !start_job.target_valid) ? 2'd2 : 2'd1;
         end
         STATE_ROWS: begin
-          if (search_ready && search_empty && job.search_only) begin
+          if (search_ready && search_empty && job.meet) begin
+            state <= STATE_MEET;
+          end else if (search_ready && search_empty && job.search_only) begin
             state <= STATE_DROP;
           end else if (search_ready && search_empty) begin
             state <= STATE_ALLOC;
@@ -511,6 +541,8 @@ module tmu_engine
         STATE_WALK: begin
           if (hit_post) begin
             state <= STATE_IDLE;
+          end else if (return_valid && at_end && job.meet) begin
+            state <= STATE_MEET;
           end else if (return_valid && at_end && job.search_only) begin
             state <= STATE_DROP;
           end else if (return_valid && at_end) begin
@@ -519,6 +551,11 @@ module tmu_engine
         end
         STATE_DROP: begin
           if (drop_post) begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_MEET: begin
+          if (meet_done) begin
             state <= STATE_IDLE;
           end
         end
@@ -543,6 +580,7 @@ module tmu_engine
   start_when_idle: assert property (@(posedge clk) disable iff (rst) !start || idle);
   request_free_at_return: assert property (@(posedge clk) disable iff (rst) !hop || request_free);
   outputs_free_at_hit: assert property (@(posedge clk) disable iff (rst) !hit_post || walk_ready);
+  meet_writes_nothing: assert property (@(posedge clk) disable iff (rst) !meet_done || (!issue && !row_issue));
   search_fill_when_pending: assert property (@(posedge clk) disable iff (rst) !search_fill || search_pending);
   target_fill_when_pending: assert property (@(posedge clk) disable iff (rst) !target_fill || target_pending);
   header_without_wildcards: assert property (@(posedge clk) disable iff (rst)

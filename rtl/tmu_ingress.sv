@@ -23,7 +23,8 @@ module tmu_ingress
   output op_t             head,
   output logic [BINS-1:0] head_bins,
   input  logic            head_pop,
-  output logic            accepted
+  output logic            accepted,
+  output logic [2:0]      queued
 );
 
   localparam int DEPTH = 4;
@@ -138,6 +139,7 @@ module tmu_ingress
   end
 
   assign head_valid = count != 3'd0;
+  assign queued = count;
 
   // head register
   // The head is loaded one cycle ahead from the entry after it, so the

@@ -30,6 +30,7 @@ module tmu_regs
   input  logic                   release_valid,
   input  logic [11:0]            free_count,
   input  logic                   header_wait,
+  input  logic                   post_wait,
   input  logic                   hdr_accepted,
   input  logic                   cmd_accepted,
   input  logic                   match_valid,
@@ -77,6 +78,7 @@ module tmu_regs
   logic                   window_full_status;
   logic [11:0]            free_status;
   logic                   header_wait_status;
+  logic                   post_wait_status;
   logic [NUM_ENGINES-1:0] done_event;
   logic                   hdr_head_status;
   logic                   hdr_pop_event;
@@ -146,6 +148,7 @@ module tmu_regs
     window_full_status <= window_full;
     free_status <= free_count;
     header_wait_status <= header_wait;
+    post_wait_status <= post_wait;
     done_event <= engine_done;
     hdr_head_status <= hdr_head_valid;
     hdr_pop_event <= hdr_pop;
@@ -246,7 +249,7 @@ module tmu_regs
       IRQ_STATUS: read_value = {31'd0, irq_status};
       IRQ_ENABLE: read_value = {31'd0, irq_enable};
       WATCHDOG_SOURCE: read_value = {21'd0, watchdog_source[RETIRE_MONITOR], watchdog_source[COMMAND_MONITOR], watchdog_source[HEADER_MONITOR], {(8 - NUM_ENGINES){1'b0}}, watchdog_source[NUM_ENGINES-1:0]};
-      POOL_STATUS: read_value = {15'd0, header_wait_status, 4'd0, free_status};
+      POOL_STATUS: read_value = {14'd0, post_wait_status, header_wait_status, 4'd0, free_status};
       WINDOW_STATUS: read_value = {23'd0, window_full_status, outstanding_status};
       ENGINE_STATUS: read_value = {{(32 - NUM_ENGINES){1'b0}}, busy_status};
       HEADER_COUNT: read_value = header_count;

@@ -83,13 +83,19 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
 set property [odb::dbDoubleProperty_find $block tmu_synth_cell_area]
-if { $property eq "NULL" } {
-  result 0 utilization "the database carries no synthesized cell area from the floorplan step"
+set freeze [odb::dbDoubleProperty_find $block tmu_freeze_cell_area]
+if { $property eq "NULL" || $freeze eq "NULL" } {
+  result 0 utilization "the database carries no synthesized or RTL-freeze cell area from the floorplan step"
 } else {
-  set start [expr {[$property getValue] / $row_area}]
+  set start [expr {[$freeze getValue] / $row_area}]
   result [expr {abs($start - $rule) <= 0.005 && $setting == $rule}] utilization \
-    [format "starting %.3f of the rows (%.0f um2), flow setting %s, rule %.2f" $start $row_area $setting $rule]
+    [format "starting %.3f of the rows (%.0f um2) at RTL freeze, flow setting %s, rule %.2f" $start $row_area $setting $rule]
+  puts [format "INFO utilization: this netlist starts at %.3f of the rows (%.1f um2 of synthesized cells)" \
+    [expr {[$property getValue] / $row_area}] [$property getValue]]
 }
+lassign [flow_setting TMU_OUTLINE] frozen_width frozen_height
+result [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] outline \
+  [format "%.3f x %.3f um against %.3f x %.3f um frozen at RTL freeze" $die_width $die_height $frozen_width $frozen_height]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
