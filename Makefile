@@ -40,7 +40,7 @@ xcheck:
 	sh tb/xcheck/run.sh
 
 # Every step of CI, with a count at the end
-CI_STEPS := ci-cases ci-function xcheck place ci-early ci-floorplan
+CI_STEPS := ci-cases ci-function bench-unknown-fails bench-overflow-fails xcheck place ci-early ci-floorplan
 ci:
 	@mkdir -p build
 	@passed=0; failed=0; failures=""; \

@@ -1,6 +1,7 @@
 # ENAMEL-TMU reference model
 
 import random
+from collections import deque
 
 POOL_ENTRIES = 2048
 BANKS = 8
@@ -102,7 +103,13 @@ class Pool:
 
 
 class Tmu:
-    """Matching, pool and window state of the block, one operation at a time."""
+    """Matching, pool and window state of the block, one operation at a time.
+
+    Both input queues are kept as the block keeps them: a post or a header is
+    admitted when its port accepts it and is dispatched from the queue head.
+    Operations run to the end one at a time, so no reservation is held between
+    them and the unreserved free count is the free count.
+    """
 
     def __init__(self):
         self.pool = Pool()
@@ -113,8 +120,13 @@ class Tmu:
         self.posts = {}
         self.results = {}
         self.retired = 0
-        self.header_waiting = None
-        self.counts = dict(header=0, post=0, match=0, completion=0, unexpected=0)
+        self.header_queue = deque()
+        self.post_queue = deque()
+        self.header_blocked = False
+        self.post_blocked = False
+        self.completions_held = False
+        self.counts = dict(header=0, post=0, match=0, completion=0, unexpected=0, meet=0,
+                           lend=0)
 
     # list operations
     def _list(self, bin_index, kind):
@@ -141,18 +153,91 @@ class Tmu:
         return self.outstanding >= WINDOW
 
     def retire(self):
-        """Move the retire head over every matched post, as a port that is always ready."""
+        """Move the retire head over every matched post while the completion port takes them."""
         released = []
-        while self.retired < self.next_seq and self.retired in self.results:
+        while (not self.completions_held and self.retired < self.next_seq
+               and self.retired in self.results):
             released.append(self.retired)
             self.retired += 1
             self.counts["completion"] += 1
         return released
 
+    # queues
+    @property
+    def header_waiting(self):
+        return self.header_queue[0][1] if self.header_blocked else None
+
+    @property
+    def post_waiting(self):
+        return self.post_queue[0][2] if self.post_blocked else None
+
+    @property
+    def untried_posts(self):
+        """N: admitted posts that have not yet tried to reserve.
+
+        Posts queued behind a post that waits at the head can't try before it, so N
+        is 0 while one waits.
+        """
+        return 0 if self.post_blocked else len(self.post_queue)
+
+    def header_room(self):
+        return len(self.header_queue) < QUEUE_DEPTH
+
+    def post_room(self):
+        return len(self.post_queue) < QUEUE_DEPTH and not self.window_full()
+
+    def admit_header(self, header, order=0):
+        if not self.header_room():
+            raise RuntimeError("header ingress full")
+        self.counts["header"] += 1
+        self.header_queue.append((order, header))
+
+    def admit_post(self, post, order=0):
+        if not self.post_room():
+            raise RuntimeError("command ingress full or window full")
+        seq = self.next_seq
+        self.next_seq += 1
+        self.counts["post"] += 1
+        self.posts[seq] = post
+        self.post_queue.append((order, seq, post))
+        return seq
+
+    def header_ready(self):
+        return bool(self.header_queue) and not self.header_blocked
+
+    def post_ready(self):
+        return bool(self.post_queue) and not self.post_blocked
+
+    def _event(self, kind):
+        if kind in ("prq_append", "free", "return", "post_wait"):
+            self.header_blocked = False
+        if kind in ("umq_append", "free", "return"):
+            self.post_blocked = False
+
+    # room checks
+    def header_can_reserve(self, need):
+        free = self.pool.free
+        if free - need >= POST_RESERVE:
+            return True
+        posts = self.untried_posts
+        lend = self.window_full() or posts == 0
+        if lend and free - need >= 2 * posts:
+            self.counts["lend"] += 1
+            return True
+        return False
+
+    def post_can_reserve(self, need):
+        return self.pool.free >= need
+
     # operations
-    def header(self, header):
-        """Search the PRQ; returns ('match', seq, depth), ('append', entry) or ('wait',)."""
+    def step_header(self):
+        """Dispatch the header at the queue head.
+
+        Returns ('match', seq, depth), ('meet', seq), ('append', entry) or ('wait',).
+        """
+        _, header = self.header_queue[0]
         bin_index = bin_of(header.comm)
+        reserved = self.header_can_reserve(self._need(bin_index, "umq"))
         prq = self._list(bin_index, "prq")
         for depth, (entry, (seq, post)) in enumerate(prq):
             if post.accepts(header):
@@ -160,40 +245,30 @@ class Tmu:
                 self.pool.release(entry)
                 self.results[seq] = (header, post)
                 self.counts["match"] += 1
+                self.header_queue.popleft()
+                self._event("free")
                 return ("match", seq, depth)
-        need = self._need(bin_index, "umq")
-        if self.pool.free - need < POST_RESERVE:
+        if self.post_blocked:
+            _, seq, post = self.post_queue[0]
+            if bin_of(post.comm) == bin_index and post.accepts(header):
+                return self._meet(reserved)
+        if not reserved:
+            self.header_blocked = True
             return ("wait",)
         entry = self._append(bin_index, "umq", header)
         self.counts["unexpected"] += 1
+        self.header_queue.popleft()
+        self._event("umq_append")
         return ("append", entry)
 
-    def accept_header(self, header):
-        self.counts["header"] += 1
-        if self.header_waiting is not None:
-            raise RuntimeError("header queue blocked behind a waiting header")
-        outcome = self.header(header)
-        if outcome[0] == "wait":
-            self.header_waiting = header
-        return outcome
+    def step_post(self):
+        """Dispatch the post at the queue head.
 
-    def retry_header(self):
-        if self.header_waiting is None:
-            return None
-        outcome = self.header(self.header_waiting)
-        if outcome[0] != "wait":
-            self.header_waiting = None
-        return outcome
-
-    def accept_post(self, post):
-        """Search the UMQ; returns ('match', seq, depth) or ('append', seq, entry)."""
-        if self.window_full():
-            raise RuntimeError("window full")
-        seq = self.next_seq
-        self.next_seq += 1
-        self.counts["post"] += 1
-        self.posts[seq] = post
+        Returns ('match', seq, depth), ('meet', seq), ('append', seq, entry) or ('wait', seq).
+        """
+        _, seq, post = self.post_queue[0]
         bin_index = bin_of(post.comm)
+        reserved = self.post_can_reserve(self._need(bin_index, "prq"))
         umq = self._list(bin_index, "umq")
         for depth, (entry, header) in enumerate(umq):
             if post.accepts(header):
@@ -201,11 +276,49 @@ class Tmu:
                 self.pool.release(entry)
                 self.results[seq] = (header, post)
                 self.counts["match"] += 1
+                self.post_queue.popleft()
+                self._event("free")
                 return ("match", seq, depth)
-        need = self._need(bin_index, "prq")
-        assert self.pool.free >= need, "posts never wait for the pool"
+        if self.header_blocked:
+            _, header = self.header_queue[0]
+            if bin_of(header.comm) == bin_index and post.accepts(header):
+                return self._meet(reserved)
+        if not reserved:
+            self.post_blocked = True
+            self._event("post_wait")
+            return ("wait", seq)
         entry = self._append(bin_index, "prq", (seq, post))
+        self.post_queue.popleft()
+        self._event("prq_append")
         return ("append", seq, entry)
+
+    def _meet(self, reserved):
+        """Both waiting heads complete together, and no entry is written or freed."""
+        _, header = self.header_queue.popleft()
+        _, seq, post = self.post_queue.popleft()
+        self.header_blocked = False
+        self.post_blocked = False
+        self.results[seq] = (header, post)
+        self.counts["match"] += 1
+        self.counts["meet"] += 1
+        if reserved:
+            self._event("return")
+        return ("meet", seq)
+
+    def run(self):
+        """Dispatch both queue heads, the one admitted first ahead, until neither can go."""
+        outcomes = []
+        while True:
+            choices = []
+            if self.header_ready():
+                choices.append((self.header_queue[0][0], "H"))
+            if self.post_ready():
+                choices.append((self.post_queue[0][0], "P"))
+            if not choices:
+                return outcomes
+            _, kind = min(choices)
+            outcomes.append((kind, self.step_header() if kind == "H" else self.step_post()))
+            self.retire()
 
     # status
     def completions(self):
@@ -221,8 +334,15 @@ class Tmu:
     def unmatched_posts(self):
         return [seq for seq in range(self.next_seq) if seq not in self.results]
 
+    def stalled(self):
+        """Pool exhaustion: both heads wait, or one waits and the other queue is empty."""
+        header_stuck = self.header_blocked or not self.header_queue
+        post_stuck = self.post_blocked or not self.post_queue
+        return (self.header_blocked or self.post_blocked) and header_stuck and post_stuck
+
     def pool_status(self):
-        return self.pool.free | (int(self.header_waiting is not None) << 16)
+        return (self.pool.free | (int(self.header_blocked) << 16)
+                | (int(self.post_blocked) << 17))
 
     def window_status(self):
         return self.outstanding | (int(self.outstanding >= WINDOW) << 8)
@@ -233,16 +353,14 @@ def run_streams(headers, posts, order):
     tmu = Tmu()
     header_index = 0
     post_index = 0
-    for step in order:
-        if step == "H" and header_index < len(headers):
-            if tmu.header_waiting is None:
-                tmu.accept_header(headers[header_index])
-                header_index += 1
-        elif step == "P" and post_index < len(posts):
-            if not tmu.window_full():
-                tmu.accept_post(posts[post_index])
-                post_index += 1
-                tmu.retry_header()
+    for step, kind in enumerate(order):
+        if kind == "H" and header_index < len(headers) and tmu.header_room():
+            tmu.admit_header(headers[header_index], step)
+            header_index += 1
+        elif kind == "P" and post_index < len(posts) and tmu.post_room():
+            tmu.admit_post(posts[post_index], step)
+            post_index += 1
+        tmu.run()
         tmu.retire()
     return tmu, header_index, post_index
 

@@ -10,7 +10,7 @@ BENCH_RUNS := +test=workload +test=hop +test=order +test=races +test=backpressur
 BENCH_ENGINES := 3 6
 VERILATE := verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal
 
-.PHONY: cases bench bench-run throughput throughput_one
+.PHONY: cases bench bench-run bench-unknown-fails bench-overflow-fails throughput throughput_one
 
 # regenerate the case files
 cases:
@@ -80,3 +80,34 @@ throughput_one: $(BENCH_DIR)/obj/enamel_tmu_tb
 		fi; \
 		echo "throughput_one: $$name, $$engines engines: $$figure cycles per match"; \
 	done
+
+# a run of a case that has no files must fail
+bench-unknown-fails: $(BENCH_DIR)/obj/enamel_tmu_tb
+	@log=$(BENCH_DIR)/unknown.log; \
+	$(BENCH_DIR)/obj/enamel_tmu_tb +test=no_such_case +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	echo "bench-unknown-fails: +test=no_such_case: $$last"; \
+	if [ "$$last" = "BENCH PASS" ] || grep -q 'BENCH PASS' $$log \
+		|| ! grep -q 'case file tests/cases/no_such_case.hdr.hex not found' $$log; then \
+		echo "bench-unknown-fails: the run did not fail on the missing case, see $$log"; exit 1; \
+	fi; \
+	echo "bench-unknown-fails: the unknown case fails"
+
+# a case file longer than the testbench's arrays must fail the run
+BENCH_OVERFLOW_ENTRIES := 140000
+bench-overflow-fails: $(BENCH_DIR)/obj/enamel_tmu_tb
+	@dir=$(abspath $(BENCH_DIR))/overflow; \
+	rm -rf $$dir; \
+	mkdir -p $$dir/tests/cases; \
+	for suffix in hdr cmd cpl ctl; do cp tests/cases/regs.$$suffix.hex $$dir/tests/cases/overflow.$$suffix.hex; done; \
+	yes 0000000000000000000000000000000000000000000000000000000000000000 \
+		| head -n $(BENCH_OVERFLOW_ENTRIES) >> $$dir/tests/cases/overflow.hdr.hex; \
+	(cd $$dir && $(abspath $(BENCH_DIR))/obj/enamel_tmu_tb +test=overflow +period_ns=$(BENCH_PERIOD_NS)) \
+		> $$dir/overflow.log 2>&1; \
+	last=$$(grep -v '^- ' $$dir/overflow.log | tail -1); \
+	echo "bench-overflow-fails: +test=overflow: $$last"; \
+	if grep -q 'BENCH PASS' $$dir/overflow.log \
+		|| ! grep -q 'overflow.hdr.hex has [0-9]* entries, the testbench holds' $$dir/overflow.log; then \
+		echo "bench-overflow-fails: the run did not fail on the long case file, see $$dir/overflow.log"; exit 1; \
+	fi; \
+	echo "bench-overflow-fails: the long case file fails"

@@ -28,7 +28,7 @@ module tmu_bench #(
   input  logic [15:0]  scan_out
 );
 
-  localparam int STREAM_DEPTH = 32768;
+  localparam int STREAM_DEPTH = 131072;
   localparam int CONTROL_DEPTH = 4096;
   localparam int WINDOW = 128;
   localparam int RESET_LENGTH = 4;
@@ -621,6 +621,33 @@ module tmu_bench #(
     end
   endtask
 
+  // A missing case file would leave an empty control program, which ends at once and
+  // passes. Count the entries, so that a file longer than its array fails by name.
+  task automatic check_case_file(string path, int depth, output logic fits);
+    int handle;
+    int entries;
+    string line;
+    fits = 1'b0;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s not found", path));
+      return;
+    end
+    entries = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() > 1 && line.substr(0, 1) != "//")
+        entries++;
+    end
+    $fclose(handle);
+    if (entries > depth)
+      fail($sformatf("case file %s has %0d entries, the testbench holds %0d", path, entries,
+                     depth));
+    else if (entries == 0)
+      fail($sformatf("case file %s is empty", path));
+    else
+      fits = 1'b1;
+  endtask
+
   task automatic read_id(logic [11:0] address);
     logic [31:0] value;
     register_access(1'b0, address, 32'h0, value);
@@ -971,6 +998,7 @@ module tmu_bench #(
   // control thread
   initial begin
     string path;
+    logic fits;
     logic [31:0] value;
     errors = 0;
     edge_count = 0;
@@ -1061,7 +1089,7 @@ module tmu_bench #(
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    max_cycles = 400000;
+    max_cycles = 2000000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     case_name = (test_name == "reset") ? $sformatf("reset%0d", seed) : test_name;
     rng_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
@@ -1071,16 +1099,28 @@ module tmu_bench #(
       rng_state = 1;
     for (int index = 0; index < CONTROL_DEPTH; index++)
       control_mem[index] = '0;
-    path = {"tests/cases/", case_name, ".hdr.hex"};
-    $readmemh(path, header_mem);
-    path = {"tests/cases/", case_name, ".cmd.hex"};
-    $readmemh(path, post_mem);
-    path = {"tests/cases/", case_name, ".cpl.hex"};
-    $readmemh(path, completion_mem);
-    path = {"tests/cases/", case_name, ".ctl.hex"};
-    $readmemh(path, control_mem);
     $display("bench: test %s, case %s, seed %0d, clock %0.3f ns", test_name, case_name, seed,
              period_ns);
+    path = {"tests/cases/", case_name, ".hdr.hex"};
+    check_case_file(path, STREAM_DEPTH, fits);
+    if (fits)
+      $readmemh(path, header_mem);
+    path = {"tests/cases/", case_name, ".cmd.hex"};
+    check_case_file(path, STREAM_DEPTH, fits);
+    if (fits)
+      $readmemh(path, post_mem);
+    path = {"tests/cases/", case_name, ".cpl.hex"};
+    check_case_file(path, STREAM_DEPTH, fits);
+    if (fits)
+      $readmemh(path, completion_mem);
+    path = {"tests/cases/", case_name, ".ctl.hex"};
+    check_case_file(path, CONTROL_DEPTH, fits);
+    if (fits)
+      $readmemh(path, control_mem);
+    if (errors != 0) begin
+      $display("BENCH FAIL: the files of case %s can't be loaded", case_name);
+      $finish;
+    end
 
     // first reset, then a read in the first cycle after it
     @(negedge clk);

@@ -67,19 +67,98 @@ RESET_LENGTH = 4
 
 
 class Entry:
-    def __init__(self, word, gap, dep, delay, phase):
+    def __init__(self, word, gap, dep, delay, phase, order):
         self.word = word
         self.gap = gap
         self.dep = dep
         self.delay = delay
         self.phase = phase
+        self.order = order
         self.seq = NONE
         self.kind = 0
+        self.outcome = None
 
     def hex(self):
         value = (self.word | (self.gap << 128) | (self.dep << 144) | (self.delay << 160)
                  | (self.phase << 176) | (self.seq << 192) | (self.kind << 208))
         return f"{value:064x}"
+
+
+class TimingError(AssertionError):
+    pass
+
+
+def drive(tmu, pending_headers, pending_posts, entries, prefer=None):
+    """Admit what the ports can take and dispatch queue heads until neither can go.
+
+    With prefer None the head sent first goes first, as the cases are written. With
+    "H" or "P" that queue's head goes first whenever both can, with every input that
+    the ports can hold already admitted. An input that the testbench holds back
+    until another is accepted is admitted after that one, and after it has been
+    dispatched when it also waits some cycles after it. Returns (order, kind, outcome)
+    for each dispatch.
+    """
+    results = []
+    accepted = tmu.__dict__.setdefault("accepted", dict(H=-1, P=-1))
+    dispatched = tmu.__dict__.setdefault("dispatched", dict(H=-1, P=-1))
+
+    def released(entry, other):
+        if entry.dep == NONE:
+            return True
+        return (dispatched if entry.delay else accepted)[other] >= entry.dep
+
+    while True:
+        while pending_headers and tmu.header_room() and released(pending_headers[0][0], "P"):
+            entry, header = pending_headers.pop(0)
+            tmu.admit_header(header, entry.order)
+            accepted["H"] = entry.index
+        while pending_posts and tmu.post_room() and released(pending_posts[0][0], "H"):
+            entry, post = pending_posts.pop(0)
+            tmu.admit_post(post, entry.order)
+            accepted["P"] = entry.index
+        choices = []
+        if tmu.header_ready():
+            choices.append((tmu.header_queue[0][0], "H"))
+        if tmu.post_ready():
+            choices.append((tmu.post_queue[0][0], "P"))
+        if not choices:
+            return results
+        if prefer is not None and len(choices) == 2:
+            order, kind = choices[0] if choices[0][1] == prefer else choices[1]
+        else:
+            order, kind = min(choices)
+        outcome = tmu.step_header() if kind == "H" else tmu.step_post()
+        dispatched[kind] = max(dispatched[kind], entries[order].index)
+        results.append((order, kind, outcome))
+        tmu.retire()
+
+
+def model_register(tmu, address):
+    """The value of a register that the model keeps, or None."""
+    counters = {REG_HEADER_COUNT: "header", REG_POST_COUNT: "post", REG_MATCH_COUNT: "match",
+                REG_COMPLETION_COUNT: "completion", REG_UNEXPECTED_COUNT: "unexpected"}
+    address &= 0xFFC
+    if address == REG_POOL_STATUS:
+        return tmu.pool_status()
+    if address == REG_WINDOW_STATUS:
+        return tmu.window_status()
+    if address in counters:
+        return tmu.counts[counters[address]]
+    return None
+
+
+class Shadow:
+    """The same sends under one extreme schedule, run at each control step."""
+
+    def __init__(self, prefer, entries):
+        self.prefer = prefer
+        self.entries = entries
+        self.tmu = Tmu()
+        self.pending_headers = []
+        self.pending_posts = []
+
+    def run(self):
+        drive(self.tmu, self.pending_headers, self.pending_posts, self.entries, self.prefer)
 
 
 class Case:
@@ -92,16 +171,29 @@ class Case:
         self.expected = []
         self.phase = 0
         self.tmu = None
+        self.shadows = []
         self.segment_op = None
         self.pending_headers = []
         self.pending_posts = []
         self.header_base = 0
         self.post_base = 0
+        self.order = 0
+        self.entries = {}
 
     # control program
     def op(self, name, a=0, b=0, c=0, d=0, e=0, f=0):
         entry = [OPS[name], a, b, c, d, e, f]
         self.control.append(entry)
+        if name == "CPL_MODE" and self.tmu is not None:
+            for tmu in [self.tmu] + [shadow.tmu for shadow in self.shadows]:
+                tmu.completions_held = a == 2
+                tmu.retire()
+            self.feed()
+        if name != "PHASE":
+            for shadow in self.shadows:
+                shadow.run()
+        if name == "READ":
+            self.check_schedules(a, c)
         return entry
 
     def next_phase(self):
@@ -109,7 +201,19 @@ class Case:
         self.op("PHASE", self.phase)
         return self.phase
 
-    def read(self, address, value, mask=0xFFFFFFFF):
+    def read(self, address, value, mask=0xFFFFFFFF, transient=False):
+        """Expect a register value. A transient value, seen while an operation is still
+        in an engine, is given by the case and not by the model, which runs each
+        operation to its end at once."""
+        if transient:
+            self.control.append([OPS["READ"], address, value & mask, mask, 0, 0, 0])
+            return
+        self.feed()
+        model = model_register(self.tmu, address) if self.tmu else None
+        if model is not None and ((model ^ value) & mask) != 0:
+            self.timing_error(f"{self.name}: control step {len(self.control)}, phase "
+                              f"{self.phase}: register {address:03x} expected {value:#x}, "
+                              f"the model gives {model:#x}")
         self.op("READ", address, value & mask, mask)
 
     def write(self, address, value):
@@ -118,6 +222,7 @@ class Case:
     # segments
     def begin_segment(self):
         self.tmu = Tmu()
+        self.shadows = [Shadow("H", self.entries), Shadow("P", self.entries)]
         self.pending_headers = []
         self.pending_posts = []
         self.header_base = len(self.headers)
@@ -127,6 +232,9 @@ class Case:
 
     def end_segment(self, quiet=64, complete=True):
         self.feed()
+        for shadow in self.shadows:
+            shadow.run()
+        self.check_schedules()
         words = self.tmu.completions()
         op = self.segment_op
         op[1] = self.header_base
@@ -150,46 +258,76 @@ class Case:
             self.read(address, value)
 
     # traffic
+    def _entry(self, word, gap, dep, delay):
+        assert dep is None or dep < NONE, "a dependency beyond the 16-bit index field"
+        self.order += 1
+        entry = Entry(word, gap, NONE if dep is None else dep, delay, self.phase, self.order)
+        self.entries[self.order] = entry
+        return entry
+
     def header(self, header, gap=0, dep=None, delay=0):
-        entry = Entry(header.word(), gap, NONE if dep is None else dep, delay, self.phase)
+        entry = self._entry(header.word(), gap, dep, delay)
+        entry.index = len(self.headers)
         self.headers.append(entry)
         self.pending_headers.append((entry, header))
+        for shadow in self.shadows:
+            shadow.pending_headers.append((entry, header))
         self.feed()
         return len(self.headers) - 1
 
     def post(self, post, gap=0, dep=None, delay=0):
-        entry = Entry(post.word(), gap, NONE if dep is None else dep, delay, self.phase)
+        entry = self._entry(post.word(), gap, dep, delay)
+        entry.index = len(self.posts)
         self.posts.append(entry)
         self.pending_posts.append((entry, post))
+        for shadow in self.shadows:
+            shadow.pending_posts.append((entry, post))
         self.feed()
         return len(self.posts) - 1
 
+    def send(self, operation, gap=0):
+        if isinstance(operation, Header):
+            return self.header(operation, gap=gap)
+        return self.post(operation, gap=gap)
+
     def feed(self):
         """Run the model over everything sent, in sending order where the block allows it."""
-        tmu = self.tmu
-        progress = True
-        while progress:
-            progress = False
-            if tmu.header_waiting is None and self.pending_headers:
-                entry, header = self.pending_headers.pop(0)
-                header.entry = entry
-                outcome = tmu.accept_header(header)
-                entry.outcome = outcome
-                if outcome[0] == "match":
-                    entry.seq = outcome[1]
-                    entry.kind = outcome[2] + 1
-                progress = True
-            elif self.pending_posts and not tmu.window_full():
-                entry, post = self.pending_posts.pop(0)
-                outcome = tmu.accept_post(post)
-                entry.outcome = outcome
-                waiter = tmu.header_waiting
-                retry = tmu.retry_header()
-                if retry is not None and retry[0] == "match":
-                    waiter.entry.seq = retry[1]
-                    waiter.entry.kind = retry[2] + 1
-                progress = True
-            tmu.retire()
+        for order, kind, outcome in drive(self.tmu, self.pending_headers, self.pending_posts,
+                                          self.entries):
+            entry = self.entries[order]
+            entry.outcome = outcome
+            if kind == "H" and outcome[0] in ("match", "meet"):
+                entry.seq = outcome[1]
+                entry.kind = outcome[2] + 1 if outcome[0] == "match" else 0
+
+    def check_schedules(self, address=None, mask=0):
+        """A register read, or the completions, must not hang on the block's schedule.
+
+        The block's timing picks one schedule of the two ports, so a value that differs
+        between the extremes would make the case pass or fail by timing.
+        """
+        for shadow in self.shadows:
+            if address is None:
+                expected = self.tmu.completions()
+                value = shadow.tmu.completions()
+            else:
+                expected = model_register(self.tmu, address)
+                value = model_register(shadow.tmu, address)
+                if expected is None or ((expected ^ value) & mask) == 0:
+                    continue
+            if value != expected:
+                where = "completions" if address is None else f"register {address:03x}"
+                self.timing_error(f"{self.name}: control step {len(self.control) - 1}, phase "
+                                  f"{self.phase}: {where} differs with {shadow.prefer} first "
+                                  f"({self.describe(value)} against {self.describe(expected)})")
+
+    @staticmethod
+    def describe(value):
+        return f"{len(value)} words" if isinstance(value, list) else f"{value:#x}"
+
+    @staticmethod
+    def timing_error(message):
+        raise TimingError(message)
 
     def post_index(self, index):
         """Sequence number of a post, counted from the segment start."""
@@ -733,6 +871,7 @@ def case_backpressure(seed):
 # pool cases of the matching model at full size, each from reset
 RESERVE_FILL = POOL_ENTRIES - POST_RESERVE - 1
 HEADER_WAIT = 1 << 16
+POST_WAIT = 1 << 17
 
 
 def pool_search_without_reserve(case, handles):
@@ -803,14 +942,15 @@ def pool_reserve_for_posts(case, handles):
     case.read(REG_POOL_STATUS, POST_RESERVE)
     case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL)
 
-    # X waits without a reservation
+    # X is lent the reserve, because no post is admitted (it waited before release 1.2)
     case.next_phase()
     case.header(Header(0, 1, 1, handles()))
     case.op("IDLE", 100)
-    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
-    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL)
+    assert case.tmu.header_waiting is None
+    case.read(REG_POOL_STATUS, POST_RESERVE - 1)
+    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL + 1)
 
-    # Y frees the oldest header, which wakes X
+    # Y frees the oldest header
     case.next_phase()
     case.post(Post(0, 1, 1, handles()))
     case.op("WAIT_CPL", 1, 20000)
@@ -865,26 +1005,31 @@ def pool_reserve_for_posts(case, handles):
     case.end_segment(complete=False)
 
 
-def pool_wake_during_search(case, handles, offset):
+def pool_wake_during_search(case, handles, offset, free=POST_RESERVE + 1):
     """X is searched while P frees an entry, offset cycles after P.
 
     Guards the wait that is decided when the search ends. Had X waited for the
     next append or free after its miss, it would wait for ever with room in the pool.
+    With 193 free entries X is lent the reserve when no post is admitted, and the
+    search-only path is then taken only when P is still in the ingress. With one
+    free entry X can't reserve in any order, and P is searched without a
+    reservation as well.
     """
     case.reset()
     case.begin_segment()
     case.next_phase()
     for _ in range(8):
         case.post(Post(1, 0, 5, handles()))
-    for _ in range(RESERVE_FILL - 10):
+    fill = POOL_ENTRIES - 9 - 1 - free
+    for _ in range(fill):
         case.header(Header(0, 1, 1, handles()))
     case.op("WAIT_SENT", 100000)
     case.op("IDLE", 200)
-    assert case.tmu.pool.free == POST_RESERVE + 1
-    case.read(REG_POOL_STATUS, POST_RESERVE + 1)
+    assert case.tmu.pool.free == free
+    case.read(REG_POOL_STATUS, free)
     case.write(REG_WATCHDOG_LIMIT, 64)
 
-    # P reserves for bin 0's PRQ and takes the oldest header, X walks bin 1's posts
+    # P takes the oldest header, X walks bin 1's posts
     case.next_phase()
     post = Post(0, 1, 1, handles())
     header = Header(1, 2, 2, handles())
@@ -895,9 +1040,9 @@ def pool_wake_during_search(case, handles, offset):
         case.post(post)
         case.header(header, gap=offset)
     case.op("IDLE", 200)
-    assert case.tmu.header_waiting is None and case.tmu.pool.free == POST_RESERVE
-    case.read(REG_UNEXPECTED_COUNT, RESERVE_FILL - 9)
-    case.read(REG_POOL_STATUS, POST_RESERVE)
+    assert case.tmu.header_waiting is None and case.tmu.pool.free == free - 1
+    case.read(REG_UNEXPECTED_COUNT, fill + 1)
+    case.read(REG_POOL_STATUS, free - 1)
     case.read(REG_MATCH_COUNT, 1)
     case.read(REG_WATCHDOG_SOURCE, 0, SOURCE_HEADER)
     case.end_segment(complete=False)
@@ -921,14 +1066,15 @@ def pool_drop_on_empty_prq(case, handles):
     case.header(Header(5, 0, 0, handles()))
     case.op("WAIT_CPL", 1, 20000)
 
-    # fill to the reserve over the other bins
+    # Fill the pool over the other bins to one free entry, which D can't take. Headers
+    # may use the post reserve while no post is admitted, so the fill goes past 192.
     case.next_phase()
     bins = [index for index in range(BINS) if index not in (5, 7)]
     count = 0
     while True:
         target = bins[count % len(bins)]
         need = 1 if (target, "umq") in case.tmu.used_lists else 2
-        if case.tmu.pool.free - need < POST_RESERVE:
+        if case.tmu.pool.free - need < 1:
             break
         case.header(Header(target, 1, count, handles()))
         count += 1
@@ -955,11 +1101,13 @@ def pool_drop_on_empty_prq(case, handles):
     case.write(REG_WATCHDOG_LIMIT, 0)
     case.write(REG_IRQ_STATUS, 1)
 
-    # a post of bin 5 is appended and wakes D, then E takes the post of bin 7
+    # A post of bin 5 finds D waiting and both complete, with no entry taken, then E
+    # takes the post of bin 7. Before release 1.2 the post was appended and woke D.
     case.next_phase()
     case.post(Post(5, 2, 2, handles()))
     words = case.end_segment()
     assert len(words) == 3 and case.tmu.header_waiting is None
+    assert case.tmu.counts["meet"] == 1 and case.tmu.pool.free == free + 1
     case.read(REG_POOL_STATUS, case.tmu.pool_status())
     case.read(REG_UNEXPECTED_COUNT, unexpected)
     case.read(REG_MATCH_COUNT, 3)
@@ -1146,8 +1294,8 @@ def fill_to_reserve_behind_post(case, handles, hits):
 
     Headers on STALL_FILL take every entry above the reserve, P0 on STALL_OLDEST
     misses, the hits take the oldest stored headers, and misses on STALL_OTHER bring
-    the free count back to 192. X, the next header on STALL_OTHER, then cannot
-    reserve and waits at the queue head. Returns the number of headers accepted.
+    the free count back to 192. X, the next header on STALL_OTHER, then needs an
+    entry of the reserve. Returns the number of headers accepted.
     """
     case.reset()
     case.begin_segment()
@@ -1199,59 +1347,46 @@ def fill_to_reserve_behind_post(case, handles, hits):
     case.read(REG_POOL_STATUS, POST_RESERVE)
     case.read(REG_UNEXPECTED_COUNT, fill + tag)
 
-    # X misses and cannot reserve
+    # X misses and is stored below the reserve, since no post is admitted (it could
+    # not reserve before release 1.2)
     case.next_phase()
     waiter = case.header(Header(STALL_OTHER, 3, tag + 1, handles()))
-    assert case.headers[waiter].outcome == ("wait",)
+    assert case.headers[waiter].outcome[0] == "append"
     case.op("IDLE", 100)
-    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
-    case.read(REG_UNEXPECTED_COUNT, fill + tag)
+    case.read(REG_POOL_STATUS, POST_RESERVE - 1)
+    case.read(REG_UNEXPECTED_COUNT, fill + tag + 1)
     case.read(REG_ENGINE_STATUS, 0)
     return case.tmu.counts["header"]
 
 
 def pool_stall_at_reserve(case, handles):
-    """The stall that the interface admits, reached with a matching header queued.
+    """A1's case, which stalled for good before release 1.2, now drains.
 
-    Y matches P0 but waits behind X, and P0 holds back 127 matched posts that fill
-    the window. Nothing may move, the watchdog must report the header queue and the
-    retire head, and only a reset may end the state.
+    Y matches P0 and is queued behind X, and P0 holds back 127 matched posts that
+    fill the window. Release 1.1 kept X from the reserve, so nothing could move
+    and only a reset ended the state. The block now lends the reserve to X while
+    the window is full, X is stored, Y takes P0 and all 128 completions leave in
+    posting order. The setup is that of release 1.1, and the reset from the full
+    state stays.
     """
-    limit = 100
     accepted = fill_to_reserve_behind_post(case, handles, WINDOW - 1)
     assert case.tmu.window_full()
     case.op("CHECK_READY", 2, 0, 20)
 
-    # Y and more headers fill the ingress behind X
+    # Y and more headers follow X
     case.next_phase()
     for _ in range(2 * QUEUE_DEPTH):
         case.header(Header(STALL_OLDEST, 2, 7, handles()))
-    case.op("WAIT_STALL", 100, 20000)
-    case.op("NO_CPL", 400)
-    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
-    case.read(REG_WINDOW_STATUS, 0x180)
-    case.read(REG_HEADER_COUNT, accepted + QUEUE_DEPTH - 1)
-    case.read(REG_MATCH_COUNT, WINDOW - 1)
-    case.read(REG_COMPLETION_COUNT, 0)
+    assert case.tmu.header_waiting is None and len(case.tmu.completions()) == WINDOW
+    words = case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+    case.read(REG_HEADER_COUNT, accepted + 2 * QUEUE_DEPTH)
+    case.read(REG_MATCH_COUNT, WINDOW)
+    case.read(REG_COMPLETION_COUNT, len(words))
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
     case.read(REG_ENGINE_STATUS, 0)
-    case.op("CHECK_READY", 3, 0, 50)
-
-    # Both monitors count from the write of the limit, because it was 0 until then.
-    case.read(REG_WATCHDOG_SOURCE, 0)
-    case.write(REG_IRQ_ENABLE, 1)
-    case.write(REG_WATCHDOG_LIMIT, limit)
-    case.op("IDLE", limit - 16)
-    case.read(REG_WATCHDOG_SOURCE, 0)
-    case.op("EXPECT_IRQ", 0)
-    case.op("IDLE", 20)
-    case.read(REG_WATCHDOG_SOURCE, SOURCE_HEADER | SOURCE_RETIRE)
-    case.read(REG_IRQ_STATUS, 1)
-    case.op("EXPECT_IRQ", 1)
-    case.op("NO_CPL", 400)
-    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
-    case.read(REG_HEADER_COUNT, accepted + QUEUE_DEPTH - 1)
-    case.op("CHECK_READY", 3, 0, 20)
-    case.end_segment(complete=False)
+    case.op("CHECK_READY", 3, 1, 20)
 
     # A reset empties every list. The first post and header would hit stale entries
     # of the fill UMQ and P0 if any were left.
@@ -1277,53 +1412,764 @@ def pool_stall_at_reserve(case, handles):
 
 
 def pool_wake_at_reserve(case, handles):
-    """The start of the stall with room in the window, ended by a post that frees an entry.
+    """The start of A1's case with room in the window.
 
-    With 101 posts outstanding a post can still be accepted. Its hit frees an entry,
-    X is searched again and stored, Y then takes P0, and every held completion
-    leaves in posting order.
+    With 101 posts outstanding and none admitted X is lent the reserve, so Y takes
+    P0 at once and the held completions leave. Before release 1.2 X waited, and a
+    post that hit a stored header on the third bin freed an entry and restarted it.
+    That post still hits, and all 102 completions leave in posting order.
     """
     hits = 100
     accepted = fill_to_reserve_behind_post(case, handles, hits)
 
-    # Y matches P0 but waits behind X
+    # Y matches P0 behind X
     case.next_phase()
     case.header(Header(STALL_OLDEST, 2, 7, handles()))
     case.op("WAIT_SENT", 20000)
-    case.op("NO_CPL", 200)
-    case.read(REG_POOL_STATUS, POST_RESERVE | HEADER_WAIT)
-    case.read(REG_WINDOW_STATUS, hits + 1)
+    case.op("WAIT_CPL", hits + 1, 20000)
+    case.op("IDLE", 60)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
     case.read(REG_HEADER_COUNT, accepted + 1)
-    case.read(REG_MATCH_COUNT, hits)
-    case.op("CHECK_READY", 2, 1, 20)
+    case.read(REG_MATCH_COUNT, hits + 1)
+    case.op("CHECK_READY", 3, 1, 20)
 
-    # a hit on the third bin frees an entry for X
+    # a hit on the third bin
     case.next_phase()
     case.post(Post(STALL_OTHER, 3, 1, handles()))
     words = case.end_segment()
     assert len(words) == hits + 2 and case.tmu.header_waiting is None
-    assert case.tmu.pool.free == POST_RESERVE + 1
-    case.read(REG_POOL_STATUS, POST_RESERVE + 1)
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
     case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
     case.read(REG_MATCH_COUNT, hits + 2)
     case.read(REG_COMPLETION_COUNT, hits + 2)
     case.read(REG_WINDOW_STATUS, 0)
 
 
+# release 1.2 pool cases: the lend, posts without a reservation and waiting heads
+MEET_BINS = (10, 11, 12, 13)
+PARKED_HEAD = 0x0014
+PARKED_TWIN = 0x0055
+
+
+def fill_headers(case, handles, comm, leave, source=1):
+    """Stores headers on one communicator until leave entries are free."""
+    case.next_phase()
+    count = 0
+    while True:
+        need = 1 if (bin_of(comm), "umq") in case.tmu.used_lists else 2
+        if case.tmu.pool.free - need < leave:
+            break
+        count += 1
+        case.header(Header(comm, source, count, handles()))
+    assert case.tmu.pool.free == leave and case.tmu.header_waiting is None
+    case.op("WAIT_SENT", 200000)
+    case.op("IDLE", 300)
+    case.read(REG_POOL_STATUS, leave)
+    return count
+
+
+def end_entry(case, handles, comm, kind):
+    """Leaves one list of comm's bin holding only its end entry: a stored post or
+    header, then the operation that takes it, one phase later."""
+    stored = Post(comm, 8, 8, handles())
+    taker = Header(comm, 8, 8, handles())
+    if kind == "umq":
+        stored, taker = taker, stored
+    for operation in (stored, taker):
+        case.next_phase()
+        case.send(operation)
+        settle(case, 60)
+    assert (bin_of(comm), kind) in case.tmu.used_lists
+
+
+def settle(case, idle=100):
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", idle)
+
+
+def pool_lend_without_posts(case, handles):
+    """A1's case with one outstanding post and no further posts.
+
+    The host blocks in a receive of P0 and offers no post. X needs two entries of
+    the reserve, and with no post admitted the block lends them, so X is stored
+    and Y, queued behind X, completes P0. Release 1.1 kept X from the reserve,
+    and Y waited behind X with 190 entries free.
+    """
+    case.reset()
+    case.begin_segment()
+    stored = fill_headers(case, handles, STALL_FILL, POST_RESERVE)
+    case.read(REG_UNEXPECTED_COUNT, stored)
+
+    # P0 starts a PRQ
+    case.next_phase()
+    case.post(Post(STALL_OLDEST, 2, 7, handles()))
+    settle(case, 60)
+    case.read(REG_POOL_STATUS, POST_RESERVE - 2)
+    case.read(REG_WINDOW_STATUS, 1)
+
+    # X is lent two entries, then Y takes P0
+    case.next_phase()
+    waiter = case.header(Header(STALL_OTHER, 3, 1, handles()))
+    taker = case.header(Header(STALL_OLDEST, 2, 7, handles()))
+    assert case.headers[waiter].outcome[0] == "append" and case.tmu.counts["lend"] == 2
+    assert case.headers[taker].outcome[:2] == ("match", 0)
+    case.end_segment()
+    assert case.tmu.pool.free == POST_RESERVE - 3
+    case.read(REG_POOL_STATUS, POST_RESERVE - 3)
+    case.read(REG_UNEXPECTED_COUNT, stored + 1)
+    case.read(REG_MATCH_COUNT, 1)
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_reserve_kept_for_admitted_post(case, handles):
+    """A header is kept from the reserve while an admitted post has not tried to reserve.
+
+    W misses the long UMQ of STALL_FILL and keeps its bin locked for the walk, so
+    P, queued behind W, stays admitted and untried. H needs two entries below the
+    reserve and must wait while P is in the queue. Once W and P are stored, H is
+    lent the reserve and stored as well.
+    """
+    case.reset()
+    case.begin_segment()
+    stored = fill_headers(case, handles, STALL_FILL, POST_RESERVE + 2)
+
+    # W reserves and walks, P waits for the bin, H arrives after W's reservation
+    case.next_phase()
+    case.post(Post(STALL_FILL, 9, 9, handles()))
+    behind = case.post(Post(STALL_FILL, 9, 10, handles()))
+    held = case.header(Header(STALL_OTHER, 3, 1, handles()), dep=behind,
+                       delay=10)
+    assert case.headers[held].outcome[0] == "append"
+    settle(case, 100)
+
+    # W is still walking: nothing is written and H waits
+    case.read(REG_POOL_STATUS, (POST_RESERVE + 2) | HEADER_WAIT, transient=True)
+    case.op("READ_NONZERO", REG_ENGINE_STATUS, 0, ENGINES)
+    case.read(REG_UNEXPECTED_COUNT, stored, transient=True)
+
+    # W, P and H are stored in turn
+    case.op("POLL", REG_POOL_STATUS, POST_RESERVE - 3, 0xFFFFFFFF, 10000)
+    case.end_segment()
+    case.read(REG_POOL_STATUS, POST_RESERVE - 3)
+    case.read(REG_UNEXPECTED_COUNT, stored + 1)
+    case.read(REG_WINDOW_STATUS, 2)
+
+
+def park_and_meet(case, first, second, free):
+    """Parks the first operation at its queue head, then sends the second, which meets it."""
+    wait_bit = HEADER_WAIT if isinstance(first, Header) else POST_WAIT
+    unexpected = case.tmu.counts["unexpected"]
+    matched = case.tmu.counts["match"]
+    case.next_phase()
+    case.send(first)
+    settle(case, 100)
+    case.read(REG_POOL_STATUS, free | wait_bit)
+    case.op("CHECK_READY", 3, 1, 10)
+    case.next_phase()
+    case.send(second)
+    settle(case, 60)
+    case.op("WAIT_CPL", len(case.tmu.completions()), 20000)
+    assert case.tmu.counts["meet"] >= 1 and case.tmu.header_waiting is None
+    assert case.tmu.post_waiting is None and case.tmu.pool.free == free
+    case.read(REG_POOL_STATUS, free)
+    case.read(REG_UNEXPECTED_COUNT, unexpected)
+    case.read(REG_MATCH_COUNT, matched + 1)
+
+
+def pool_waiting_heads_meet(case, handles):
+    """A parked post and its header, and a parked header and its post, at 1 and 0 free.
+
+    Neither can be stored, and the second to be searched finds the first waiting at
+    the head of the other queue. Both complete, with no entry taken. Each order is
+    run with the second one reserving (its list's end entry is there) and without.
+    """
+    case.reset()
+    case.begin_segment()
+    prq_used, umq_used, fresh_post, fresh_header = MEET_BINS
+
+    # a PRQ end entry on one bin and a UMQ end entry on another
+    end_entry(case, handles, prq_used, "prq")
+    end_entry(case, handles, umq_used, "umq")
+    fill_headers(case, handles, STALL_FILL, 1)
+
+    # one free entry: a parked header, then a post that reserves one and one that can't
+    park_and_meet(case, Header(prq_used, 2, 2, handles()),
+                  Post(prq_used, 2, 2, handles()), 1)
+    park_and_meet(case, Header(fresh_header, 2, 0x22, handles()),
+                  Post(fresh_header, 0, 0x22, handles(), any_source=True), 1)
+
+    # one free entry: a parked post, then a header that is lent one and one that can't
+    park_and_meet(case, Post(umq_used, 3, 3, handles()),
+                  Header(umq_used, 3, 3, handles()), 1)
+    park_and_meet(case, Post(fresh_post, 3, 0, handles(), any_tag=True),
+                  Header(fresh_post, 3, 0x33, handles()), 1)
+
+    # a header takes the last entry
+    case.next_phase()
+    case.header(Header(STALL_FILL, 1, 0xFFFF, handles()))
+    settle(case, 60)
+    case.read(REG_POOL_STATUS, 0)
+
+    # no free entry, both orders
+    park_and_meet(case, Header(prq_used, 4, 4, handles()),
+                  Post(prq_used, 4, 4, handles()), 0)
+    park_and_meet(case, Post(umq_used, 5, 5, handles()),
+                  Header(umq_used, 5, 5, handles()), 0)
+    assert case.tmu.counts["meet"] == 6
+    case.end_segment()
+    case.read(REG_POOL_STATUS, 0)
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_meet_after_walk(case, handles):
+    """Meets that come after a walk, and a stored entry that wins over a waiting head.
+
+    The searching operation walks its whole list before it tries the other queue's
+    waiting head, in both orders. A header that matches both a stored post and a
+    waiting wildcard post takes the stored one, which is older, and the freed entry
+    then lets the waiting post be stored.
+    """
+    case.reset()
+    case.begin_segment()
+    header_bin, post_bin = 14, 15
+
+    # three stored headers on one bin and three stored posts on another
+    case.next_phase()
+    for tag in (1, 2, 3):
+        case.header(Header(header_bin, 6, tag, handles()))
+    settle(case, 60)
+    case.next_phase()
+    for tag in (1, 2, 3):
+        case.post(Post(post_bin, 6, tag, handles()))
+    settle(case, 60)
+    fill_headers(case, handles, STALL_FILL, 0)
+
+    # each walks three entries and then meets the waiting head
+    park_and_meet(case, Header(header_bin, 6, 9, handles()),
+                  Post(header_bin, 6, 9, handles()), 0)
+    park_and_meet(case, Post(post_bin, 6, 9, handles()),
+                  Header(post_bin, 6, 9, handles()), 0)
+
+    # the stored post wins over the waiting wildcard
+    unexpected = case.tmu.counts["unexpected"]
+    case.next_phase()
+    case.post(Post(post_bin, 6, 0, handles(), any_tag=True))
+    settle(case, 100)
+    case.read(REG_POOL_STATUS, POST_WAIT)
+    case.next_phase()
+    taker = case.header(Header(post_bin, 6, 2, handles()))
+    settle(case, 100)
+    assert case.headers[taker].outcome[:3] == ("match", 1, 1)
+    assert case.tmu.post_waiting is None and case.tmu.counts["meet"] == 2
+    case.read(REG_POOL_STATUS, 0)
+    case.read(REG_MATCH_COUNT, 3)
+    case.read(REG_UNEXPECTED_COUNT, unexpected)
+    case.op("NO_CPL", 50)
+
+    # headers take the stored posts, the wildcard last
+    case.next_phase()
+    for tag in (1, 3, 0x77):
+        case.header(Header(post_bin, 6, tag, handles()))
+    case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_lend_while_post_waits(case, handles):
+    """Headers may use the last entry while a post waits at the command head.
+
+    X needs the one free entry and Q needs two. Sent a few cycles apart, X may be
+    dispatched while Q is still untried, which keeps the reserve from X. Q then
+    waits, and that wake-up, with N back at 0, lends X the entry. Every order
+    leaves X stored and Q waiting, and the header that matches Q meets it. Last, R
+    is queued behind a waiting Q, and must not keep X from the entry, because R
+    can't try before Q does.
+    """
+    case.reset()
+    case.begin_segment()
+    stored_bin, parked_bin = PARKED_HEAD, MEET_BINS[0]
+    end_entry(case, handles, stored_bin, "umq")
+    count = fill_headers(case, handles, STALL_FILL, 1)
+    taken = 0
+
+    # X and Q offset cycles apart
+    for offset in range(-3, 4):
+        unexpected = case.tmu.counts["unexpected"]
+        case.next_phase()
+        header = Header(stored_bin, 7, 0x100 + offset, handles())
+        post = Post(parked_bin, 7, 0x100 + offset, handles())
+        if offset < 0:
+            case.header(header)
+            case.post(post, gap=-offset)
+        else:
+            case.post(post)
+            case.header(header, gap=offset)
+        settle(case, 100)
+        assert case.tmu.post_waiting is post and case.tmu.header_waiting is None
+        case.read(REG_POOL_STATUS, POST_WAIT)
+        case.read(REG_UNEXPECTED_COUNT, unexpected + 1)
+
+        # Q meets its header, and a hit frees an entry
+        case.next_phase()
+        case.header(Header(parked_bin, 7, 0x100 + offset, handles()))
+        settle(case, 60)
+        taken += 1
+        case.next_phase()
+        case.post(Post(STALL_FILL, 1, taken, handles()))
+        settle(case, 60)
+        case.op("WAIT_CPL", len(case.tmu.completions()), 20000)
+        case.read(REG_POOL_STATUS, 1)
+
+    # R behind a waiting Q
+    case.next_phase()
+    case.post(Post(parked_bin, 8, 8, handles()))
+    settle(case, 100)
+    case.read(REG_POOL_STATUS, 1 | POST_WAIT)
+    case.next_phase()
+    case.post(Post(STALL_FILL, 0, 0, handles(), any_source=True, any_tag=True))
+    settle(case, 100)
+    case.read(REG_POST_COUNT, case.tmu.counts["post"])
+    case.read(REG_POOL_STATUS, 1 | POST_WAIT)
+    case.next_phase()
+    case.header(Header(stored_bin, 8, 8, handles()))
+    settle(case, 100)
+    assert case.tmu.header_waiting is None
+    case.read(REG_POOL_STATUS, POST_WAIT)
+    case.read(REG_UNEXPECTED_COUNT, case.tmu.counts["unexpected"])
+
+    # the header that matches Q meets it, and R then hits the oldest stored header
+    case.next_phase()
+    case.header(Header(parked_bin, 8, 8, handles()))
+    case.end_segment()
+    assert case.tmu.counts["meet"] == 8 and count > taken + 1
+    case.read(REG_POOL_STATUS, 1)
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_post_wake_during_search(case, handles):
+    """Q is searched without a reservation while H frees an entry, offset cycles apart.
+
+    Guards the post's wait that is decided when its search ends. Q needs two
+    entries with one free and walks eight stored headers. H takes a stored post
+    on another bin, and the entry that it frees lets Q reserve. If the free falls
+    during Q's search, Q must be searched again and stored, or it would wait with
+    room in the pool. Each offset uses its own bin for Q, because Q's PRQ keeps
+    its end entry once Q is stored.
+    """
+    offsets = (-4, 0, 4, 8, 12, 16, 20, 24, 28)
+    post_bin = 31
+    walk_bins = range(post_bin - len(offsets), post_bin)
+    case.reset()
+    case.begin_segment()
+    case.next_phase()
+    for walk_bin in walk_bins:
+        for tag in range(1, 9):
+            case.header(Header(walk_bin, 3, tag, handles()))
+    settle(case, 100)
+    case.next_phase()
+    for index in range(len(offsets)):
+        case.post(Post(post_bin, 3, index, handles()))
+    settle(case, 100)
+    fill_headers(case, handles, STALL_FILL, 1)
+
+    for index, (offset, walk_bin) in enumerate(zip(offsets, walk_bins)):
+        # Q walks and misses, H frees an entry
+        matched = case.tmu.counts["match"]
+        case.next_phase()
+        post = Post(walk_bin, 3, 0x99, handles())
+        header = Header(post_bin, 3, index, handles())
+        if offset < 0:
+            case.header(header)
+            case.post(post, gap=-offset)
+        else:
+            case.post(post)
+            case.header(header, gap=offset)
+        settle(case, 150)
+        assert case.tmu.post_waiting is None and case.tmu.pool.free == 0
+        case.read(REG_POOL_STATUS, 0)
+        case.read(REG_MATCH_COUNT, matched + 1)
+
+        # a header takes Q and frees its entry
+        case.next_phase()
+        case.header(Header(walk_bin, 3, 0x99, handles()))
+        settle(case, 100)
+        case.read(REG_POOL_STATUS, 1)
+    case.end_segment()
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_post_restarted_by_free(case, handles):
+    """A post that waits for entries is searched again after the next free.
+
+    Q needs two entries with one free and waits. A header then takes the post
+    stored on another bin and frees its entry, Q is searched again, reserves both
+    entries and is stored.
+    """
+    case.reset()
+    case.begin_segment()
+    stored_bin, parked_bin = MEET_BINS[1], MEET_BINS[2]
+    case.next_phase()
+    case.post(Post(stored_bin, 4, 4, handles()))
+    settle(case, 60)
+    fill_headers(case, handles, STALL_FILL, 1)
+
+    # Q waits, then a hit on the other bin frees an entry
+    case.next_phase()
+    case.post(Post(parked_bin, 4, 4, handles()))
+    settle(case, 100)
+    case.read(REG_POOL_STATUS, 1 | POST_WAIT)
+    case.next_phase()
+    case.header(Header(stored_bin, 4, 4, handles()))
+    case.op("WAIT_CPL", 1, 20000)
+    case.op("IDLE", 100)
+    assert case.tmu.post_waiting is None
+    case.read(REG_POOL_STATUS, 0)
+    case.read(REG_MATCH_COUNT, 1)
+
+    # the header that matches Q finds it stored
+    case.next_phase()
+    case.header(Header(parked_bin, 4, 4, handles()))
+    case.end_segment()
+    case.read(REG_POOL_STATUS, 1)
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_lend_with_full_window(case, handles, free):
+    """The lend with a full window keeps two entries for each untried post.
+
+    P0 is unmatched and 124 matched posts wait behind it. W misses the long UMQ
+    of STALL_FILL with a reservation and locks its bin, and P1 and P2 are queued
+    behind it, so the window is full with two posts untried. H needs one entry
+    below the reserve. With 6 free entries before W, 3 are left to H after its
+    need, fewer than the 4 that the lend keeps, and H waits. With 10, H is lent
+    an entry at once. Both are read while W walks. In the end every post is
+    stored and H with them.
+    """
+    hits = WINDOW - 4
+    case.reset()
+    case.begin_segment()
+    case.next_phase()
+    case.post(Post(STALL_OLDEST, 2, 7, handles()))
+    settle(case, 60)
+    case.next_phase()
+    for tag in range(hits):
+        case.header(Header(STALL_OTHER, 5, tag, handles()))
+    settle(case, 100)
+    case.next_phase()
+    for tag in range(hits):
+        case.post(Post(STALL_OTHER, 5, tag, handles()))
+    settle(case, 100)
+    case.read(REG_WINDOW_STATUS, hits + 1)
+    stored = fill_headers(case, handles, STALL_FILL, free)
+    unexpected = case.tmu.counts["unexpected"]
+
+    # W walks, P1 and P2 wait for its bin, H arrives after P2
+    case.next_phase()
+    case.post(Post(STALL_FILL, 9, 1, handles()))
+    case.post(Post(STALL_FILL, 9, 2, handles()))
+    last = case.post(Post(STALL_FILL, 9, 3, handles()))
+    case.header(Header(STALL_OTHER, 5, 0xFFFF, handles()), dep=last, delay=10)
+    settle(case, 100)
+    assert case.tmu.window_full()
+    if free - 2 - 1 < 4:
+        case.read(REG_POOL_STATUS, free | HEADER_WAIT, transient=True)
+        case.read(REG_UNEXPECTED_COUNT, unexpected, transient=True)
+    else:
+        case.read(REG_POOL_STATUS, free - 1, transient=True)
+        case.read(REG_UNEXPECTED_COUNT, unexpected + 1, transient=True)
+    case.read(REG_WINDOW_STATUS, 0x180)
+    case.op("READ_NONZERO", REG_ENGINE_STATUS, 0, ENGINES)
+
+    # every walk ends and H is stored
+    case.op("POLL", REG_POOL_STATUS, case.tmu.pool_status(), 0xFFFFFFFF, 40000)
+    case.read(REG_POOL_STATUS, free - 5)
+    case.read(REG_UNEXPECTED_COUNT, unexpected + 1)
+
+    # Y takes P0, and headers take W, P1 and P2
+    case.next_phase()
+    case.header(Header(STALL_OLDEST, 2, 7, handles()))
+    for tag in (1, 2, 3):
+        case.header(Header(STALL_FILL, 9, tag, handles()))
+    words = case.end_segment()
+    assert len(words) == WINDOW and stored > 2000
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_posts_reserve_during_walk(case, handles, first_need, second_need):
+    """Q1 reserves against the last two free entries and walks a long UMQ, Q2 follows.
+
+    Guards the post's room check against the unreserved count. While Q1 walks,
+    nothing is written and POOL_STATUS.free still reads 2, so a check against
+    free would give Q2 entries that Q1 holds. Q2 must take the entries left after
+    Q1's reservation or wait at the command head without one.
+    """
+    case.reset()
+    case.begin_segment()
+    second = {(2, 2): 20, (1, 2): 21, (2, 1): 22}[(first_need, second_need)]
+    if first_need == 1:
+        end_entry(case, handles, STALL_FILL, "prq")
+    if second_need == 1:
+        end_entry(case, handles, second, "prq")
+    fill_headers(case, handles, STALL_FILL, 2)
+
+    # Q1 walks every stored header and misses, Q2 has no UMQ to walk
+    case.next_phase()
+    case.post(Post(STALL_FILL, 9, 9, handles()))
+    parked = case.post(Post(second, 9, 9, handles()))
+    parks = case.posts[parked].outcome[0] == "wait"
+    assert parks == (first_need + second_need > 2)
+    settle(case, 100)
+    case.read(REG_POOL_STATUS, 2 | (POST_WAIT if parks else 0), transient=True)
+    case.op("READ_NONZERO", REG_ENGINE_STATUS, 0, ENGINES)
+    case.op("POLL", REG_POOL_STATUS, case.tmu.pool_status(), 0xFFFFFFFF, 10000)
+    case.read(REG_POOL_STATUS, (2 - first_need - (0 if parks else second_need))
+              | (POST_WAIT if parks else 0))
+
+    # headers take both posts
+    case.next_phase()
+    case.header(Header(second, 9, 9, handles()))
+    case.header(Header(STALL_FILL, 9, 9, handles()))
+    case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+
+
+def pool_exhaustion(case, handles):
+    """Every queue head needs more entries than are free and matches nothing.
+
+    H parks at the header head and Q at the command head. Q's communicator shares
+    H's bin and key fields apart from the communicator, so the two don't meet. A
+    wildcard post behind Q would hit a stored header, but posts keep their order
+    and it stays behind Q. Nothing moves, the watchdog reports both queue heads and
+    the retire head, and a reset leaves a clean block.
+    """
+    limit = 100
+    case.reset()
+    case.begin_segment()
+    assert bin_of(PARKED_HEAD) == bin_of(PARKED_TWIN)
+    stored = fill_headers(case, handles, STALL_FILL, 0)
+
+    # H parks, and three more headers fill the ingress
+    case.next_phase()
+    case.header(Header(PARKED_HEAD, 6, 6, handles()))
+    for index in range(2 * QUEUE_DEPTH):
+        case.header(Header(STALL_OTHER, 6, index, handles()))
+    case.op("WAIT_STALL", 100, 20000)
+    case.read(REG_POOL_STATUS, HEADER_WAIT)
+    case.op("CHECK_READY", 2, 1, 20)
+
+    # Q parks on the same bin, and three more posts fill the ingress
+    case.next_phase()
+    case.post(Post(PARKED_TWIN, 6, 6, handles()))
+    for _ in range(2 * QUEUE_DEPTH):
+        case.post(Post(STALL_FILL, 0, 0, handles(), any_source=True, any_tag=True))
+    case.op("IDLE", 200)
+    assert case.tmu.stalled() and case.tmu.counts["meet"] == 0
+    case.read(REG_POOL_STATUS, HEADER_WAIT | POST_WAIT)
+    case.read(REG_HEADER_COUNT, stored + QUEUE_DEPTH)
+    case.read(REG_POST_COUNT, QUEUE_DEPTH)
+    case.read(REG_MATCH_COUNT, 0)
+    case.read(REG_ENGINE_STATUS, 0)
+    case.op("CHECK_READY", 3, 0, 50)
+    case.op("NO_CPL", 200)
+
+    # the monitors count from the write of the limit
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.write(REG_IRQ_ENABLE, 1)
+    case.write(REG_WATCHDOG_LIMIT, limit)
+    case.op("IDLE", limit - 16)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.op("EXPECT_IRQ", 0)
+    case.op("IDLE", 20)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_HEADER | SOURCE_COMMAND | SOURCE_RETIRE)
+    case.read(REG_IRQ_STATUS, 1)
+    case.op("EXPECT_IRQ", 1)
+    case.op("NO_CPL", 400)
+    case.read(REG_POOL_STATUS, HEADER_WAIT | POST_WAIT)
+    case.op("CHECK_READY", 3, 0, 20)
+
+    # Each monitor fires once per wait, but a limit of 0 holds its count at zero,
+    # so the same waits count again from a new limit and fire once more.
+    case.write(REG_IRQ_STATUS, 1)
+    case.op("IDLE", 2 * limit)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.op("IDLE", 50)
+    case.write(REG_WATCHDOG_LIMIT, limit)
+    case.op("IDLE", limit - 16)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.op("IDLE", 20)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_HEADER | SOURCE_COMMAND | SOURCE_RETIRE)
+    case.read(REG_IRQ_STATUS, 1)
+    case.end_segment(complete=False)
+
+    # A reset from the stalled state empties both queues and every list. The first
+    # post and header would hit stale entries of the fill UMQ or the parked heads.
+    case.reset()
+    case.begin_segment()
+    case.check_reset_state()
+    case.next_phase()
+    case.post(Post(STALL_FILL, 1, 5, handles()))
+    case.header(Header(PARKED_TWIN, 6, 6, handles()))
+    case.post(Post(PARKED_HEAD, 6, 6, handles()))
+    settle(case, 60)
+    case.op("NO_CPL", 20)
+    case.read(REG_UNEXPECTED_COUNT, 1)
+    case.read(REG_MATCH_COUNT, 0)
+    case.read(REG_POOL_STATUS, POOL_ENTRIES - 6)
+    case.next_phase()
+    case.header(Header(STALL_FILL, 1, 5, handles()))
+    case.post(Post(PARKED_TWIN, 6, 6, handles()))
+    case.header(Header(PARKED_HEAD, 6, 6, handles()))
+    words = case.end_segment()
+    assert len(words) == 3
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+    case.read(REG_POST_COUNT, 3)
+    case.read(REG_UNEXPECTED_COUNT, 1)
+
+
+def pool_exhaustion_ended_by_post(case, handles):
+    """The pool is exhausted with only a header waiting, and a wildcard receive ends it.
+
+    P0 is unmatched and 20 matched posts wait behind it. X parks with no free
+    entry, and Y, which matches P0, waits behind X. The command queue is empty and
+    has room. A wildcard receive on STALL_FILL hits the oldest stored header and
+    frees its entry, X is lent it, Y takes P0 and every completion leaves in
+    posting order.
+    """
+    limit = 100
+    hits = 20
+    case.reset()
+    case.begin_segment()
+    case.next_phase()
+    case.post(Post(STALL_OLDEST, 2, 7, handles()))
+    settle(case, 60)
+    fill_headers(case, handles, STALL_FILL, 0)
+
+    # hits on the oldest headers, held behind P0
+    case.next_phase()
+    for tag in range(1, hits + 1):
+        case.post(Post(STALL_FILL, 1, tag, handles()))
+    settle(case, 100)
+    case.read(REG_POOL_STATUS, hits)
+    case.read(REG_MATCH_COUNT, hits)
+    case.op("NO_CPL", 20)
+
+    # misses on a third bin take the pool back to empty
+    fill_headers(case, handles, STALL_OTHER, 0, source=3)
+
+    # X parks, Y waits behind it
+    case.next_phase()
+    case.header(Header(STALL_OTHER, 3, 0xFFFF, handles()))
+    case.header(Header(STALL_OLDEST, 2, 7, handles()))
+    settle(case, 100)
+    assert case.tmu.header_waiting is not None and case.tmu.post_waiting is None
+    case.read(REG_POOL_STATUS, HEADER_WAIT)
+    case.read(REG_WINDOW_STATUS, hits + 1)
+    case.op("CHECK_READY", 2, 1, 20)
+    case.op("NO_CPL", 100)
+    case.write(REG_WATCHDOG_LIMIT, limit)
+    case.op("IDLE", limit + 20)
+    case.read(REG_WATCHDOG_SOURCE, SOURCE_HEADER | SOURCE_RETIRE)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_IRQ_STATUS, 1)
+
+    # a wildcard receive frees the oldest stored header's entry
+    case.next_phase()
+    case.post(Post(STALL_FILL, 0, 0, handles(), any_source=True, any_tag=True))
+    words = case.end_segment()
+    assert len(words) == hits + 2 and case.tmu.header_waiting is None
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+    case.read(REG_COMPLETION_COUNT, hits + 2)
+
+
+def pool_return_wakes_header(case, handles):
+    """A reservation that a meet returns restarts the header queued behind the meet.
+
+    Q needs two entries with one free, misses its UMQ and waits. H, which matches
+    Q, is lent the free entry, misses its empty PRQ and meets Q. X follows H on the
+    port and is dispatched while H holds the entry, so it is searched without a
+    reservation. The meet writes and frees nothing, and no post is left to wait or
+    append, so only H's returned reservation can send X round again. X must then be
+    stored, and Y, queued behind X, must hit. X misses an unused PRQ 0, 1 and 2
+    cycles behind H on the port, and then walks 13 stored posts. On the present RTL
+    the return falls in the last cycle of X's search, inside it, in its dispatch
+    cycle and inside the walk. An X sent later finds the entry free and no longer
+    tests the wake-up.
+
+    H's PRQ must be empty. A post on a used PRQ needs one entry, so Q waits only
+    with none free, and nothing can then give H an entry without waking Q.
+    """
+    meet_bin, walk_bin = MEET_BINS[0], MEET_BINS[2]
+    case.reset()
+    case.begin_segment()
+
+    # Keep X's PRQ reads off the table of H's UMQ row.
+    assert meet_bin % 2 == walk_bin % 2
+    end_entry(case, handles, meet_bin, "umq")
+    end_entry(case, handles, walk_bin, "umq")
+    case.next_phase()
+    for tag in range(16):
+        case.post(Post(walk_bin, 5, tag, handles()))
+    settle(case, 100)
+    fill_headers(case, handles, STALL_FILL, 1)
+
+    runs = ((STALL_FILL, 0), (STALL_FILL, 1), (STALL_FILL, 2), (walk_bin, 0))
+    for index, (stored_bin, gap) in enumerate(runs):
+        unexpected = case.tmu.counts["unexpected"]
+        matched = case.tmu.counts["match"]
+        lent = case.tmu.counts["lend"]
+
+        # Q waits at the command head
+        case.next_phase()
+        case.post(Post(meet_bin, 7, 0x200 + index, handles()))
+        settle(case, 100)
+        assert case.tmu.post_waiting is not None
+        case.read(REG_POOL_STATUS, 1 | POST_WAIT)
+        case.read(REG_MATCH_COUNT, matched)
+
+        # H meets Q, then X is stored and Y hits
+        case.next_phase()
+        meeting = case.header(Header(meet_bin, 7, 0x200 + index, handles()))
+        waiter = case.header(Header(stored_bin, 9, 0x900 + index, handles()), gap=gap)
+        taker = case.header(Header(walk_bin, 5, index, handles()))
+        settle(case, 200)
+        assert case.headers[meeting].outcome[0] == "meet"
+        assert case.headers[waiter].outcome[0] == "append"
+        assert case.headers[taker].outcome[0] == "match"
+        assert case.tmu.counts["lend"] == lent + 2 and case.tmu.pool.free == 1
+        case.read(REG_POOL_STATUS, 1)
+        case.read(REG_UNEXPECTED_COUNT, unexpected + 1)
+        case.read(REG_MATCH_COUNT, matched + 2)
+
+    # headers take the stored posts
+    case.next_phase()
+    for tag in range(len(runs), 16):
+        case.header(Header(walk_bin, 5, tag, handles()))
+    case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+
+
 def case_pool(seed):
-    """Pool exhaustion from one communicator, search-only hits and a pool kept for posts."""
+    """Pool exhaustion, the post reserve and its lend, search-only operations and meets."""
     case = Case("pool", seed)
     rng = case.rng
     handles = Handles(0x6000)
 
-    # fill from one communicator until headers wait
+    # Fill from one communicator until headers wait. With no post admitted the block
+    # lends the post reserve to headers, so the fill takes the whole pool (1,855
+    # headers and a wait at 192 free entries before release 1.2).
     case.begin_segment()
     case.write(REG_WATCHDOG_LIMIT, 300)
     case.write(REG_IRQ_ENABLE, 1)
     fill = 0x0C37
     other = comm_in_bin(rng, (bin_of(fill) + 5) % 64)
     case.next_phase()
-    stored = POOL_ENTRIES - POST_RESERVE - 1
+    stored = POOL_ENTRIES - 1
     for index in range(stored):
         case.header(Header(fill, 1, index, handles()))
     waiter = Header(fill, 1, 0x7FFF0000, handles())
@@ -1334,9 +2180,9 @@ def case_pool(seed):
         queued.append(header)
         case.header(header)
     accepted = stored + QUEUE_DEPTH
-    assert case.tmu.pool.free == POST_RESERVE and case.tmu.header_waiting is waiter
+    assert case.tmu.pool.free == 0 and case.tmu.header_waiting is waiter
     case.op("WAIT_STALL", 100, 200000)
-    case.read(REG_POOL_STATUS, POST_RESERVE | (1 << 16))
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
     case.read(REG_HEADER_COUNT, accepted)
     case.read(REG_UNEXPECTED_COUNT, stored)
     case.op("CHECK_READY", 1, 0, 100)
@@ -1358,7 +2204,7 @@ def case_pool(seed):
     case.op("WAIT_CPL", 1, 20000)
     case.op("IDLE", 60)
     assert case.tmu.header_waiting is queued[0]
-    case.read(REG_POOL_STATUS, POST_RESERVE | (1 << 16))
+    case.read(REG_POOL_STATUS, HEADER_WAIT)
     case.read(REG_UNEXPECTED_COUNT, stored + 1)
     case.read(REG_HEADER_COUNT, accepted + 1)
     case.op("WD_EXPECT", SOURCE_HEADER, ENGINES | MISSING_ENGINES | SOURCE_COMMAND | SOURCE_RETIRE,
@@ -1367,7 +2213,8 @@ def case_pool(seed):
     case.write(REG_IRQ_STATUS, 1)
     case.read(REG_IRQ_STATUS, 0)
 
-    # a search-only hit for a header that cannot reserve
+    # The post can't reserve either, misses its UMQ and meets the waiting header
+    # (a search-only hit of the header on the stored post before release 1.2).
     case.next_phase()
     case.post(Post(other, 9, 0x300, handles()))
     case.op("WAIT_CPL", 2, 20000)
@@ -1472,11 +2319,29 @@ def case_pool(seed):
     pool_reserve_for_posts(case, handles)
     for offset in range(-2, 5):
         pool_wake_during_search(case, handles, offset)
+    for offset in range(-2, 5):
+        pool_wake_during_search(case, handles, offset, free=1)
     pool_drop_on_empty_prq(case, handles)
     pool_single_bank(case, handles, 0)
     pool_churn_then_empty(case, handles)
     pool_stall_at_reserve(case, handles)
     pool_wake_at_reserve(case, handles)
+
+    # release 1.2: the lend, posts without a reservation, waiting heads, exhaustion
+    pool_lend_without_posts(case, handles)
+    pool_reserve_kept_for_admitted_post(case, handles)
+    pool_waiting_heads_meet(case, handles)
+    pool_meet_after_walk(case, handles)
+    pool_lend_while_post_waits(case, handles)
+    pool_post_restarted_by_free(case, handles)
+    pool_post_wake_during_search(case, handles)
+    for free in (6, 10):
+        pool_lend_with_full_window(case, handles, free)
+    for first_need, second_need in ((2, 2), (1, 2), (2, 1)):
+        pool_posts_reserve_during_walk(case, handles, first_need, second_need)
+    pool_exhaustion(case, handles)
+    pool_exhaustion_ended_by_post(case, handles)
+    pool_return_wakes_header(case, handles)
     return case
 
 
@@ -1639,6 +2504,42 @@ def case_watchdog(seed):
     case.write(REG_WATCHDOG_LIMIT, 0)
     case.write(REG_IRQ_STATUS, 1)
     case.read(REG_WATCHDOG_SOURCE, 0)
+    case.next_phase()
+    for index in held:
+        post = case.tmu.posts[case.post_index(index)]
+        case.header(Header(post.comm, post.source, post.tag, handles()))
+    case.op("WAIT_CPL", case.tmu.retired, 50000)
+    case.op("IDLE", 50)
+
+    # A limit of 0 holds every count at zero, so engines that fired count again from a
+    # new limit in the same walk and fire once more.
+    case.next_phase()
+    walkers = comms[4:8]
+    held = []
+    for comm in walkers:
+        for index in range(31):
+            held.append(case.post(Post(comm, 7, 0xA00 + index, handles())))
+    case.op("WAIT_SENT", 20000)
+    case.op("IDLE", 150)
+    short_limit = 16
+    case.write(REG_WATCHDOG_LIMIT, short_limit)
+    case.write(REG_IRQ_STATUS, 1)
+    case.next_phase()
+    first_walk = None
+    for comm in walkers:
+        index = case.header(Header(comm, 8, 0xFFFF, handles()))
+        first_walk = index if first_walk is None else first_walk
+    case.op("WD_EXPECT", ENGINES, MISSING_ENGINES, short_limit, short_limit + 40, 0, first_walk)
+    case.write(REG_IRQ_STATUS, 1)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.op("IDLE", 8)
+    case.write(REG_WATCHDOG_LIMIT, short_limit)
+    case.op("IDLE", short_limit - 12)
+    case.read(REG_WATCHDOG_SOURCE, 0)
+    case.op("WD_EXPECT", ENGINES, MISSING_ENGINES, 0, short_limit + 300, 0, first_walk)
+    case.op("READ_NONZERO", REG_ENGINE_STATUS, 0, ENGINES)
+    case.write(REG_WATCHDOG_LIMIT, 0)
+    case.write(REG_IRQ_STATUS, 1)
     case.next_phase()
     for index in held:
         post = case.tmu.posts[case.post_index(index)]
