@@ -84,7 +84,7 @@ The draws seldom land in the new dispatch rules, so each rule was also changed b
    * - No wake-up of a waiting post on a UMQ append
      - Not caught
    * - No wake-up of a waiting post on a returned reservation
-     - Not caught
+     - ``pool_return_wakes_post``
    * - Meet compare without the bin equality
      - Not caught
 
@@ -98,7 +98,19 @@ A returned reservation does show at the ports. Every return outside a meet comes
    BENCH FAIL: cycle 677707: register 030 reads 000007ed, expected 000007ee under mask ffffffff
    BENCH FAIL: cycle 677712: register 028 reads 00000003, expected 00000004 under mask ffffffff
 
-Each of its four runs, written as a case of its own, also fails alone on that copy, and the other ten runs of the testbench pass there. On the project's RTL every run passes. The post side, with ``|| returned`` taken out of ``post_event``, still passes ``test=pool``, and the other runs were not tried on it. A test of it needs a post queued behind a post that meets a waiting header, and its search must outlast the meeting post's, because a post that starts to wait restarts the waiting header before the meet. No test sets this up yet.
+Each of its four runs, written as a case of its own, also fails alone on that copy, and the other ten runs of the testbench pass there. On the project's RTL every run passes.
+
+``pool_return_wakes_post`` sets up the same wake-up for a post. Header X waits at the header head on a bin whose UMQ is still unused, so it needs two entries while one is free. Post P matches X, reserves that entry against its used PRQ, finds its UMQ empty and meets X. Post R, on another bin with a used PRQ, is sent 0, 1 or 2 cycles behind P and is dispatched while P holds the entry, so it is searched without a reservation. In a fourth run R walks 13 stored headers. Post S, queued behind R, hits a stored header. No header follows X, so only the return can restart R, which must then be stored, and S must complete. While no post is queued a header is lent every free entry, so X waits only when fewer are free than it needs, and P must still find its own need free. That leaves exactly one set of counts: one free entry, two needed by X (an unused UMQ) and one each by P and R (used PRQs). A header that is searched while a post is queued keeps the reserve and could wait with two entries free, but whether X finds P queued then depends on the cycle in which P arrives, so the case does not use it. Because P's search list is X's unused UMQ, P takes no hop, and R, dispatched at least a cycle after P, ends its search no earlier than the return. R is therefore never seen with ``post_wait`` high. On the project's RTL the return falls in the last cycle of R's search, inside it, in its dispatch cycle and inside the walk. An R sent 3 cycles behind P finds the entry free and reserves it, so that gap is not used.
+
+With ``|| returned`` taken out of ``post_event`` in ``tmu_dispatch.sv``, in a copy of the RTL, ``test=pool`` gives no error in the earlier sub-cases and fails in the new one, where R waits with the entry free and S waits behind it:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 694274: register 014 reads 00020001, expected 00000001 under mask ffffffff
+   BENCH FAIL: cycle 694286: register 028 reads 00000004, expected 00000005 under mask ffffffff
+   BENCH FAIL: cycle 694392: register 014 reads 00030001, expected 00010001 under mask ffffffff
+
+Each of its four runs, written as a case of its own, also fails alone on that copy, and the other ten runs of the testbench pass there. On the project's RTL every run passes. The other rule variants, the mutant draws and release 1.1's RTL were not run again with this sub-case.
 
 On release 1.1's RTL
 --------------------

@@ -2154,6 +2154,77 @@ def pool_return_wakes_header(case, handles):
     case.read(REG_WINDOW_STATUS, 0)
 
 
+def pool_return_wakes_post(case, handles):
+    """A reservation that a meet returns restarts the post queued behind the meet.
+
+    X needs two entries with one free, misses its PRQ and waits. P, which matches
+    X, reserves the free entry, misses its empty UMQ and meets X. R follows P on
+    the port and is dispatched while P holds the entry, so it is searched without
+    a reservation. The meet writes and frees nothing, and no header is left to
+    append, so only P's returned reservation can send R round again. R must then
+    be stored, and S, queued behind R, must hit a stored header. R takes the free
+    entry and S frees one, so POOL_STATUS reads 1 with both wait bits low and the
+    unexpected count unchanged. R misses an unused UMQ 0, 1 and 2 cycles behind P
+    on the port, and then walks 13 stored headers. On the present RTL the return
+    falls in the last cycle of R's search, inside it, in its dispatch cycle and
+    inside the walk. An R sent later finds the entry free and no longer tests the
+    wake-up.
+
+    X's UMQ must be unused. A header on a used UMQ needs one entry, so X waits
+    only with none free, and P could then reserve nothing. P's and R's PRQs hold
+    their end entries, so that each needs the one free entry.
+    """
+    meet_bin, quick_bin, walk_bin = MEET_BINS[1], MEET_BINS[3], MEET_BINS[2]
+    case.reset()
+    case.begin_segment()
+
+    # PRQ end entries, and headers for R to walk
+    for prq_bin in (meet_bin, quick_bin, walk_bin):
+        end_entry(case, handles, prq_bin, "prq")
+    case.next_phase()
+    for tag in range(13):
+        case.header(Header(walk_bin, 5, tag, handles()))
+    settle(case, 100)
+    fill_headers(case, handles, STALL_FILL, 1)
+    assert (meet_bin, "umq") not in case.tmu.used_lists
+
+    runs = ((quick_bin, 0), (quick_bin, 1), (quick_bin, 2), (walk_bin, 0))
+    for index, (search_bin, gap) in enumerate(runs):
+        unexpected = case.tmu.counts["unexpected"]
+        matched = case.tmu.counts["match"]
+
+        # X waits at the header head
+        case.next_phase()
+        case.header(Header(meet_bin, 7, 0x300 + index, handles()))
+        settle(case, 100)
+        assert case.tmu.header_waiting is not None
+        case.read(REG_POOL_STATUS, 1 | HEADER_WAIT)
+        case.read(REG_UNEXPECTED_COUNT, unexpected)
+
+        # P meets X, then R is stored and S hits
+        case.next_phase()
+        meeting = case.post(Post(meet_bin, 7, 0x300 + index, handles()))
+        waiter = case.post(Post(search_bin, 9, 0x900 + index, handles()), gap=gap)
+        taker = case.post(Post(STALL_FILL, 1, index + 1, handles()))
+        settle(case, 200)
+        assert case.posts[meeting].outcome[0] == "meet"
+        assert case.posts[waiter].outcome[0] == "append"
+        assert case.posts[taker].outcome[0] == "match"
+        assert case.tmu.post_waiting is None and case.tmu.pool.free == 1
+        case.op("WAIT_CPL", len(case.tmu.completions()), 20000)
+        case.read(REG_POOL_STATUS, 1)
+        case.read(REG_UNEXPECTED_COUNT, unexpected)
+        case.read(REG_MATCH_COUNT, matched + 2)
+
+    # headers take the stored posts
+    case.next_phase()
+    for index, (search_bin, _) in enumerate(runs):
+        case.header(Header(search_bin, 9, 0x900 + index, handles()))
+    case.end_segment()
+    case.read(REG_POOL_STATUS, case.tmu.pool_status())
+    case.read(REG_WINDOW_STATUS, 0)
+
+
 def case_pool(seed):
     """Pool exhaustion, the post reserve and its lend, search-only operations and meets."""
     case = Case("pool", seed)
@@ -2342,6 +2413,7 @@ def case_pool(seed):
     pool_exhaustion(case, handles)
     pool_exhaustion_ended_by_post(case, handles)
     pool_return_wakes_header(case, handles)
+    pool_return_wakes_post(case, handles)
     return case
 
 
