@@ -458,15 +458,38 @@ proc free_leaf_nets { root } {
   return $leaves
 }
 
-# The first of the repeaters that this pass placed ahead of a leaf, or the leaf
+# The first of the repeaters placed ahead of a leaf, or the leaf
+# The walk stops at a net with other loads, because a repeater that drives
+# more than this chain belongs to another leaf's chain, which a later pass
+# may have hung this leaf on. Walking on would move that leaf's chain too.
 proc balance_top { inst } {
   while { 1 } {
-    set driver [net_driver [[$inst findITerm A] getNet]]
-    if { $driver eq "NULL" || ![string match clock_balance* [[$driver getInst] getName]] } {
+    set net [[$inst findITerm A] getNet]
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![string match clock_balance* [[$driver getInst] getName]]
+         || [llength [$net getITerms]] != 2 } {
       return $inst
     }
     set inst [$driver getInst]
   }
+}
+
+# Whether a tree net lies below an instance, so that moving the instance's
+# input onto it would close a loop
+proc net_below { net inst } {
+  set driver [net_driver $net]
+  while { $driver ne "NULL" } {
+    set up [$driver getInst]
+    if { $up eq $inst } {
+      return 1
+    }
+    set input [$up findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return 0
+    }
+    set driver [net_driver [$input getNet]]
+  }
+  return 0
 }
 
 # Move each leaf whose registers are more than threshold from target to the
@@ -510,9 +533,11 @@ proc balance_leaves { root target span threshold reach repeater_ps } {
       if { $distance > max($span, $reach) } { continue }
       if { [dict exists $added $name] && [dict get $added $name] >= 2 } { continue }
       if { $cand eq [$input getNet] || $cand eq $net } { continue }
+      # Keep off another leaf's repeater chain, which moves with that leaf
+      if { [string match clock_balance* [[[net_driver $cand] getInst] getName]] } { continue }
       set steps [expr {$distance <= $span ? 0 : int(ceil(double($distance) / $span)) - 1}]
       set miss [expr {abs($cand_arrival + $steps * $repeater_ps + $delay - $target)}]
-      if { $miss < $best_miss } {
+      if { $miss < $best_miss && ![net_below $cand $top] } {
         set best $cand
         set best_steps $steps
         set best_miss $miss
