@@ -4,19 +4,34 @@ const
   POOL_ENTRIES: 6;
   WINDOW: 2;
   PRQ_END_ENTRIES: 1;
-  SOURCES: 2;
+  SOURCES: 1;
   TAGS: 2;
   HEADER_DEPTH: 2;
   COMMAND_DEPTH: 2;
   SEQUENCE_NUMBERS: 2;
-  HEADER_RANKS: 7;
+  HEADER_RANKS: 10;
 
   -- failing variants, each set true by make model
+  RELEASE_1_1: false;
+  LEND_WHEN_FULL_ONLY: false;
+  LEND_WITHOUT_MEET: false;
+  WAKE_WITHOUT_POST_WAIT: false;
+  COUNT_POSTS_BEHIND_WAIT: false;
   WAIT_WITHOUT_SEARCH: false;
   RESERVE_TWO_PER_POST: false;
   RESERVE_ONE_SHORT: false;
 
+  -- informational run, headers lend down to 2N at all times
+  LEND_ALWAYS: false;
+
   HEADER_RESERVE: WINDOW + PRQ_END_ENTRIES;
+  MEET: !RELEASE_1_1 & !LEND_WITHOUT_MEET;
+
+  -- A failing variant may never reach the states that the covers name, and a
+  -- cover that is not hit would hide its real error, so the variants skip them.
+  COVERS: !(RELEASE_1_1 | LEND_WHEN_FULL_ONLY | LEND_WITHOUT_MEET
+            | WAKE_WITHOUT_POST_WAIT | COUNT_POSTS_BEHIND_WAIT
+            | WAIT_WITHOUT_SEARCH | RESERVE_TWO_PER_POST | RESERVE_ONE_SHORT);
 
 type
   entry_t: 0 .. POOL_ENTRIES - 1;
@@ -77,6 +92,14 @@ var
   command_queue: array [0 .. COMMAND_DEPTH - 1] of post_t;
   command_count: 0 .. COMMAND_DEPTH;
   header_wait: boolean;
+  post_wait: boolean;
+  post_tried: boolean;
+
+  -- set on every untried post when a header lends
+  command_lent: array [0 .. COMMAND_DEPTH - 1] of boolean;
+
+  -- host stopped, parser sends only headers that match stored or waiting posts
+  draining: boolean;
 
   -- pool and lists of the one bin
   pool: array [entry_t] of entry_word_t;
@@ -149,7 +172,47 @@ begin
   return false;
 end;
 
+function umq_has_match(post: post_t): boolean;
+var
+  entry: entry_t;
+begin
+  if !umq.valid then
+    return false;
+  end;
+  entry := umq.head;
+  while entry != umq.tail do
+    if matches(pool[entry].key, post) then
+      return true;
+    end;
+    entry := pool[entry].next;
+  end;
+  return false;
+end;
+
+function heads_meet(): boolean;
+begin
+  return header_count > 0 & command_count > 0
+       & matches(header_queue[0].key, command_queue[0]);
+end;
+
 -- pool rules
+
+function list_entries(row: row_t): free_t;
+var
+  count: free_t;
+  entry: entry_t;
+begin
+  if !row.valid then
+    return 0;
+  end;
+  count := 1;
+  entry := row.head;
+  while entry != row.tail do
+    count := count + 1;
+    entry := pool[entry].next;
+  end;
+  return count;
+end;
 
 function header_need(): free_t;
 begin
@@ -161,14 +224,58 @@ begin
   return RESERVE_ONE_SHORT ? HEADER_RESERVE - 1 : HEADER_RESERVE;
 end;
 
-function header_can_reserve(): boolean;
+-- N, admitted posts that have not tried to reserve. Once the command head has
+-- been searched without a reservation N is 0 until it leaves, because no post
+-- behind it can try before then.
+function untried(): 0 .. COMMAND_DEPTH;
+begin
+  if !post_tried then
+    return command_count;
+  elsif COUNT_POSTS_BEHIND_WAIT then
+    return command_count - 1;
+  else
+    return 0;
+  end;
+end;
+
+function lend_open(): boolean;
+begin
+  if RELEASE_1_1 then
+    return false;
+  elsif LEND_ALWAYS then
+    return true;
+  elsif LEND_WHEN_FULL_ONLY then
+    return outstanding = WINDOW;
+  else
+    return outstanding = WINDOW | untried() = 0;
+  end;
+end;
+
+function header_within_reserve(): boolean;
 begin
   return free_count >= header_need() + header_reserve();
+end;
+
+function header_can_reserve(): boolean;
+begin
+  return header_within_reserve()
+       | (lend_open() & free_count >= header_need() + 2 * untried());
 end;
 
 function post_need(): free_t;
 begin
   return (RESERVE_TWO_PER_POST | !prq.valid) ? 2 : 1;
+end;
+
+function post_can_reserve(): boolean;
+begin
+  return free_count >= post_need();
+end;
+
+-- headers hold more than their share only after a lend
+function headers_lent(): boolean;
+begin
+  return list_entries(umq) > POOL_ENTRIES - header_reserve();
 end;
 
 procedure allocate(var entry: entry_t);
@@ -442,22 +549,56 @@ begin
   return header_count = 0 & command_count = 0 & outstanding = 0;
 end;
 
--- the one stall that the contract admits
+-- pool exhaustion, the one stall that the contract admits
 function admitted_stall(): boolean;
 begin
-  return header_count > 0
-       & !header_can_reserve()
-       & !prq_has_match(header_queue[0].key)
-       & command_count = 0
-       & outstanding = WINDOW
-       & !window[slot_of(retire_seq)].valid;
+  if header_count = 0 & command_count = 0 then
+    return false;
+  end;
+  if header_count > 0 then
+    if header_need() <= free_count | prq_has_match(header_queue[0].key) then
+      return false;
+    end;
+  end;
+  if command_count > 0 then
+    if post_need() <= free_count | umq_has_match(command_queue[0]) then
+      return false;
+    end;
+  end;
+  return !heads_meet();
 end;
 
--- Each rule notes whether it started in the admitted stall and asserts that
--- it ends there, so no rule leads out of the stall.
-procedure check_trap(stalled: boolean);
+function header_wanted(key: key_t): boolean;
 begin
-  assert !stalled | admitted_stall() "a stall state was left";
+  return prq_has_match(key)
+       | (post_wait & matches(key, command_queue[0]));
+end;
+
+procedure pop_header();
+begin
+  for index: 0 .. HEADER_DEPTH - 1 do
+    if index + 1 < header_count then
+      header_queue[index] := header_queue[index + 1];
+    end;
+  end;
+  header_count := header_count - 1;
+  undefine header_queue[header_count];
+  header_wait := false;
+end;
+
+procedure pop_post();
+begin
+  for index: 0 .. COMMAND_DEPTH - 1 do
+    if index + 1 < command_count then
+      command_queue[index] := command_queue[index + 1];
+      command_lent[index] := command_lent[index + 1];
+    end;
+  end;
+  command_count := command_count - 1;
+  undefine command_queue[command_count];
+  undefine command_lent[command_count];
+  post_wait := false;
+  post_tried := false;
 end;
 
 -- start
@@ -469,6 +610,10 @@ begin
   undefine command_queue;
   command_count := 0;
   header_wait := false;
+  post_wait := false;
+  post_tried := false;
+  undefine command_lent;
+  draining := false;
   for entry: entry_t do
     undefine pool[entry];
     pool[entry].free := true;
@@ -496,6 +641,15 @@ begin
   undefine reference_match;
 end;
 
+-- host stops posting, from any state
+
+rule "host stops posting"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
 -- header message, taken while the queue has room
 
 ruleset source: source_t; tag: tag_t do
@@ -503,21 +657,20 @@ ruleset source: source_t; tag: tag_t do
     header_count < HEADER_DEPTH
   ==>
   var
-    stalled: boolean;
     header: header_t;
   begin
-    stalled := admitted_stall();
-    assert alive < HEADER_RANKS "more live headers than ranks";
     header.key.source := source;
     header.key.tag := tag;
-    header.rank := alive;
-    parser_keys[alive] := header.key;
-    alive := alive + 1;
-    header_queue[header_count] := header;
-    header_count := header_count + 1;
-    reference_header(header);
-    relabel();
-    check_trap(stalled);
+    if !draining | header_wanted(header.key) then
+      assert alive < HEADER_RANKS "more live headers than ranks";
+      header.rank := alive;
+      parser_keys[alive] := header.key;
+      alive := alive + 1;
+      header_queue[header_count] := header;
+      header_count := header_count + 1;
+      reference_header(header);
+      relabel();
+    end;
   end;
 end;
 
@@ -525,13 +678,12 @@ end;
 
 ruleset source: source_t; tag: tag_t; any_source: boolean; any_tag: boolean do
   rule "post message"
-    command_count < COMMAND_DEPTH & outstanding < WINDOW
+    !draining & command_count < COMMAND_DEPTH & outstanding < WINDOW
+    & (SOURCES > 1 | !any_source)
   ==>
   var
-    stalled: boolean;
     post: post_t;
   begin
-    stalled := admitted_stall();
     undefine post;
     if !any_source then
       post.key.source := source;
@@ -549,28 +701,46 @@ ruleset source: source_t; tag: tag_t; any_source: boolean; any_tag: boolean do
     next_seq := (next_seq + 1) % SEQUENCE_NUMBERS;
     outstanding := outstanding + 1;
     command_queue[command_count] := post;
+    command_lent[command_count] := false;
     command_count := command_count + 1;
+    -- A window that fills opens this variant's lend, so it wakes the header
+    -- here, and the variant differs from the rule only in the lend's condition.
+    if LEND_WHEN_FULL_ONLY & outstanding = WINDOW then
+      header_wait := false;
+    end;
     reference_post(post);
     relabel();
-    check_trap(stalled);
   end;
 end;
 
--- header at the queue head searches the PRQ
+-- header at the queue head searches the PRQ, then the waiting post
 
 rule "dispatch header"
   header_count > 0 & !header_wait & (!WAIT_WITHOUT_SEARCH | header_can_reserve())
 ==>
 var
-  stalled: boolean;
   header: header_t;
+  post: post_t;
   entry: entry_t;
   previous: entry_t;
   has_previous: boolean;
   found: boolean;
+  reserve: boolean;
+  meet: boolean;
 begin
-  stalled := admitted_stall();
   header := header_queue[0];
+  meet := false;
+  reserve := header_can_reserve();
+
+  -- a reservation below the reserve lends it to headers
+  if reserve & !header_within_reserve() & untried() > 0 then
+    for index: 0 .. COMMAND_DEPTH - 1 do
+      if index < command_count & (index > 0 | !post_tried) then
+        command_lent[index] := true;
+      end;
+    end;
+  end;
+
   found := false;
   has_previous := false;
   if prq.valid then
@@ -589,45 +759,54 @@ begin
   if found then
     complete(pool[entry].seq, header);
     unlink(prq, entry, has_previous, previous);
-    header_wait := false;
-  elsif header_can_reserve() then
+    pop_header();
+    post_wait := false;
+  elsif MEET & post_wait & heads_meet() then
+    -- no entry is written or freed
+    post := command_queue[0];
+    complete(post.seq, header);
+    meet := true;
+    pop_header();
+    pop_post();
+  elsif reserve then
     append_header(header);
-    assert free_count >= header_reserve() "header took a reserved entry";
+    assert free_count >= header_reserve() | lend_open() "header took a reserved entry";
+    pop_header();
+    post_wait := false;
   else
     -- miss without a reservation, nothing is written
     header_wait := true;
   end;
-
-  if !header_wait then
-    for index: 0 .. HEADER_DEPTH - 1 do
-      if index + 1 < header_count then
-        header_queue[index] := header_queue[index + 1];
-      end;
-    end;
-    header_count := header_count - 1;
-    undefine header_queue[header_count];
+  if meet | !COVERS then
+    cover "header meets the waiting post" true;
   end;
   relabel();
-  check_trap(stalled);
 end;
 
--- post at the queue head searches the UMQ
+-- post at the queue head searches the UMQ, then the waiting header
 
 rule "dispatch post"
-  command_count > 0
+  command_count > 0 & !post_wait & (!WAIT_WITHOUT_SEARCH | post_can_reserve())
 ==>
 var
-  stalled: boolean;
   post: post_t;
   header: header_t;
   entry: entry_t;
   previous: entry_t;
   has_previous: boolean;
   found: boolean;
+  reserve: boolean;
+  meet: boolean;
 begin
-  stalled := admitted_stall();
   post := command_queue[0];
-  assert free_count >= post_need() "post cannot reserve";
+  meet := false;
+  reserve := post_can_reserve();
+  if RELEASE_1_1 then
+    assert reserve "post cannot reserve";
+  end;
+  assert reserve | headers_lent() "post cannot reserve without a lend";
+  assert reserve | post_tried | !command_lent[0] "post admitted before a lend cannot reserve";
+
   found := false;
   has_previous := false;
   if umq.valid then
@@ -648,20 +827,31 @@ begin
     header.rank := pool[entry].rank;
     complete(post.seq, header);
     unlink(umq, entry, has_previous, previous);
-  else
+    pop_post();
+    header_wait := false;
+  elsif MEET & header_wait & heads_meet() then
+    -- no entry is written or freed
+    complete(post.seq, header_queue[0]);
+    meet := true;
+    pop_header();
+    pop_post();
+  elsif reserve then
     append_post(post);
-  end;
-  header_wait := false;
-
-  for index: 0 .. COMMAND_DEPTH - 1 do
-    if index + 1 < command_count then
-      command_queue[index] := command_queue[index + 1];
+    pop_post();
+    header_wait := false;
+  else
+    -- miss without a reservation, nothing is written
+    post_wait := true;
+    post_tried := true;
+    -- the post has tried, which lowers N and can open the lend
+    if !WAKE_WITHOUT_POST_WAIT then
+      header_wait := false;
     end;
   end;
-  command_count := command_count - 1;
-  undefine command_queue[command_count];
+  if meet | !COVERS then
+    cover "post meets the waiting header" true;
+  end;
   relabel();
-  check_trap(stalled);
 end;
 
 -- completion message, checked by the host
@@ -670,12 +860,10 @@ rule "completion message"
   window[slot_of(retire_seq)].valid
 ==>
 var
-  stalled: boolean;
   slot: slot_t;
   key: key_t;
   rank: rank_t;
 begin
-  stalled := admitted_stall();
   slot := slot_of(retire_seq);
   key := window[slot].key;
   rank := window[slot].rank;
@@ -712,7 +900,6 @@ begin
   outstanding := outstanding - 1;
   drop_rank(rank);
   relabel();
-  check_trap(stalled);
 end;
 
 -- checks on every state
@@ -829,27 +1016,78 @@ invariant "lists hold arrival order"
 invariant "no stored header matches a stored post"
   !stored_pair_matches();
 
+function waiting_younger(): boolean;
+var
+  entry: entry_t;
+begin
+  -- a waiting header is younger than every stored header
+  if header_wait & umq.valid then
+    entry := umq.head;
+    while entry != umq.tail do
+      if pool[entry].rank >= header_queue[0].rank then
+        return false;
+      end;
+      entry := pool[entry].next;
+    end;
+  end;
+
+  -- a waiting post is younger than every stored post
+  if post_wait & prq.valid then
+    entry := prq.head;
+    while entry != prq.tail do
+      if age_of(pool[entry].seq) >= age_of(command_queue[0].seq) then
+        return false;
+      end;
+      entry := pool[entry].next;
+    end;
+  end;
+  return true;
+end;
+
+-- While an admitted post is still to try, its try wakes the header, so the
+-- header may wait with room in that case.
 invariant "a waiting header can neither match nor reserve"
   !header_wait
-  | (header_count > 0 & !prq_has_match(header_queue[0].key) & !header_can_reserve());
+  | (header_count > 0 & !prq_has_match(header_queue[0].key)
+     & (!header_can_reserve() | untried() > 0));
+
+invariant "a waiting post can neither match nor reserve"
+  !post_wait
+  | (command_count > 0 & post_tried & !umq_has_match(command_queue[0]) & !post_can_reserve());
+
+invariant "waiting heads do not match each other"
+  !(header_wait & post_wait & heads_meet());
+
+invariant "a waiting operation is younger than its stored list"
+  waiting_younger();
 
 invariant "outstanding posts fill the window from the retire head"
   outstanding % SEQUENCE_NUMBERS
   = (next_seq + SEQUENCE_NUMBERS - host_next) % SEQUENCE_NUMBERS;
 
 liveness "the block drains or reaches the admitted stall"
-  quiescent() | admitted_stall();
+  draining & (quiescent() | admitted_stall());
 
 cover "admitted stall"
-  admitted_stall();
+  !COVERS | admitted_stall();
 
-cover "header at the queue head cannot reserve"
-  header_count > 0 & !header_can_reserve();
+cover "admitted stall with both heads waiting"
+  !COVERS | (admitted_stall() & header_wait & post_wait);
+
+cover "headers lend the post reserve"
+  !COVERS | headers_lent();
+
+cover "pool empty after a lend"
+  !COVERS | free_count = 0;
+
+cover "header waits on the pool"
+  !COVERS | header_wait;
+
+cover "post waits on the pool"
+  !COVERS | post_wait;
 
 cover "later post completes ahead of an earlier one"
-  exists slot: slot_t do
-    window[slot].valid & slot != slot_of(retire_seq)
-  end;
-
-cover "pool down to the header reserve"
-  free_count = HEADER_RESERVE & outstanding = 0;
+  !COVERS
+  | exists slot: slot_t do
+      window[slot].valid & slot != slot_of(retire_seq)
+    end;

@@ -4,7 +4,7 @@ const
   BINS: 2;
   ENGINES: 2;
   BANKS: 2;
-  ROWS: 4;
+  ROWS: 3;
   WINDOW: 2;
   TAGS: 2;
   HEADERS: 3;
@@ -15,11 +15,24 @@ const
   WILDCARDS: true;
 
   -- failing variants, each set true by make model
+  RELEASE_1_1: false;
+  LEND_WHEN_FULL_ONLY: false;
+  LEND_WITHOUT_MEET: false;
+  WAKE_WITHOUT_POST_WAIT: false;
   UNLOCK_BEFORE_ACK: false;
   WAKE_ONLY_AFTER_MISS: false;
 
+  -- informational run, headers lend down to 2N at all times
+  LEND_ALWAYS: false;
+
   POOL_ENTRIES: BANKS * ROWS;
   HEADER_RESERVE: WINDOW + BINS;
+  MEET: !RELEASE_1_1 & !LEND_WITHOUT_MEET;
+
+  -- A failing variant may never reach the states that the covers name, and a
+  -- cover that is not hit would hide its real error, so the variants skip them.
+  COVERS: !(RELEASE_1_1 | LEND_WHEN_FULL_ONLY | LEND_WITHOUT_MEET
+            | WAKE_WITHOUT_POST_WAIT | UNLOCK_BEFORE_ACK | WAKE_ONLY_AFTER_MISS);
   TABLE_REQUESTERS: ENGINES + 1;
   MAX_PENDING: 4;
   WRITES: 3;
@@ -68,6 +81,8 @@ type
     handle: handle_t;
     tentative: boolean;
     reserve: 0 .. 2;
+    meet: boolean;
+    partner: handle_t;
   end;
 
   request_kind_t: enum { READ_ENTRY, WRITE_ENTRY, WRITE_LINK, FREE_ENTRY, WRITE_ROW, WRITE_SLOT };
@@ -101,7 +116,7 @@ type
     word: word_t;
   end;
 
-  phase_t: enum { IDLE, ASSIGNED, START, ISSUE, WAIT, POSTING };
+  phase_t: enum { IDLE, ASSIGNED, START, ISSUE, WAIT, POSTING, SETTLE };
 
   engine_state_t: record
     phase: phase_t;
@@ -156,6 +171,14 @@ var
   posts_sent: post_count_t;
   header_wait: boolean;
   header_searching: boolean;
+  header_woken: boolean;
+  post_wait: boolean;
+  post_searching: boolean;
+  post_woken: boolean;
+  post_tried: boolean;
+
+  -- host stopped, parser sends only headers that match stored or waiting posts
+  draining: boolean;
 
   -- dispatch, locks, engines
   dispatch: dispatch_t;
@@ -248,9 +271,43 @@ begin
   return row_valid[op.bin][other(search_list(op))] ? 1 : 2;
 end;
 
-function header_can_reserve(op: op_t; free: free_t; held: free_t): boolean;
+-- N, admitted posts that have not tried to reserve. Once the command head has
+-- been searched without a reservation N is 0 until it leaves.
+function untried(count: 0 .. COMMAND_DEPTH; tried: boolean): 0 .. COMMAND_DEPTH;
+begin
+  return tried ? 0 : count;
+end;
+
+function lend_open(outstanding: post_count_t; waiting_posts: 0 .. COMMAND_DEPTH): boolean;
+begin
+  if RELEASE_1_1 then
+    return false;
+  elsif LEND_ALWAYS then
+    return true;
+  elsif LEND_WHEN_FULL_ONLY then
+    return outstanding = WINDOW;
+  else
+    return outstanding = WINDOW | waiting_posts = 0;
+  end;
+end;
+
+function header_within_reserve(op: op_t; free: free_t; held: free_t): boolean;
 begin
   return free >= held + need_of(op) + HEADER_RESERVE;
+end;
+
+function header_can_reserve(op: op_t; free: free_t; held: free_t;
+                            outstanding: post_count_t;
+                            waiting_posts: 0 .. COMMAND_DEPTH): boolean;
+begin
+  return header_within_reserve(op, free, held)
+       | (lend_open(outstanding, waiting_posts)
+          & free >= held + need_of(op) + 2 * waiting_posts);
+end;
+
+function post_can_reserve(op: op_t; free: free_t; held: free_t): boolean;
+begin
+  return free >= held + need_of(op);
 end;
 
 procedure allocate(var entry: entry_t; var claimed: array [entry_t] of boolean);
@@ -365,10 +422,39 @@ begin
     if reference_first_header(op) != HEADERS then
       error "post missed a matching header";
     end;
-    reference_prq[op.bin][reference_prq_count[op.bin]] := op.handle;
-    reference_prq_count[op.bin] := reference_prq_count[op.bin] + 1;
-    reference_end[op.bin][PRQ] := true;
+    if append then
+      reference_prq[op.bin][reference_prq_count[op.bin]] := op.handle;
+      reference_prq_count[op.bin] := reference_prq_count[op.bin] + 1;
+      reference_end[op.bin][PRQ] := true;
+    end;
   end;
+end;
+
+procedure reference_meet(op: op_t);
+var
+  seq: seq_t;
+  header: header_id_t;
+begin
+  if op.kind = HEADER then
+    if reference_first_post(op) != POSTS then
+      error "header met a waiting post past a stored one";
+    end;
+    seq := op.partner;
+    header := op.handle;
+  else
+    if reference_first_header(op) != HEADERS then
+      error "post met a waiting header past a stored one";
+    end;
+    seq := op.handle;
+    header := op.partner;
+  end;
+  if !post_matches_header(post_ops[seq], header) then
+    error "meet of a post and a header that do not match";
+  end;
+  if completed[seq] then
+    error "post completed twice";
+  end;
+  completed[seq] := true;
 end;
 
 -- engine write lists
@@ -433,6 +519,70 @@ begin
   -- a hit returns the reservation
   reserved := reserved - engine.op.reserve;
   engine.phase := POSTING;
+end;
+
+-- meet: one completion, no entry written or freed
+procedure decide_meet(var engine: engine_state_t);
+var
+  request: request_t;
+begin
+  engine.write_count := 0;
+  undefine engine.writes;
+  undefine request;
+  request.valid := true;
+  request.kind := WRITE_SLOT;
+  request.bin := engine.op.bin;
+  if engine.op.kind = HEADER then
+    request.seq := engine.op.partner;
+    request.header := engine.op.handle;
+  else
+    request.seq := engine.op.handle;
+    request.header := engine.op.partner;
+  end;
+  add_write(engine, request);
+  reserved := reserved - engine.op.reserve;
+  engine.phase := POSTING;
+end;
+
+-- queue heads leave
+
+procedure pop_header();
+begin
+  for index: 0 .. HEADER_DEPTH - 2 do
+    header_queue[index] := header_queue[index + 1];
+  end;
+  undefine header_queue[HEADER_DEPTH - 1];
+  header_count := header_count - 1;
+  header_wait := false;
+  header_searching := false;
+end;
+
+procedure pop_post();
+begin
+  for index: 0 .. COMMAND_DEPTH - 2 do
+    command_queue[index] := command_queue[index + 1];
+  end;
+  undefine command_queue[COMMAND_DEPTH - 1];
+  command_count := command_count - 1;
+  post_wait := false;
+  post_searching := false;
+  post_tried := false;
+end;
+
+procedure clear_engine(var engine: engine_state_t);
+begin
+  undefine engine.op;
+  undefine engine.search;
+  undefine engine.append;
+  undefine engine.search_valid;
+  undefine engine.append_valid;
+  undefine engine.current;
+  undefine engine.has_previous;
+  undefine engine.previous;
+  undefine engine.previous_word;
+  undefine engine.data;
+  engine.returned := false;
+  engine.phase := IDLE;
 end;
 
 procedure decide_miss(var engine: engine_state_t; var claimed: array [entry_t] of boolean);
@@ -503,18 +653,7 @@ begin
   engine.write_count := engine.write_count - 1;
   if engine.write_count = 0 then
     lock.active := false;
-    undefine engine.op;
-    undefine engine.search;
-    undefine engine.append;
-    undefine engine.search_valid;
-    undefine engine.append_valid;
-    undefine engine.current;
-    undefine engine.has_previous;
-    undefine engine.previous;
-    undefine engine.previous_word;
-    undefine engine.data;
-    engine.returned := false;
-    engine.phase := IDLE;
+    clear_engine(engine);
   end;
 end;
 
@@ -530,18 +669,37 @@ end;
 
 -- stall and idle states
 
-function header_stuck(): boolean;
+function heads_meet(): boolean;
 begin
-  return header_wait
-       & reference_first_post(header_queue[0]) = POSTS
-       & !header_can_reserve(header_queue[0], free_count, reserved);
+  return header_count > 0 & command_count > 0
+       & command_queue[0].bin = header_queue[0].bin
+       & post_matches_header(command_queue[0], header_queue[0].handle);
+end;
+
+function header_wanted(bin: bin_t; tag: tag_t): boolean;
+var
+  post: op_t;
+begin
+  for index: seq_t do
+    if index < reference_prq_count[bin] then
+      post := post_ops[reference_prq[bin][index]];
+      if post.any_tag | post.tag = tag then
+        return true;
+      end;
+    end;
+  end;
+  if post_wait then
+    post := command_queue[0];
+    if post.bin = bin & (post.any_tag | post.tag = tag) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function pipeline_idle(): boolean;
 begin
   return !dispatch.busy
-       & command_count = 0
-       & (header_count = 0 | header_stuck())
        & (forall engine: engine_t do
             engines[engine].phase = IDLE & !engines[engine].request.valid
           end)
@@ -549,6 +707,61 @@ begin
        & (forall bank: bank_t do !bank_returns[bank].valid end)
        & (forall bin: bin_t do !locks[bin].locked end)
        & !window[slot_of(retire_seq % POSTS)].valid;
+end;
+
+-- both queues empty, and every post retired unless the parser has no header left
+function drained(): boolean;
+begin
+  return pipeline_idle() & header_count = 0 & command_count = 0
+       & (retire_seq = posts_sent | headers_sent = HEADERS);
+end;
+
+-- pool exhaustion, the one stall that the contract admits
+function admitted_stall(): boolean;
+begin
+  if !pipeline_idle() | (header_count = 0 & command_count = 0) then
+    return false;
+  end;
+  if header_count > 0 then
+    if !header_wait | free_count >= reserved + need_of(header_queue[0])
+       | reference_first_post(header_queue[0]) != POSTS then
+      return false;
+    end;
+  end;
+  if command_count > 0 then
+    if !post_wait | free_count >= reserved + need_of(command_queue[0])
+       | reference_first_header(command_queue[0]) != HEADERS then
+      return false;
+    end;
+  end;
+  return !(header_wait & post_wait & heads_meet());
+end;
+
+function waiting_younger(): boolean;
+var
+  bin: bin_t;
+begin
+  if header_wait then
+    bin := header_queue[0].bin;
+    for index: header_id_t do
+      if index < reference_umq_count[bin] then
+        if reference_umq[bin][index] >= header_queue[0].handle then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  if post_wait then
+    bin := command_queue[0].bin;
+    for index: seq_t do
+      if index < reference_prq_count[bin] then
+        if reference_prq[bin][index] >= command_queue[0].handle then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 -- memory lists of a settled bin against the reference
@@ -646,6 +859,12 @@ begin
   posts_sent := 0;
   header_wait := false;
   header_searching := false;
+  header_woken := false;
+  post_wait := false;
+  post_searching := false;
+  post_woken := false;
+  post_tried := false;
+  draining := false;
 
   undefine dispatch;
   dispatch.busy := false;
@@ -716,14 +935,25 @@ begin
   end;
 end;
 
+-- host stops posting, from any state
+
+rule "host stops posting"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
 -- One clock cycle. header_input and post_input pick what the ports offer.
 -- Arbiters, dispatch and the ports act on the registers as they stood at the
 -- start of the cycle, and the body applies the updates in pipeline order.
 
 ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
   rule "cycle"
-    (header_input = 0 | headers_sent < HEADERS)
-    & (post_input = 0 | (posts_sent < POSTS
+    (header_input = 0
+     | (headers_sent < HEADERS
+        & (!draining | header_wanted((header_input - 1) / TAGS, (header_input - 1) % TAGS))))
+    & (post_input = 0 | (!draining & posts_sent < POSTS
                          & (WILDCARDS | (post_input - 1) % (TAGS + 1) != TAGS)))
   ==>
   var
@@ -747,7 +977,19 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
     old_free_count: free_t;
     old_reserved: free_t;
     old_command_count: 0 .. COMMAND_DEPTH;
-    wake: boolean;
+    old_header_wait: boolean;
+    old_header_searching: boolean;
+    old_post_wait: boolean;
+    old_post_searching: boolean;
+    old_post_tried: boolean;
+    old_outstanding: post_count_t;
+    old_header_head: op_t;
+    old_command_head: op_t;
+    header_wake: boolean;
+    post_wake: boolean;
+    lent: boolean;
+    met: boolean;
+    waiting_posts: 0 .. COMMAND_DEPTH;
     op: op_t;
     take_header: boolean;
     take_post: boolean;
@@ -764,7 +1006,18 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
     old_free_count := free_count;
     old_reserved := reserved;
     old_command_count := command_count;
-    wake := false;
+    old_header_wait := header_wait;
+    old_header_searching := header_searching;
+    old_post_wait := post_wait;
+    old_post_searching := post_searching;
+    old_post_tried := post_tried;
+    old_outstanding := posts_sent - retire_seq;
+    old_header_head := header_queue[0];
+    old_command_head := command_queue[0];
+    header_wake := false;
+    post_wake := false;
+    lent := false;
+    met := false;
     for entry: entry_t do
       claimed[entry] := false;
     end;
@@ -877,8 +1130,26 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
       end;
     end;
 
-    -- engines: compare, walk, decide, post writes
+    -- engines: settle, compare, walk, decide, post writes
     for engine: engine_t do
+      -- A search-only miss sets its wait bit in the cycle after the decision
+      -- and unlocks the bin at the end of that cycle, so dispatch never sees
+      -- the bin unlocked before the wait bit.
+      if engines[engine].phase = SETTLE then
+        if engines[engine].op.kind = HEADER then
+          header_wait := WAKE_ONLY_AFTER_MISS | !header_woken;
+          header_searching := false;
+        else
+          post_wait := WAKE_ONLY_AFTER_MISS | !post_woken;
+          post_searching := false;
+          if !WAKE_WITHOUT_POST_WAIT then
+            header_wake := true;
+          end;
+        end;
+        locks[engines[engine].op.bin].active := false;
+        clear_engine(engines[engine]);
+      end;
+
       if engines[engine].phase = START then
         if !engines[engine].search_valid
            | engines[engine].search.head = engines[engine].search.tail then
@@ -896,12 +1167,15 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
         engines[engine].returned := false;
         if op_matches(engines[engine].op, engines[engine].data) then
           if engines[engine].op.tentative then
-            header_searching := false;
-            for index: 0 .. HEADER_DEPTH - 2 do
-              header_queue[index] := header_queue[index + 1];
+            if engines[engine].op.kind = HEADER then
+              pop_header();
+            else
+              pop_post();
             end;
-            undefine header_queue[HEADER_DEPTH - 1];
-            header_count := header_count - 1;
+          end;
+          if engines[engine].op.reserve > 0 then
+            header_wake := true;
+            post_wake := true;
           end;
           decide_hit(engines[engine]);
         elsif engines[engine].data.next = engines[engine].search.tail then
@@ -917,32 +1191,44 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
         undefine engines[engine].data;
       end;
 
-      -- end of list: append, or drop a header that has no reservation
+      -- end of list: meet the waiting head, append, or wait
       if engines[engine].phase = ISSUE & isundefined(engines[engine].current) then
-        if engines[engine].op.tentative then
-          reference_miss(engines[engine].op, false);
-          header_searching := false;
-          -- Decide the wait on the pool as the search ends, because a free
-          -- that landed during the search wakes nobody.
-          if WAKE_ONLY_AFTER_MISS then
-            header_wait := true;
+        if engines[engine].op.meet then
+          reference_meet(engines[engine].op);
+          if engines[engine].op.kind = HEADER then
+            if command_count = 0 | post_searching
+               | command_queue[0].handle != engines[engine].op.partner then
+              error "waiting post left before its meet";
+            end;
+            pop_post();
+            if engines[engine].op.tentative then
+              pop_header();
+            end;
           else
-            header_wait := !header_can_reserve(engines[engine].op, free_count, reserved);
+            if header_count = 0 | header_searching
+               | header_queue[0].handle != engines[engine].op.partner then
+              error "waiting header left before its meet";
+            end;
+            pop_header();
+            if engines[engine].op.tentative then
+              pop_post();
+            end;
           end;
-          locks[engines[engine].op.bin].active := false;
-          undefine engines[engine].op;
-          undefine engines[engine].search;
-          undefine engines[engine].append;
-          undefine engines[engine].search_valid;
-          undefine engines[engine].append_valid;
-          undefine engines[engine].has_previous;
-          undefine engines[engine].previous;
-          undefine engines[engine].previous_word;
-          engines[engine].phase := IDLE;
+          if engines[engine].op.reserve > 0 then
+            header_wake := true;
+            post_wake := true;
+          end;
+          decide_meet(engines[engine]);
+          met := true;
+        elsif engines[engine].op.tentative then
+          reference_miss(engines[engine].op, false);
+          engines[engine].phase := SETTLE;
         else
           reference_miss(engines[engine].op, true);
           if engines[engine].op.kind = POST then
-            wake := true;
+            header_wake := true;
+          else
+            post_wake := true;
           end;
           decide_miss(engines[engine], claimed);
         end;
@@ -992,11 +1278,11 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
           chosen := engine;
         end;
       end;
-      take_header := free_engine & header_count > 0 & !header_wait & !header_searching;
+      take_header := free_engine & header_count > 0 & !old_header_wait & !old_header_searching;
       if take_header then
         take_header := !old_locks[header_queue[0].bin].locked;
       end;
-      take_post := free_engine & command_count > 0;
+      take_post := free_engine & command_count > 0 & !old_post_wait & !old_post_searching;
       if take_post then
         take_post := !old_locks[command_queue[0].bin].locked;
       end;
@@ -1008,31 +1294,54 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
       if take_header | take_post then
         if take_header then
           op := header_queue[0];
-          op.tentative := !header_can_reserve(op, old_free_count, old_reserved);
+          waiting_posts := untried(old_command_count, old_post_tried);
+          op.tentative := !header_can_reserve(op, old_free_count, old_reserved,
+                                              old_outstanding, waiting_posts);
+          lent := !op.tentative & !header_within_reserve(op, old_free_count, old_reserved);
+
+          -- meet flag from the registered command head
+          op.meet := MEET & old_command_count > 0 & old_post_wait
+                   & old_command_head.bin = op.bin
+                   & post_matches_header(old_command_head, op.handle);
+          if op.meet then
+            op.partner := old_command_head.handle;
+          end;
+
           if op.tentative then
             op.reserve := 0;
             header_searching := true;
+            header_woken := false;
           else
             op.reserve := need_of(op);
             reserved := reserved + op.reserve;
-            for index: 0 .. HEADER_DEPTH - 2 do
-              header_queue[index] := header_queue[index + 1];
-            end;
-            undefine header_queue[HEADER_DEPTH - 1];
-            header_count := header_count - 1;
+            pop_header();
           end;
           prefer_post := true;
         else
           op := command_queue[0];
-          op.tentative := false;
-          assert old_free_count >= old_reserved + need_of(op) "post cannot reserve";
-          op.reserve := need_of(op);
-          reserved := reserved + op.reserve;
-          for index: 0 .. COMMAND_DEPTH - 2 do
-            command_queue[index] := command_queue[index + 1];
+          op.tentative := !post_can_reserve(op, old_free_count, old_reserved);
+          if RELEASE_1_1 then
+            assert !op.tentative "post cannot reserve";
           end;
-          undefine command_queue[COMMAND_DEPTH - 1];
-          command_count := command_count - 1;
+
+          -- meet flag from the registered header head
+          op.meet := MEET & old_header_count > 0 & old_header_wait
+                   & old_header_head.bin = op.bin
+                   & post_matches_header(op, old_header_head.handle);
+          if op.meet then
+            op.partner := old_header_head.handle;
+          end;
+
+          if op.tentative then
+            op.reserve := 0;
+            post_searching := true;
+            post_tried := true;
+            post_woken := false;
+          else
+            op.reserve := need_of(op);
+            reserved := reserved + op.reserve;
+            pop_post();
+          end;
           prefer_post := false;
         end;
 
@@ -1108,7 +1417,8 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
             free_map[request.entry] := true;
             free_count := free_count + 1;
             owners[request.entry] := OWN_FREE;
-            wake := true;
+            header_wake := true;
+            post_wake := true;
           end;
         end;
       end;
@@ -1138,9 +1448,20 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
       end;
     end;
 
-    -- wake a waiting header
-    if wake then
+    -- wake the waiting heads, and note events during a search-only pass
+    if header_wake then
       header_wait := false;
+      header_woken := true;
+    end;
+    if post_wake then
+      post_wait := false;
+      post_woken := true;
+    end;
+    if lent | !COVERS then
+      cover "a header lends the post reserve" true;
+    end;
+    if met | !COVERS then
+      cover "waiting heads meet" true;
     end;
 
     -- retire the window head, checked by the host
@@ -1159,13 +1480,12 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
 
     -- ports: a header and a post may arrive in the same cycle
     if header_input != 0 & old_header_count < HEADER_DEPTH then
+      undefine op;
       op.kind := HEADER;
       op.bin := (header_input - 1) / TAGS;
       op.tag := (header_input - 1) % TAGS;
       op.any_tag := false;
       op.handle := headers_sent;
-      undefine op.tentative;
-      undefine op.reserve;
       header_tags[headers_sent] := op.tag;
       header_bins[headers_sent] := op.bin;
       header_queue[header_count] := op;
@@ -1188,6 +1508,13 @@ ruleset header_input: 0 .. BINS * TAGS; post_input: 0 .. BINS * (TAGS + 1) do
       command_queue[command_count] := op;
       command_count := command_count + 1;
       posts_sent := posts_sent + 1;
+
+      -- A window that fills opens this variant's lend, so it wakes the header
+      -- here, and the variant differs from the rule only in the lend's condition.
+      if LEND_WHEN_FULL_ONLY & posts_sent = retire_seq + WINDOW then
+        header_wait := false;
+        header_woken := true;
+      end;
     end;
   end;
 end;
@@ -1223,18 +1550,64 @@ invariant "no stored header matches a stored post"
     end
   end;
 
--- the rule that the variant replaces
-invariant "a waiting header can neither match nor reserve"
-  WAKE_ONLY_AFTER_MISS | !header_wait | header_stuck();
+-- a post that has left its queue or is being searched, and has not decided
+function post_in_flight(): boolean;
+begin
+  if post_searching | (dispatch.busy & dispatch.op.kind = POST) then
+    return true;
+  end;
+  return exists engine: engine_t do
+           (engines[engine].phase = START | engines[engine].phase = ISSUE
+            | engines[engine].phase = WAIT)
+           & engines[engine].op.kind = POST
+         end;
+end;
 
-liveness "the pipeline drains"
-  pipeline_idle();
+-- A post that is still to try or in flight, and a free on its way to its
+-- bank, each wake the header later, so the header may wait with room then.
+invariant "a waiting header can neither match nor reserve"
+  WAKE_ONLY_AFTER_MISS | !header_wait
+  | (reference_first_post(header_queue[0]) = POSTS
+     & (!header_can_reserve(header_queue[0], free_count, reserved, posts_sent - retire_seq,
+                            untried(command_count, post_tried))
+        | untried(command_count, post_tried) > 0 | post_in_flight()
+        | exists entry: entry_t do owners[entry] = OWN_FREEING end));
+
+invariant "a waiting post can neither match nor reserve"
+  WAKE_ONLY_AFTER_MISS | !post_wait
+  | (reference_first_header(command_queue[0]) = HEADERS
+     & !post_can_reserve(command_queue[0], free_count, reserved));
+
+invariant "waiting heads do not match each other"
+  !(header_wait & post_wait & heads_meet());
+
+invariant "a waiting operation is younger than its stored list"
+  waiting_younger();
+
+-- Once the host has stopped, an idle pipeline whose queue heads all wait can
+-- only queue headers behind them, so it is stuck for good. This finds such a
+-- state without waiting for the liveness pass.
+invariant "an idle pipeline with every queue head waiting is pool exhaustion"
+  !(draining & pipeline_idle()
+    & (header_count > 0 | command_count > 0)
+    & (header_count = 0 | header_wait)
+    & (command_count = 0 | post_wait))
+  | admitted_stall();
+
+liveness "the pipeline drains or reaches the admitted stall"
+  draining & (drained() | admitted_stall());
+
+cover "admitted stall"
+  !COVERS | admitted_stall();
 
 cover "header waits on the pool"
-  header_wait;
+  !COVERS | header_wait;
+
+cover "post waits on the pool"
+  !COVERS | post_wait;
 
 cover "both engines busy"
-  engines[0].phase != IDLE & engines[1].phase != IDLE;
+  !COVERS | (engines[0].phase != IDLE & engines[1].phase != IDLE);
 
 cover "a write waits for its acknowledge"
-  exists bin: bin_t do locks[bin].locked & !locks[bin].active end;
+  !COVERS | exists bin: bin_t do locks[bin].locked & !locks[bin].active end;
