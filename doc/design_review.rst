@@ -116,9 +116,9 @@ After R12, C1 and C2 had changed the floorplan and the pool rules, the plan as b
    * - A1
      - From reset, 1,855 headers on communicator A leave 192 entries free. Post P0 on communicator B misses and is stored, and 127 posts on A hit stored headers, so the window is full behind P0. 124 headers on communicator C bring the free count back to 192. Header X on C can't reserve, is searched, misses and waits, and header Y, which matches P0, waits behind X. Nothing moves with 192 entries free, and the plan said that this stall comes from the requirements themselves.
      - Serious
-     - The documents now state the stall as what it is. Headers may not use the last 192 entries, so they see a pool of 1,856 entries less what posts hold, and the stall is the exhaustion of that share while the window is full behind an unmatched post. A header that is already queued and matches the oldest post, such as Y, waits behind the header at the queue head. The state is the one that :doc:`interface` names, and the RTL behaves as specified. A design that lends the reserve to headers while the window is full, and gives posts the same search-only path, would leave a stall only when the whole pool is exhausted. It changes the reserve rule that the plan is built on and would need the pool model, the testbench and timing closure again, so it is not in release 1.0 and is listed as an open item.
-     - Run ``test=pool``, sub-cases ``pool_stall_at_reserve`` (the case above: no completion, ``header_wait`` set, the watchdog's header-queue and retire bits, both readies low, and a clean block after reset) and ``pool_wake_at_reserve`` (the same start with 101 posts outstanding, where a post that hits a stored header restarts X and all 102 completions come out in posting order)
-     - Passes at 27a0250, and on both netlists in the sign-off runs of ``release-1.0`` and ``release-1.1``
+     - The documents now state the stall as what it is. Headers may not use the last 192 entries, so they see a pool of 1,856 entries less what posts hold, and the stall is the exhaustion of that share while the window is full behind an unmatched post. A header that is already queued and matches the oldest post, such as Y, waits behind the header at the queue head. The state is the one that :doc:`interface` names, and the RTL behaves as specified. A design that lends the reserve to headers while the window is full, and gives posts the same search-only path, would leave a stall only when the whole pool is exhausted. It changes the reserve rule that the plan is built on and would need the pool model, the testbench and timing closure again, so it is not in release 1.0 and is listed as an open item. Release 1.2 makes that change (:doc:`plan`, Pool reservation): headers are lent the reserve while the window is full or no admitted post waits to try, posts that can't reserve are searched without a reservation, and a search that misses meets the other queue's waiting head. X is then lent the entries it needs, and Y takes P0.
+     - Releases 1.0 and 1.1: run ``test=pool``, sub-cases ``pool_stall_at_reserve`` (the case above: no completion, ``header_wait`` set, the watchdog's header-queue and retire bits, both readies low, and a clean block after reset) and ``pool_wake_at_reserve`` (the same start with 101 posts outstanding, where a post that hits a stored header restarts X and all 102 completions come out in posting order). Release 1.2: the same two sub-cases, in which ``pool_stall_at_reserve`` now completes all 128 posts in posting order, and the matching and pipeline models with release 1.1's rule kept as a failing variant
+     - Release 1.1's outcome (no completion) passed at 27a0250 and on both netlists in the sign-off runs of ``release-1.0`` and ``release-1.1``. Release 1.2's outcome (128 completions in order) passes at 55e10e7, and release 1.1's RTL fails it
    * - A2
      - Every post and header uses one communicator. The bin lock serializes the operations of one bin, so the four engines can't share the work, and the block takes far more than 5 cycles per match.
      - Serious
@@ -167,3 +167,55 @@ After R12, C1 and C2 had changed the floorplan and the pool rules, the plan as b
      - The interface defines ``free`` as the entries not allocated to a list. Reservations are not subtracted.
      - Run ``test=pool``, which reads ``POOL_STATUS`` at quiet points. Reads during a burst are not checked
      - Passes at 27a0250
+
+Review of the release 1.2 change
+--------------------------------
+
+The release 1.2 change to the pool rules was reviewed in the same way, from the plan of the change, the specification as built and the requirements, and found L1 to L4. The rules in :doc:`plan` carry all four fixes. Two further cases, found while the RTL was written and confirmed by the matching model, changed the rules again: a waiting header is also searched again when a post starts to wait, and N counts no post while the post at the command head has tried (M1 and M2 below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 26 20 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - 1,855 stored headers leave 192 entries free. Post P0 misses and is stored (190 free), and the host, blocked in a receive of P0, offers no more posts. Header X needs 2 entries while the window is not full, so the 192 rule holds it, and header Y, which matches P0, waits behind X with 190 entries free.
+     - Serious
+     - Headers may also use the reserve while no admitted post waits to make its first reservation.
+     - Run ``test=pool``, sub-case ``pool_lend_without_posts``, and the models' variant that lends only while the window is full
+     - Passes at 55e10e7, and release 1.1's RTL fails it (no completion)
+   * - L2
+     - After a lend takes every entry, Y hits P0 and frees one. Post Q needs 2 entries, misses its empty UMQ and waits. Header H matches Q, can't reserve, misses the PRQ, where Q was never stored, and waits. Neither needs an entry to complete, and nothing can change.
+     - Serious
+     - A search that misses its list also compares the other queue's waiting head on the same bin, as the list's last entry.
+     - Run ``test=pool``, sub-cases ``pool_waiting_heads_meet`` (both orders, at 0 and 1 free entries, with and without a reservation) and ``pool_meet_after_walk``, and the models' variant without the meet
+     - Passes at 55e10e7
+   * - L3
+     - After a lend, 2 entries are unreserved and ``POOL_STATUS.free`` reads 2. Post Q1 reserves both and walks a long UMQ. Post Q2, checked against ``free``, is dispatched with a reservation, and the 12-bit unreserved count wraps to 4,094. Q1 then misses and waits in allocation with its bin locked, and every later miss does the same.
+     - Serious
+     - Dispatch decides every room check from its own unreserved count, with the last cycle's reservation, as the header's check is. The allocator is unchanged.
+     - The RTL's assertions ``reservation_in_pool`` and ``post_reserves_free_entries`` in every run, and run ``test=pool``, sub-case ``pool_posts_reserve_during_walk`` in three combinations of need
+     - Passes at 55e10e7
+   * - L4
+     - The stated property kept the escape clause "or the command port can accept a post" from release 1.0, where posts never waited, and L1 met the property through it. Its exemption below two free entries covered L2, which is not exhaustion. Read literally, it also failed in an idle state with the window full.
+     - Minor
+     - The property is the models' drain property, and the only admitted stall is one in which every operation at a queue head needs more entries than are free and matches nothing stored or waiting.
+     - ``make model``: both models check the drain property, with release 1.1's rule, the lend only while the window is full and the lend without the meet kept as failing variants
+     - ``make model`` passes at 707108d (21 runs as expected, :doc:`models`)
+   * - M1
+     - Header X is refused by the 192 rule while an admitted post waits to try. That post, Q, is searched without a reservation, misses and waits, so no admitted post waits to try any more and the lend would now let X reserve, but no append, free or return happens.
+     - Serious
+     - A waiting header is also searched again when a post starts to wait.
+     - Run ``test=pool``, sub-case ``pool_lend_while_post_waits``, and the models' variant without that wake-up
+     - Passes at 55e10e7
+   * - M2
+     - Post Q waits at the command head with 1 entry free, post R is queued behind it, and header X needs 1 entry. Counting R in N keeps 2 entries, so X is refused, and header H behind X matches Q. X needs no more than is free, so the state is not exhaustion.
+     - Serious
+     - N counts no post from the command head's first dispatch without a reservation until it leaves the queue, because the posts behind it can't try before it does.
+     - Run ``test=pool``, sub-case ``pool_lend_while_post_waits``, and the matching model's variant that counts the posts behind a waiting head
+     - Passes at 55e10e7

@@ -188,7 +188,7 @@ There are 64 bins, each with one PRQ and one UMQ, so at most 128 end entries exi
 
 Entries are given out in bank order. Counting from reset, the *n*-th entry taken comes from bank *n* mod 8, skipping a bank that has no free entry, and within a bank the lowest free row is used. Only timing depends on the bank.
 
-Headers keep the last 192 free entries for posts, 128 for the posts that the window allows and 64 for PRQ end entries, except while the block lends them. It lends them while 128 posts are outstanding, while every post that the command port has accepted has already been searched, or while a post waits at the head of the command queue, and then a header may take any free entry but two for each accepted post that has not yet been searched and is not queued behind a waiting post. A post may take any free entry. Free entries here are those that no operation in progress has reserved, which can be fewer than ``POOL_STATUS.free``.
+Headers keep the last 192 free entries for posts, 128 for the posts that the window allows and 64 for PRQ end entries, except while the block lends them. It lends them while 128 posts are outstanding, while every post that the command port has accepted has already been searched, or while the post at the head of the command queue has been searched without a reservation and is still there. A header may then take any free entry but two for each accepted post that has not yet been searched, and it keeps none while that head post is there, because the posts behind it can't be searched before it leaves. A post may take any free entry. Free entries here are those that no operation in progress has reserved, which can be fewer than ``POOL_STATUS.free``.
 
 - A header or a post that would need entries beyond these limits is still searched. If it matches, it completes normally and frees the stored entry that it matched. If it matches nothing, the block changes nothing and keeps it at the head of its queue, and operations behind it wait. A waiting header is searched again after the next post is appended to a PRQ, the next entry is freed, the next reservation is returned or the next post starts to wait, and a waiting post after the next header is appended to a UMQ, the next entry is freed or the next reservation is returned. An event that happens while the search runs counts, so nothing waits for an event that has already passed. ``POOL_STATUS.header_wait`` and ``POOL_STATUS.post_wait`` are high while a header or a post waits in this way.
 - A header and a post that match each other while both wait at the heads of their queues complete together, with no entry taken. Whichever is searched second finds the other: a search that finds no match in its list also tries the operation that waits at the head of the other queue in the same bin, and that operation counts as younger than every stored entry of the bin.
@@ -340,7 +340,7 @@ The watchdog has one monitor for each engine, for the head of each input queue, 
      - At least one post is outstanding
      - A completion is accepted on the completion port
 
-With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. The fire is seen at the register port within *L* + 4 cycles of the start of the wait. A monitor fires once per wait, and counts again after progress or after its wait ends. While ``WATCHDOG_LIMIT`` is 0, every monitor's count is held at zero, so a wait that began earlier is counted only from the cycle in which a non-zero limit takes effect. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes. A header or a post that waits at the head of its queue for free entries fires that queue's monitor, since it does not leave the queue, and ``POOL_STATUS`` tells which is waiting.
+With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. The fire is seen at the register port within *L* + 4 cycles of the start of the wait. A monitor fires once per wait, and counts again after progress or after its wait ends. While ``WATCHDOG_LIMIT`` is 0, every monitor's count is held at zero, so a wait that began earlier is counted only from the cycle in which a non-zero limit takes effect. A limit of 0 also re-arms a monitor that has fired, which then fires again in the same wait once a non-zero limit has taken effect and *L* more cycles pass. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes. A header or a post that waits at the head of its queue for free entries fires that queue's monitor, since it does not leave the queue, and ``POOL_STATUS`` tells which is waiting.
 
 Reset
 -----

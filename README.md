@@ -10,7 +10,9 @@ The picture shows the signed-off block (`make picture_readme` on the ECO databas
 
 Release 1.1 is commit 729bf65. From a clean checkout of that commit with an empty build folder, run `release-1.1` (`runs/release-1.1.rst`) built the block from the RTL to GDS with `make signoff`, which printed `SIGNOFF PASS` with nothing pending and every project check passing (`8 passed, 0 failed`); `signoff run --release` on the same database printed `SIGNOFF PASS` as well, and `make views views_check views_check_fails` passed. Its final database is the same file as that of run `order-1b`, where the new scan order was first signed off. Release 1.1 changes the back end only: the scan chains are ordered again once the clock tree is built, which takes the hold repair from 7,509 to 4,474 cells and the cell area from 9,391.6 to 9,080.1 um2, with the function, the ports, the chain lengths and the chains' membership unchanged (section below, and the chain-order note in `doc/integration.rst`).
 
-Release 1.0 is commit 0015836 (run `release-1.0`, `runs/release-1.0.rst`). The RTL has been frozen since commit 2bd3e0b, and the outline (339.66 x 84.288 um) and pin edges since RTL freeze.
+Release 1.0 is commit 0015836 (run `release-1.0`, `runs/release-1.0.rst`). The RTL was frozen at commit 2bd3e0b, and the outline (339.66 x 84.288 um) and pin edges with it.
+
+Release 1.2 lifts the RTL freeze for one change, with design review A1 as its reason: the pool stall that only a reset ends. Commit bf1315d carries the change in dispatch, the engines, the command ingress and the status register, and nothing else in the function changes. The outline, the pin places, the constraints, the clock, the 16 scan ports and release 1.1's scan order method stay. The outline no longer follows the synthesized area: `flow/floorplan.mk` holds it at the RTL-freeze figures, and the floorplan check holds the die to them.
 
 ## Targets and results
 
