@@ -272,7 +272,7 @@ Let N be the admitted posts that have not yet tried to reserve: the posts in the
 - A header that needs n entries reserves when F - n >= 192. It may also reserve below 192, lending the reserve, while the window is full (128 posts outstanding) or while N = 0, and then only when F - n >= 2N. Both conditions are read from registers. The command ingress holds at most four posts, its input register included, so N is at most 4 and the lend compares F with at most 12, a constant compare for each value of N.
 - A post that needs n entries reserves when F >= n. Outside a lend F >= 192 - U holds as above, so a post fails this check only after a lend has taken the entries that it would need.
 - An operation that can't reserve is still searched. It is dispatched search-only from the head of its queue, takes its bin lock and an engine, and searches its list (a header the PRQ, a post the UMQ). A hit completes normally, frees the stored entry and takes the operation off its queue. A miss writes nothing and unlocks the bin, and the operation stays at the head of its queue and waits (``header_wait``, ``post_wait``). A waiting header is searched again after the next PRQ append, entry free, returned reservation or post that starts to wait, and a waiting post after the next UMQ append, entry free or returned reservation. These are the only events that can change the outcome: an append may bring a match, a free or a return may bring room, and a post that starts to wait has tried, which lowers N and can open the lend. A post dispatched with a reservation also lowers N, and it is followed by its own append or free. A return without a free comes from a meet, which can leave a header that was refused room while the meeting header's reservation was held. A UMQ append never reaches a waiting post's own bin, because a header on that bin meets the waiting post instead of being appended, so that wake-up only restarts a post whose outcome it can't change. An event during the search counts, so no wake-up is lost.
-- Waiting heads meet. A search that misses its list, with or without a reservation, also compares the operation at the head of the other queue when that one waits on the same bin, as if it were the list's last entry. The waiting operation is younger than every stored entry of its bin, since its search missed them and no append to its own list has happened since it began to wait, and older than everything queued behind it, so the oldest-match rule holds for both. On a match one completion is written for the post, with the header's fields, no entry is written or freed, the searching operation's reservation is returned and both leave their queues. Dispatch computes the masked compare of the two queue heads, which are both registers, and hands its result and the other head's fields (its handle, and a post's sequence number or a header's source and tag) to the engine with the job, so the compare is not on the walk's path (L2 in :doc:`design_review`). A meet frees no entry, so its returned reservation is a wake-up event of its own.
+- Waiting heads meet. A search that misses its list, with or without a reservation, also compares the operation at the head of the other queue when that one waits on the same bin, as if it were the list's last entry. The waiting operation is younger than every stored entry of its bin, since its search missed them and no append to its own list has happened since it began to wait, and older than everything queued behind it, so the oldest-match rule holds for both. On a match one completion is written for the post, with the header's fields, no entry is written or freed, the searching operation's reservation is returned and both leave their queues. Dispatch computes the masked compare of the two queue heads, which are both registers, and hands only its result to the engine with the job, so the compare is not on the walk's path (L2 in :doc:`design_review`). The completion of a meet is made of the two heads alone, so dispatch takes it into a register of its own when it dispatches a job that may meet, and sends it to the retire unit, as a fifth writer beside the engines, once the engine reports the meet. At most one job that may meet is in flight, because the other head waits on the job's bin and the job holds that bin's lock. A job that may meet waits at dispatch while the last meet's completion has not yet been taken. A meet frees no entry, so its returned reservation is a wake-up event of its own.
 
 Lending keeps every post that is admitted while the lend holds able to reserve: it keeps 2N entries, and a post needs at most two. Posts admitted after a lend may find fewer entries than they need. They take the search-only path, so a post that matches a stored header still completes, and one that matches a waiting header completes by the meet. A post that needs entries that are not there and matches nothing waits at the head of the command queue, and the posts behind it wait in posting order.
 
@@ -280,7 +280,7 @@ The property that the rules give, checked by both protocol models (:doc:`models`
 
 A lend without the condition, in which headers may always use the reserve down to 2N, also keeps the drain property in both models at their sizes (:doc:`models`). The condition is kept because it holds the reserve while posts are queued and the window has room. In a mixed stream the command queue is seldom empty, so a burst of unexpected headers stops at 192 free entries and the posts that follow still reserve, where the simpler rule would let the burst take the pool down to 2N and send those posts down the search-only path. The condition costs a few gates that are read from registers.
 
-Dispatch gains the lend condition, the room check for posts and a wake-up for the command head, and the engine gains the meet state and the other head's fields. The room checks and the lend sit on the dispatch loop, the block's worst path, so the lend's compares are taken from registers only, ahead of the selects that the header's row valid bits drive.
+Dispatch gains the lend condition, the room check for posts, a wake-up for the command head and the meet's completion register, the engine gains the meet state, and the retire unit takes a fifth writer. A first version in which each engine carried the other head's fields (80 bits) placed 320 more flip-flops and their nets across the engines, and its global route did not converge (10 overflows after 30 iterations, at the east end of the south band where engines 2 and 3 meet bank 7's buses), so the fields now stay in dispatch. The room checks and the lend sit on the dispatch loop, the block's worst path, so the lend's compares are taken from registers only, ahead of the selects that the header's row valid bits drive.
 
 Clocking
 --------

@@ -122,6 +122,9 @@ module enamel_tmu
   logic [NUM_ENGINES-1:0]               cpl_request;
   completion_t [NUM_ENGINES-1:0]        cpl_entry;
   logic [NUM_ENGINES-1:0]               cpl_grant;
+  logic                                 meet_request;
+  completion_t                          meet_entry;
+  logic                                 meet_grant;
   logic                                 release_valid;
   logic                                 match_valid;
 
@@ -223,8 +226,12 @@ module enamel_tmu
     .cmd_queued(cmd_queued),
     .cmd_accepted(cmd_accepted),
     .window_full(window_full),
+    .scan_en(scan_en),
     .header_wait(header_wait),
-    .post_wait(post_wait)
+    .post_wait(post_wait),
+    .meet_request(meet_request),
+    .meet_entry(meet_entry),
+    .meet_grant(meet_grant)
   );
 
   // split the bin tables by parity, A holding even PRQ and odd UMQ rows
@@ -385,18 +392,18 @@ module enamel_tmu
   // allocator grants one entry a cycle, so the count sees one at a time.
   assign umq_append = (alloc_grant & alloc_unexpected) != '0;
 
-  // retire completions in order
+  // retire completions in order, from the engines and from dispatch's meets
   tmu_retire #(
-    .NUM_ENGINES(NUM_ENGINES)
+    .WRITERS(NUM_ENGINES + 1)
   ) u_retire (
     .clk(clk),
     .rst(rst[RESET_RETIRE]),
     .rst_n(rst_n),
     .port_enable(port_enable),
     .scan_en(scan_en),
-    .cpl_request(cpl_request),
-    .cpl_entry(cpl_entry),
-    .cpl_grant(cpl_grant),
+    .cpl_request({meet_request, cpl_request}),
+    .cpl_entry({meet_entry, cpl_entry}),
+    .cpl_grant({meet_grant, cpl_grant}),
     .cpl_valid(cpl_valid),
     .cpl_data(cpl_data),
     .cpl_ready(cpl_ready),

@@ -37,8 +37,12 @@ module tmu_dispatch
   input  logic [2:0]                           cmd_queued,
   input  logic                                 cmd_accepted,
   input  logic                                 window_full,
+  input  logic                                 scan_en,
   output logic                                 header_wait,
-  output logic                                 post_wait
+  output logic                                 post_wait,
+  output logic                                 meet_request,
+  output completion_t                          meet_entry,
+  input  logic                                 meet_grant
 );
 
   localparam int INDEX_BITS = $clog2(NUM_ENGINES);
@@ -96,6 +100,8 @@ module tmu_dispatch
   logic                    returned;
   logic                    header_met;
   logic                    post_met;
+  logic                    meet_start;
+  logic                    meet_clock;
 
   // count the pool entries not yet reserved
   assign available = unreserved - 12'(reserving);
@@ -137,7 +143,7 @@ module tmu_dispatch
   end
 
   assign header_go = hdr_head_valid && (lock & hdr_head_bins) == '0 && !header_flight && !header_wait
-                   && engine_found && (header_tables & ~tables_free) == 2'b00;
+                   && !(post_meet && meet_request) && engine_found && (header_tables & ~tables_free) == 2'b00;
 
   // check the post
   assign post_search_valid = (umq_valid & cmd_head_bins) != '0;
@@ -153,7 +159,7 @@ module tmu_dispatch
   end
 
   assign post_go = cmd_head_valid && (lock & cmd_head_bins) == '0 && !post_flight && !post_wait
-                 && engine_found && (post_tables & ~tables_free) == 2'b00;
+                 && !(header_meet && meet_request) && engine_found && (post_tables & ~tables_free) == 2'b00;
 
   // match the two queue heads, for a job that meets the other waiting head
   // Both heads are registers, so the compare stays off the select paths.
@@ -174,8 +180,6 @@ module tmu_dispatch
     start_job.target_valid = pick_post ? post_target_valid : header_target_valid;
     start_job.reserve = pick_post ? (post_search_only ? 2'd0 : post_need) : (header_search_only ? 2'd0 : header_need);
     start_job.meet = pick_post ? header_meet : post_meet;
-    start_job.other.handle = pick_post ? hdr_head.handle : cmd_head.handle;
-    start_job.other.fields = pick_post ? {hdr_head.key.tag, hdr_head.key.source} : 48'(cmd_head.seq);
     select_tables = pick_post ? post_tables : header_tables;
     start_bins = pick_post ? cmd_head_bins : hdr_head_bins;
     search_table = start_job.op.bin[0] ^ pick_post;
@@ -200,6 +204,39 @@ module tmu_dispatch
       prefer_post <= 1'b0;
     end else if (select) begin
       prefer_post <= !pick_post;
+    end
+  end
+
+  // hold the completion of a meet, built from both queue heads
+  // At most one job that may meet is in flight, because the other head waits
+  // on the job's bin, which the job locks. The completion is taken when the
+  // job is dispatched and sent to the retire unit once the engine reports
+  // the meet, so no engine carries the other head's fields. A job that could
+  // meet waits while the last meet's completion is still being sent.
+  assign meet_start = select && start_job.meet;
+
+  tmu_clock_gate u_meet_gate (
+    .clk(clk),
+    .enable(meet_start),
+    .test_enable(scan_en),
+    .gated_clk(meet_clock)
+  );
+
+  always_ff @(posedge meet_clock) begin
+    meet_entry.seq <= cmd_head.seq;
+    meet_entry.source <= hdr_head.key.source;
+    meet_entry.tag <= hdr_head.key.tag;
+    meet_entry.receive_handle <= cmd_head.handle;
+    meet_entry.message_handle <= hdr_head.handle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meet_request <= 1'b0;
+    end else if (header_met || post_met) begin
+      meet_request <= 1'b1;
+    end else if (meet_grant) begin
+      meet_request <= 1'b0;
     end
   end
 
@@ -370,6 +407,10 @@ module tmu_dispatch
   met_head_waits: assert property (@(posedge clk) disable iff (rst)
     (!header_met || (!header_flight && !(select && !pick_post))) && (!post_met || (!post_flight && !(select && pick_post))));
   one_meet_per_queue: assert property (@(posedge clk) disable iff (rst)
-    $onehot0(meet_header) && $onehot0(meet_post));
+    $onehot0(meet_header) && $onehot0(meet_post) && !(header_met && post_met));
+  meet_completion_sent: assert property (@(posedge clk) disable iff (rst)
+    !((header_met || post_met) && meet_request));
+  meet_grant_requested: assert property (@(posedge clk) disable iff (rst) !meet_grant || meet_request);
+  meet_entry_held: assert property (@(posedge clk) disable iff (rst) !(meet_start && meet_request));
 
 endmodule

@@ -210,7 +210,7 @@ module tmu_engine
   assign append_post = state == STATE_APPEND && target_ready && request_free
                      && row_write_free && tracker_free;
   assign drop_post = state == STATE_DROP && tracker_free;
-  assign meet_done = state == STATE_MEET && target_ready && walk_ready;
+  assign meet_done = state == STATE_MEET && target_ready && tracker_free;
 
   // place the appended entry
   assign append_address = job.target_valid ? target_now.tail : first_entry;
@@ -368,22 +368,8 @@ module tmu_engine
   end
 
   // build the completion of the pair
-  // A job that meets the other queue's waiting head takes that head's
-  // fields from the job instead of a returned entry.
   always_comb begin
-    if (state == STATE_MEET && job.is_post) begin
-      completion.seq = job.op.seq;
-      completion.source = job.other.fields[15:0];
-      completion.tag = job.other.fields[47:16];
-      completion.receive_handle = job.op.handle;
-      completion.message_handle = job.other.handle;
-    end else if (state == STATE_MEET) begin
-      completion.seq = job.other.fields[SEQ_BITS-1:0];
-      completion.source = job.op.key.source;
-      completion.tag = job.op.key.tag;
-      completion.receive_handle = job.other.handle;
-      completion.message_handle = job.op.handle;
-    end else if (job.is_post) begin
+    if (job.is_post) begin
       completion.seq = job.op.seq;
       completion.source = return_word.key.source;
       completion.tag = return_word.key.tag;
@@ -401,7 +387,7 @@ module tmu_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_request <= 1'b0;
-    end else if (hit_post || meet_done) begin
+    end else if (hit_post) begin
       cpl_request <= 1'b1;
     end else if (cpl_grant) begin
       cpl_request <= 1'b0;
@@ -410,7 +396,7 @@ module tmu_engine
 
   tmu_clock_gate u_cpl_gate (
     .clk(clk),
-    .enable(hit_post || meet_done),
+    .enable(hit_post),
     .test_enable(scan_en),
     .gated_clk(cpl_clock)
   );

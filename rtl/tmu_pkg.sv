@@ -92,13 +92,6 @@ package tmu_pkg;
     logic target;
   } row_tag_t;
 
-  // fields of the other queue head that a job meets: a header's tag and
-  // source, or a post's sequence number in the low bits
-  typedef struct packed {
-    logic [31:0] handle;
-    logic [47:0] fields;
-  } meet_t;
-
   // operation handed from dispatch to an engine
   typedef struct packed {
     op_t op;
@@ -108,7 +101,6 @@ package tmu_pkg;
     logic search_valid;
     logic target_valid;
     logic meet;
-    meet_t other;
   } dispatch_t;
 
   function automatic logic [BIN_BITS-1:0] bin_hash(input logic [15:0] comm);

@@ -3,16 +3,16 @@
 module tmu_retire
   import tmu_pkg::*;
 #(
-  parameter int NUM_ENGINES = 4
+  parameter int WRITERS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   rst_n,
   input  logic                   port_enable,
   input  logic                   scan_en,
-  input  logic [NUM_ENGINES-1:0] cpl_request,
-  input  completion_t [NUM_ENGINES-1:0] cpl_entry,
-  output logic [NUM_ENGINES-1:0] cpl_grant,
+  input  logic [WRITERS-1:0] cpl_request,
+  input  completion_t [WRITERS-1:0] cpl_entry,
+  output logic [WRITERS-1:0] cpl_grant,
   output logic                   cpl_valid,
   output logic [127:0]           cpl_data,
   input  logic                   cpl_ready,
@@ -20,12 +20,12 @@ module tmu_retire
   output logic                   match_valid
 );
 
-  localparam logic [NUM_ENGINES-1:0] LOWEST = 1;
+  localparam logic [WRITERS-1:0] LOWEST = 1;
 
-  logic [NUM_ENGINES-1:0] priority_mask;
-  logic [NUM_ENGINES-1:0] masked_request;
-  logic [NUM_ENGINES-1:0] masked_grant;
-  logic [NUM_ENGINES-1:0] plain_grant;
+  logic [WRITERS-1:0] priority_mask;
+  logic [WRITERS-1:0] masked_request;
+  logic [WRITERS-1:0] masked_grant;
+  logic [WRITERS-1:0] plain_grant;
   logic                   any_request;
   completion_t            granted_entry;
   logic                   write_clock;
@@ -71,7 +71,7 @@ module tmu_retire
   // select the granted entry
   always_comb begin
     granted_entry = '0;
-    for (int e = 0; e < NUM_ENGINES; e++) begin
+    for (int e = 0; e < WRITERS; e++) begin
       granted_entry = granted_entry | (cpl_entry[e] & {128{cpl_grant[e]}});
     end
   end
