@@ -116,3 +116,30 @@ On release 1.1's RTL
 --------------------
 
 The same testbench fails ``test=pool`` on release 1.1's RTL at the first changed expectation (``register 014 reads 000100c0, expected 00010000``). Each pool sub-case was also written as a case of its own, into a folder outside the checkout, and run alone. 19 of the 23 fail there, every new one among them, and the four that pass are ``pool_search_without_reserve``, ``pool_single_bank``, ``pool_churn_then_empty`` and ``pool_wake_during_search`` at 193 free entries. ``pool_lend_without_posts`` gives ``0 of 1 completions within 200000 cycles``, the stall of design review L1, and ``pool_stall_at_reserve`` gives ``0 of 128 completions within 200000 cycles``, the stall of A1. The cases that need an empty pool stop with ``inputs not taken within 200000 cycles``, because release 1.1 never lends the reserve and its fills stop at 192 free entries. No assertion fired there.
+
+Draws on the RTL of commit 25840a7
+----------------------------------
+
+Commit 25840a7 moved the meet's completion from the engines into dispatch, which adds a fifth writer to the retire unit's round robin. The three draws ran again on that commit's RTL and testbench, 4 cores each (222, 285 and 241 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - Default
+     - 29/30
+     - 19/20
+     - 14, 94
+   * - Seed 2
+     - 27/30
+     - 19/20
+     - 8, 24, 29, 102
+   * - Seed 3
+     - 30/30
+     - 18/20
+     - 90, 109
+
+Line coverage is 98.76% and branch coverage 98.57%. Every survivor is at the same place and with the same change as above, and the reasons above stand for each. Survivor 29 is now bit 0 of the retire unit's five-bit priority mask. Mutant 109 of the default draw is another mutant in this draw (the reset value of engine 0's row write valid bit), and it was caught, so the allocator's round robin was not drawn here. The cycles-per-match figures quoted above for 94, 24, 8, 29 and 102 were measured on the earlier tree and were not measured again on this one. Survivor 90 stays open.

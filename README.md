@@ -12,7 +12,7 @@ Release 1.1 is commit 729bf65. From a clean checkout of that commit with an empt
 
 Release 1.0 is commit 0015836 (run `release-1.0`, `runs/release-1.0.rst`). The RTL was frozen at commit 2bd3e0b, and the outline (339.66 x 84.288 um) and pin edges with it.
 
-Release 1.2 lifts the RTL freeze for one change, with design review A1 as its reason: the pool stall that only a reset ends. Commit bf1315d carries the change in dispatch, the engines, the command ingress and the status register, and nothing else in the function changes. The outline, the pin places, the constraints, the clock, the 16 scan ports and release 1.1's scan order method stay. The outline no longer follows the synthesized area: `flow/floorplan.mk` holds it at the RTL-freeze figures, and the floorplan check holds the die to them.
+Release 1.2 lifts the RTL freeze for one change, with design review A1 as its reason: the pool stall that only a reset ends. Commits bf1315d and 25840a7 carry the change in dispatch, the engines, the command ingress, the retire unit's writers and the status register, and nothing else in the function changes. The RTL is frozen again at commit 25840a7, where every testbench run passes. The outline, the pin places, the constraints, the clock, the 16 scan ports and release 1.1's scan order method stay. The outline no longer follows the synthesized area: `flow/floorplan.mk` holds it at the RTL-freeze figures, and the floorplan check holds the die to them.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: case files against their generator, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | The test command, run by `.ci/run`: case files against their generator, `signoff run --only lock,design,bench,coverage,mutants`, the testbench's two failure checks, the four-state reset simulation, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, pins, taps, power grid and global placement |
 | `make final` | Scan stitching, clock tree, repair, global and detailed routing, fill and GDS |
 | `make eco` | The timing ECO on the routed database: threshold-voltage swaps, the slew split and the reroute of the changed nets. Sign-off reads its database |
@@ -72,7 +72,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make views` | The hand-off views from the signed-off database into build/views/: GDS, abstract LEF, netlist, SPEF and Liberty at SS and FF, the standalone SDC of both modes, and the timing and IR reports |
 | `make views_check` | Holds the views to the database: every port in the LEF and both models, the committed pin list against the LEF, and the hand-off SDC read back in OpenSTA against the sign-off constraints (`views_check_fails` shows each check failing on a broken copy) |
 | `make bench-run`, `make throughput`, `make throughput_one` | Every testbench run, the workload at 3 and 6 engines, and the workload on one communicator |
-| `make model` | The Murphi models and their failing variants (about 8 minutes) |
+| `make bench-unknown-fails`, `make bench-overflow-fails` | The testbench seen to fail on a case name that has no files and on a case file longer than its arrays |
+| `make model` | The Murphi models and their failing variants (about 22 minutes) |
 | `make scan_flush`, `make scan_list` | The flush through every chain of the clock tree stage's netlist (the first with the chains in their final order), held to the committed chain list, and the list itself |
 | `make pin_list`, `make plan_bank_table`, `make cell_kinds`, `make picture_readme`, `make ir_map` | The generated pin list and pin tables, the per-bank slack table of the plan, the count of cells by kind, and the two pictures in `runs/` |
 | `make scan_links`, `make hold_floor`, `make grt_figures`, `make power_split` | The scan links' hold cells, clock leaves and wire on the signed database; the hold cells of the clock tree stage's repair with the scan inputs left out; the figures of the global-routed database (cells by kind, scan links, the hotspot's route demand); and the logic and macro power of a sign-off run |
@@ -88,7 +89,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items and known weaknesses
 
-- Pool stall at the post reserve (design review A1): headers may not use the last 192 pool entries, so once unexpected headers fill the rest, a header that can't be stored holds back the headers behind it, even one that matches a stored post, and with the window full behind an unmatched post only a reset ends the state. The behaviour is specified and tested (`test=pool`). Lending the reserve to headers while the window is full, with a search-only path for posts, would leave a stall only on a full pool. It changes the reserve rule and is in neither release.
+- Pool stall at the post reserve (design review A1): in releases 1.0 and 1.1, headers may not use the last 192 pool entries, so once unexpected headers fill the rest, a header that can't be stored holds back the headers behind it, even one that matches a stored post, and with the window full behind an unmatched post only a reset ends the state. The RTL of commit 25840a7 fixes the cause (section Release 1.2 below), and the testbench and both models pass on it, but release 1.2 has not yet been built and signed off from a clean checkout.
 - Throughput needs traffic over 16 or more communicators (A2). On one communicator the bin lock serializes every match, 19.3 cycles per match at four engines.
 - Hold at FF passes by 5.0 ps, below the flow's own 10 ps repair margin. Setup at SS passes by 12.3 ps, after 28 threshold-voltage swaps in the ECO. Chip timing that times the block flat, with the chip's own clock arrival, may read hold inside the block a few picoseconds worse than the block's sign-off, so `doc/integration.rst` asks for a flat hold check at FF.
 - Clock slew: the worst tree pin reads 68.0 ps at SS (`gated_leaf16512/A`), against 62.3 ps in release 1.0. The specification limits clock-pin slew at TT only (60 ps; sign-off reads 43.8 ps, and the worst tree pin 55.9 ps), and the constraints set no clock-path slew limit (A3).
@@ -98,4 +99,6 @@ The project needs these installed tools: the `signoff` command (the project's si
 - The clock tree builder's doubled-spacing rule came off every clock net, the trunk's too, and there is no crosstalk analysis. The kit has one set of extraction rules, so both SPEF files carry the same RC.
 - Power and IR: sign-off gives each macro its typical Liberty's power plus the specification's figure, which may count the same power twice. The worst drop, 17.6 mV, leaves 1.3 mV of the 18.9 mV budget. Every figure that rests on the macros is an estimate.
 - The hand-off SDC counts the budgets from one register clock pin for all corners, and sign-off picks the nearest pin at each corner. Interface slacks agree within 0.38 ps with the constraints read the same way, and within about 1 ps with sign-off's own figures.
-- The testbench passes a run whose case files are missing (`+test=` with an unknown name prints BENCH PASS), and the header stream of `test=pool` fills 32,387 of the bench's 32,768 entries. Every run listed today has its case files.
+- Testbench: a run whose case files are missing, empty or longer than the bench's arrays now fails (`make bench-unknown-fails` and `make bench-overflow-fails`, both in `make ci`), and the arrays hold 131,072 entries, of which `test=pool` uses 75,597. The reference model runs each operation to its end, so four register reads taken while an engine walks were worked out by hand, and the case generator checks the expectations against the block's two extreme schedules and the written order, not every interleaving. The wake-up races of `test=pool` hit their windows at today's dispatch timing, which a retimed RTL could move. The upper halves of the five event counters are never reached.
+- Mutants of release 1.2's RTL (`runs/mutants-2.rst`, commit 25840a7): the default draw leaves 14 and 94, seed 2 leaves 8, 24, 29 and 102, and seed 3 leaves 90 and 109. 14 (a window macro's write clock inverted) and seed 3's 109 (a lost reset of a register written before it is read) change nothing at the ports. 94, 24, 8, 29 and 102 change only arbitration order or latency, which the interface leaves free. 90 (engine 3 unlocking its bin before its bank grant) stands open, since the argument that it can't be seen has not been proved. Of the hand-made rule variants, only a waiting post not woken by a UMQ append and the meet without its bin compare pass every run, and both change nothing at the ports.
+- Models: the matching model holds one source, because two exceeded 25 million states, so `any_source` wildcards are checked only by the testbench. The pipeline model leaves out the input registers, so its N counts the queue only, and the order of the wait bit and the unlock rests on an argument, since a variant that unlocks first also passed at the model's size.
