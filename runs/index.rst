@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO. ``route-8`` ran ``route-6``'s flow again, which rebuilt ``route-6``'s databases figure for figure, tried the marker repair stage and signed off the database of the in-place ECO. ``route-9`` ran it with the clock tree builder's doubled-spacing rule taken off every clock net, and ``route-10`` added a second slew repair at global routing and let the router run to 30 iterations. ``route-11`` ran only the ECO stage, with its routed slew repair, on ``route-10``'s final database, and gave the first ``SIGNOFF PASS``. ``release-1.0`` rebuilt the block from a clean checkout of the release commit and gave the same figures. ``order-1`` to ``order-3`` ordered the scan chains with the clock tree from release 1.0's placed database, and ``order-1b`` ran ``order-1``'s ECO again with a hold repair after its clock resize.
+Each row is one run of the flow. ``place-1`` is the first run of the whole RTL at full size, and ``place-2`` follows the path fixes in the RTL. Its figures come from ``make place`` and ``signoff run --early`` on a clean checkout of the named commit, with 8 threads. ``route-1`` continued from ``place-1`` through the back end. ``place-3`` and ``place-4`` placed the floorplan of review item R12 from the same synthesized netlist, and ``route-2`` continued from ``place-4``. ``route-3`` ran the detailed route of ``route-2`` again from its global-route database, and ``route-4`` routed it on 12 threads with the router stopped after 12 iterations, through fill and GDS to the first full sign-off run. ``route-5`` placed the same netlist on a new power grid and ran the back end with new scan chains, a new clock tree and a setup margin at global routing. ``route-6`` ran ``route-5``'s back end again from its scan chains with the free clock leaves balanced and slew and capacitance margins at global routing. ``route-7`` ran it again with the scan chains regrouped by clock leaf, a 30 um balance span and an 80 ps setup margin at global routing, and signed off the database of the in-place ECO. ``route-8`` ran ``route-6``'s flow again, which rebuilt ``route-6``'s databases figure for figure, tried the marker repair stage and signed off the database of the in-place ECO. ``route-9`` ran it with the clock tree builder's doubled-spacing rule taken off every clock net, and ``route-10`` added a second slew repair at global routing and let the router run to 30 iterations. ``route-11`` ran only the ECO stage, with its routed slew repair, on ``route-10``'s final database, and gave the first ``SIGNOFF PASS``. ``release-1.0`` rebuilt the block from a clean checkout of the release commit and gave the same figures. ``order-1`` to ``order-3`` ordered the scan chains with the clock tree from release 1.0's placed database, and ``order-1b`` ran ``order-1``'s ECO again with a hold repair after its clock resize. ``lend-1`` and ``lend-2`` built release 1.2's RTL from synthesis in a scratch worktree.
 
 .. list-table::
    :header-rows: 1
@@ -229,11 +229,32 @@ Each row is one run of the flow. ``place-1`` is the first run of the whole RTL a
      - 1 router marker after 29 passes, cleared by the ECO's route; no DRC marker; no LVS short; 0 pins over the slew limit
      - 61,327 cells routed, 9,080.1 um2 of cells; 4,474 hold cells
      - :doc:`release-1.1`
+   * - ``lend-1``
+     - bf1315d, with the clock tree fixes of 610430f
+     - Release 1.2's first RTL from synthesis through the clock tree; the global route stopped with overflow
+     - +8.4 after placement, -5.2 after the clock tree
+     - 0.0 after placement
+     - +13.6 at SS, -0.3 at FF (clock tree stage)
+     - 10 after 30 extra iterations
+     - not routed in detail
+     - 50,821 cells at synthesis, 53,366 placed
+     - :doc:`lend-1`
+   * - ``lend-2``
+     - 25840a7, flow of 610430f
+     - The meet's completion in dispatch; from synthesis through the global route (0 overflow), stopped in the global route's repair by a router error (DRT-0073)
+     - +0.7 after placement, -8.1 after the clock tree, +50.1 after the global route's setup repair
+     - 0.0 after placement
+     - +12.1 at SS, +5.5 at FF (clock tree stage); -14.7 ps left by the global route's hold repair when it stopped
+     - 0 after 13 extra iterations
+     - not routed in detail
+     - 50,441 cells at synthesis, 52,861 placed; 1,696 hold buffers at the clock tree stage
+     - :doc:`lend-2`
 
 ``runs/placed.png`` is written by ``make picture`` (``scripts/layout_picture.py``) from the placed database of ``place-4``, and ``runs/routed.png`` by ``make picture_final``, ``runs/layout.png`` by ``make picture_readme`` and ``runs/ir_drop.png`` by ``make ir_map``, all three from the ECO database of ``release-1.1``. ``runs/signoff.csv`` is written by ``signoff run signoff/enamel_tmu.toml --record`` and holds the figures of the ``--record`` run of ``release-1.1``.
 
 Other records:
 
 - :doc:`mutants-1`: the mutant draws on the RTL testbench and every survivor with its reason.
+- :doc:`mutants-2`: the mutant draws and hand-made rule variants on release 1.2's RTL and testbench, and every survivor with its reason.
 - :doc:`drc-draws-1`: nine more DRC draws on release 1.0's database, and the windows that the ten draws on it left unchecked.
 - :doc:`drc-draws-2`: twenty more DRC draws on release 1.1's layout, and the windows that the 21 draws on it left unchecked.

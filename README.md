@@ -58,6 +58,27 @@ Three orders were tried (`runs/order-1.rst`, `runs/order-2.rst`, `runs/order-3.r
 - Links between two clock leaves lose about a tenth of the clock below the point where their two clock paths part to the SDC's early and late derates, and the 509 clock gate cells overlap in place, so a local chain keeps passing between them. Within the wire limit, the order's own estimate does not fall much below 2,300 hold cells on the links; giving each clock leaf whole to one chain took them to 1,112 (`order-2`) and 922 (`order-3`, which met the links' target), for 38% and 50% more chain wire.
 - The functional paths alone keep 2,488 hold cells (`make hold_floor`: the clock tree stage's repair with every scan input left out of hold), so no chain order meets 2,000 hold cells, and the cell area cannot fall below about 8,890 um2.
 
+### Release 1.2: the post reserve lent (in progress)
+
+Release 1.2 changes the pool rules so that only an exhausted pool stalls the block (design review A1, and L1 to L4 of its review of the change, in `doc/design_review.rst`). Headers may use the post reserve while the window is full or while no admitted post waits to try, posts that can't reserve are searched without a reservation and wait at the command head, and a search that misses meets the other queue's waiting head (`doc/plan.rst`, Pool reservation). The RTL, the testbench and both protocol models carry the change, and the block has been built through the global route, not yet to a signed-off layout.
+
+| Figure | Release 1.1 (729bf65, `release-1.1`) | Release 1.2 so far | Target | Commit, run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, nothing pending | not run: the back end stopped in the global route's repair (router error DRT-0073, `runs/lend-2.rst`) | SIGNOFF PASS in both modes at both corners | 25840a7, `lend-2` |
+| Testbench | 11 runs pass | 11 runs pass, `test=pool` with 21 sub-cases (several swept over offsets or free counts), among them L1, L2, L3, the exhaustion stall and the wake-up races; `pool_stall_at_reserve` now completes all 128 posts in order, and release 1.1's RTL fails 19 of the 23 sub-case runs that were tried on it | all pass | 55e10e7 and 25840a7, `make bench-run` |
+| Models | 10 runs as expected | 21 runs as expected, with release 1.1's rule, the lend only while the window is full and the lend without the meet failing the drain property | all as expected | 707108d, `make model` |
+| Mutants | 96.7% (29 of 30) and 95% (19 of 20) | default draw 29/30 and 19/20, seed 2 27/30 and 19/20, seed 3 30/30 and 18/20 | 26 of 30, 14 of 20 | 25840a7, `runs/mutants-2.rst` |
+| Sustained workload | 3.433 cycles per match | 3.433 cycles per match, unchanged, since the workload never reaches the pool's limits | at most 5.0 | 25840a7, `test=workload` |
+| Uncontended hop | 5 cycles at every bank | 5 cycles at each of the 8 banks | at most 8 | 25840a7, `test=hop` |
+| Cells at synthesis | 49,403 | 50,441, of which the change takes 1,038 (161 flip-flops more, among them the meet's 128-bit completion register) | about 50,000 | 25840a7, `lend-2` |
+| Setup after placement | +0.6 ps at SS | +0.7 ps at SS | no miss at sign-off | 25840a7, `lend-2` |
+| Clock tree stage | hold buffers 2,194; setup -0.6 ps, hold +19.2 (SS) and +7.3 ps (FF) | hold buffers 1,696; setup -8.1 ps, hold +12.1 (SS) and +5.5 ps (FF) | | 25840a7, `lend-2` |
+| Global route | 0 overflow after 9 extra iterations | 0 overflow after 13 extra iterations | 0 | 25840a7, `lend-2` |
+| Hold cells, cell area, logic power and leakage, detailed route passes and hotspot markers | `release-1.1` figures above | not yet measured, since no detailed route has run | stated beside release 1.1's | |
+| Pin list | committed | not yet checked on a 1.2 layout | unchanged | |
+
+The outline stays at 339.66 x 84.288 um, while the 1.2 netlist at 50% utilization would derive 341.1 x 84.7 um. It starts at 0.510 of the rows. The first 1.2 RTL, whose engines carried 80 bits of the other head's fields, overflowed the global route by 10 at the foot of bank 7's channel (`runs/lend-1.rst`), and the meet's completion has since stayed in dispatch. The same run found two faults in the clock tree's balance step that release 1.1 had not met, a loop and a chain of one leaf moved with another, both fixed in commit 610430f.
+
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and Rumur for the protocol models (`apt-get install rumur`).
