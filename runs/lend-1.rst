@@ -76,3 +76,13 @@ The window of x = 296 to 314 um and y = 28 to 56 um, at the foot of bank 7's cha
      - 86
 
 The engines had spread east into the corner where bank 7's buses turn west, pulled there by the 80 bits of the other head's fields that dispatch sent to every engine's job register, with the header queue's head bits that feed them. The next run (``lend-2``) keeps those fields in dispatch: the meet's completion is made of the two queue heads alone, so dispatch holds it in one register and sends it to the retire unit as a fifth writer, and each engine keeps only the meet's one bit. No detailed route was started on this database.
+
+The floorplan check
+-------------------
+
+``scripts/check_floorplan.tcl`` now holds the starting utilization to the rule at RTL freeze (7,538.6 um2 of cells over 15,083.7 um2 of rows) and the die to the frozen outline, and reports the current netlist's starting utilization for information. On ``lend-2``'s placed database it passes (0.510 of the rows for the 1.2 netlist). On the same database, with a copy of the flow settings whose frozen outline was set to the 343.116 x 85.056 um that the first synthesis derived, it fails as it must:
+
+.. code-block:: text
+
+   FAIL outline: 339.660 x 84.288 um against 343.116 x 85.056 um frozen at RTL freeze
+   Floorplan check: FAIL, 1 items failed
