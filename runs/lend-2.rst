@@ -52,6 +52,6 @@ Its timing repair then brought setup to the 50 ps margin, with 395 cells resized
 
 The error ended the tool with signal 6, so no database of the stage was written and the failing buffer's place is not known.
 
-A global route of the clock tree stage's database alone, with the flow's layer settings and no repair, shows where the hold went. With global-route parasitics the worst hold at FF is -22.2 ps (``u_cmd_in.head[93]/D``), and the retire unit's completion output links fail by up to -15.0 ps. On ``u_retire.cpl_data[36]`` to ``u_retire.cpl_data[52]/SI`` (-14.4 ps) both clocks come from the same gate's clones, but the capture clone's delay chain hangs on leaf buffer ``clkbuf_leaf_70_clk``, whose net takes 56.7 ps with the routed estimate (13.4 fF on 3 loads) against 26.8 ps with the placement estimate. The capture clock reaches ``cpl_data[52]`` at 433.7 ps and the launch clock ``cpl_data[36]`` at 339.7 ps. At the clock tree stage the same capture clone's registers took the clock at 396.9 ps (``cpl_data[60]``), so the routed estimate of that one leaf net moves them 37 ps later. The clock tree stage aligns the gates' delay chains with placement estimates, so a long tree net that feeds a chain moves its gated registers once the route is known. Why the hold repair then stops improving at -14.7 ps was not found. What is known is that the retire unit's completion output registers (``u_retire.cpl_data``), whose scan links carry the worst hold, lie at the east end of the south band, where ``lend-1``'s global route overflowed. Release 1.1's repair after its global route met hold at its 188 endpoints with 195 buffers.
+A global route of the clock tree stage's database alone, with the flow's layer settings and no repair, shows where the hold went. With global-route parasitics the worst hold at FF is -22.2 ps (``u_cmd_in.head[93]/D``), and the retire unit's completion output links fail by up to -15.0 ps. On ``u_retire.cpl_data[36]`` to ``u_retire.cpl_data[52]/SI`` (-14.4 ps) both clocks come from the same gate's clones, but the capture clone's delay chain hangs on leaf buffer ``clkbuf_leaf_70_clk``, whose stage (its input wire and the buffer, driving 13.4 fF on 3 loads) takes 56.7 ps with the routed estimate against 26.8 ps with the placement estimate. The capture clock reaches ``cpl_data[52]`` at 433.7 ps and the launch clock ``cpl_data[36]`` at 339.7 ps. At the clock tree stage the same capture clone's registers took the clock at 396.9 ps (``cpl_data[60]``), so the routed estimate of that one leaf net moves them 37 ps later. The clock tree stage aligns the gates' delay chains with placement estimates, so a long tree net that feeds a chain moves its gated registers once the route is known. Why the hold repair then stops improving at -14.7 ps was not found. What is known is that the retire unit's completion output registers (``u_retire.cpl_data``), whose scan links carry the worst hold, lie at the east end of the south band, where ``lend-1``'s global route overflowed. Release 1.1's repair after its global route met hold at its 188 endpoints with 195 buffers.
 
 Not run: the detailed route, fill, the ECO and sign-off. The hotspot's marker counts after passes 5, 10 and 15 therefore do not exist for release 1.2 yet.
