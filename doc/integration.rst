@@ -75,7 +75,16 @@ Exhaustion looks like this at the register port:
 - ``WATCHDOG_SOURCE`` bit 8 (header queue head) fires once the watchdog limit passes, and ``hdr_ready`` stays low once four headers are queued,
 - ``UNEXPECTED_COUNT`` has stopped rising.
 
-While ``post_wait`` is low, you end it by posting receives that match stored messages. Each one that completes frees an entry and restarts the waiting header. A wildcard receive on a communicator matches its oldest stored message, which is the usual way for a runtime to drain unexpected messages that it can't place. Do not post a receive that matches nothing while ``free`` is below 2, since it then waits at the head of the command queue with ``post_wait`` high, and the posts behind it wait in posting order. With both wait bits high and ``ENGINE_STATUS`` zero, nothing can end the state, and ``WATCHDOG_SOURCE`` bit 9 fires as well. The block must then be reset, which drops every stored message and outstanding post.
+While ``post_wait`` and ``WINDOW_STATUS[8]`` are low, you end it by posting receives that match stored messages. Each one that completes frees an entry and restarts the waiting header. A wildcard receive on a communicator matches its oldest stored message, which is the usual way for a runtime to drain unexpected messages that it can't place.
+
+A receive that matches nothing waits at the head of the command queue, with ``post_wait`` high, whenever headers have taken the entries that it needs before it is accepted, and the posts behind it wait in posting order. While no post is queued, headers may take every free entry, so a read of ``free`` can't rule this out.
+
+Two forms of the state can't be ended at the ports:
+
+- both wait bits high and ``ENGINE_STATUS`` zero, where ``WATCHDOG_SOURCE`` bit 9 (command queue head) fires as well;
+- ``WINDOW_STATUS[8]`` high and ``ENGINE_STATUS`` zero with the oldest post unmatched, so that no completion leaves: ``cmd_ready`` stays low, no receive can be posted, and ``WATCHDOG_SOURCE`` bit 10 (retire head) fires as well.
+
+The block must then be reset, which drops every stored message and outstanding post.
 
 Clock
 -----

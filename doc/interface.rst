@@ -167,7 +167,7 @@ Two headers with one communicator, source and tag never both match one post. A p
 Completions
 -----------
 
-Every post completes exactly once, when it matches. Completions leave on the completion port in sequence-number order, with no gaps, even when wildcards make later posts match before earlier ones. A post that has not matched holds back the completions of every later post. The block releases at most one completion per cycle, and keeps ``cpl_valid`` high in back-to-back cycles while ``cpl_ready`` is high and completions are ready.
+Every post completes exactly once, when it matches. Completions leave on the completion port in sequence-number order, with no gaps, even when wildcards make later posts match before earlier ones. A post that has not matched holds back the completions of every later post. The block releases at most one completion per cycle, and keeps ``cpl_valid`` high in back-to-back cycles while ``cpl_ready`` is high and the next completions have been written into the window.
 
 ``cpl_ready`` steers the completion output register in the same cycle. It is therefore the one input that is not registered at the boundary, and the completion-queue writer must drive it from a flip-flop.
 
@@ -193,9 +193,9 @@ Headers keep the last 192 free entries for posts, 128 for the posts that the win
 - A header or a post that would need entries beyond these limits is still searched. If it matches, it completes normally and frees the stored entry that it matched. If it matches nothing, the block changes nothing and keeps it at the head of its queue, and operations behind it wait. A waiting header is searched again after the next post is appended to a PRQ, the next entry is freed, the next reservation is returned or the next post starts to wait, and a waiting post after the next header is appended to a UMQ, the next entry is freed or the next reservation is returned. An event that happens while the search runs counts, so nothing waits for an event that has already passed. ``POOL_STATUS.header_wait`` and ``POOL_STATUS.post_wait`` are high while a header or a post waits in this way.
 - A header and a post that match each other while both wait at the heads of their queues complete together, with no entry taken. Whichever is searched second finds the other: a search that finds no match in its list also tries the operation that waits at the head of the other queue in the same bin, and that operation counts as younger than every stored entry of the bin.
 - The header ingress holds at most four headers, counting the header in its input register and a header that waits at the head of the queue. Once it holds four, ``hdr_ready`` stays low. No header is dropped.
-- The command queue works in the same way, and the two queues never block each other.
+- The command queue works in the same way, and the two queues never block each other. They share the engines, so while every engine is busy the next operation of either queue waits for one, and dispatch alternates between the heads when both can go.
 
-The only state in which nothing can move is pool exhaustion: every operation at a queue head needs more free entries than there are, and matches nothing that is stored or that waits at the other head. A header at the head then stays there, and ``header_wait`` is high. A post that reaches the head of the command queue and matches a stored header completes and frees that header's entry, which restarts the waiting header, so a host ends the state by posting receives that match stored messages (a wildcard receive matches the oldest one of its communicator). A post that reaches the head, needs an entry and matches nothing waits there with ``post_wait`` high, and the posts behind it wait in posting order. Once both wait bits are high and no engine is busy, no port can accept anything that ends the state, and the block stays in it until it is reset. The watchdog's header-queue and command-queue monitors report it, and with 128 posts outstanding the retire monitor as well.
+The only state in which nothing can move is pool exhaustion: every operation at a queue head needs more free entries than there are, and matches nothing that is stored or that waits at the other head. A header at the head then stays there, and ``header_wait`` is high. A post that reaches the head of the command queue and matches a stored header completes and frees that header's entry, which restarts the waiting header. While fewer than 128 posts are outstanding, a host can therefore end the state by posting receives that match stored messages (a wildcard receive matches the oldest one of its communicator). With 128 outstanding and the oldest of them unmatched, no completion can leave, so ``cmd_ready`` stays low, no receive can be posted, and only a reset ends the state. A post that reaches the head, needs an entry and matches nothing waits there with ``post_wait`` high, and the posts behind it wait in posting order. Once no engine is busy and either both wait bits are high or 128 posts are outstanding behind an unmatched oldest post, no port can accept anything that ends the state, and the block stays in it until it is reset. The watchdog's header-queue monitor reports it, the command-queue monitor as well while a post waits, and the retire monitor as well while a post is outstanding.
 
 Each interface registers its ready. The sender sees a fall of ready one cycle after the block decides to stop, so one more transfer can arrive after that decision, and the input register holds it (see UCIe, Module 13, Backpressure, section 6).
 
@@ -224,16 +224,16 @@ Ordering where requests meet
    * - A full window
      - ``cmd_ready`` low until a completion leaves. Headers go on.
    * - Register write and a counter event in one cycle
-     - A counter can't be written. A read returns the value before that cycle's event.
+     - A counter can't be written.
    * - Watchdog fire and a clear of ``IRQ_STATUS`` in one cycle
-     - The fire wins and the bit stays set.
+     - The fire wins and the bit stays set. ``WATCHDOG_SOURCE`` then holds only the bits of the monitors that fired in that cycle.
 
 Register port
 -------------
 
-The requester raises ``reg_req`` together with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four steady until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly one cycle. The requester must then drop ``reg_req`` for at least one cycle before its next request. ``reg_rdata`` is valid in the cycle in which ``reg_ack`` is high and is zero in every other cycle. A write takes effect by the cycle in which ``reg_ack`` is high. ``reg_ack`` comes within 4 cycles of a request.
+The requester raises ``reg_req`` together with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds all four steady until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly one cycle. The requester must then drop ``reg_req`` for at least one cycle before its next request. ``reg_rdata`` is valid in the cycle in which ``reg_ack`` is high and is zero in every other cycle. A write takes effect by the cycle in which ``reg_ack`` is high. ``reg_ack`` comes within 4 cycles of a request. A read of ``HEADER_COUNT``, ``POST_COUNT``, ``COMPLETION_COUNT`` or ``WINDOW_STATUS`` counts the port transfers up to the third edge before the edge at which ``reg_ack`` rises, and none after it.
 
-Addresses are byte addresses of 32-bit registers, and ``reg_addr[1:0]`` is ignored. An address that is not listed reads zero, ignores writes, and is acknowledged. Counters are 32 bits wide and wrap.
+Addresses are byte addresses of 32-bit registers, and ``reg_addr[1:0]`` is ignored. An address that is not listed reads zero, ignores writes, and is acknowledged. Bits that the table does not name read zero and ignore writes. Counters are 32 bits wide and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ Addresses are byte addresses of 32-bit registers, and ``reg_addr[1:0]`` is ignor
      - ``WATCHDOG_LIMIT``
      - RW
      - 0
-     - [15:0] cycles without progress before a monitor fires, 0 turns the watchdog off. [31:16] read zero.
+     - [15:0] cycles without progress before a monitor fires, 0 turns the watchdog off
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
@@ -340,7 +340,7 @@ The watchdog has one monitor for each engine, for the head of each input queue, 
      - At least one post is outstanding
      - A completion is accepted on the completion port
 
-With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. The fire is seen at the register port within *L* + 4 cycles of the start of the wait. A monitor fires once per wait, and counts again after progress or after its wait ends. While ``WATCHDOG_LIMIT`` is 0, every monitor's count is held at zero, so a wait that began earlier is counted only from the cycle in which a non-zero limit takes effect. A limit of 0 also re-arms a monitor that has fired, which then fires again in the same wait once a non-zero limit has taken effect and *L* more cycles pass. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes. A header or a post that waits at the head of its queue for free entries fires that queue's monitor, since it does not leave the queue, and ``POOL_STATUS`` tells which is waiting.
+With ``WATCHDOG_LIMIT`` set to *L* > 0, a monitor fires once it has waited *L* consecutive cycles without progress. It then sets its bit in ``WATCHDOG_SOURCE`` and ``IRQ_STATUS[0]``. A wait starts at the edge that gives the unit its work (for the retire head, the edge that accepts a post while none is outstanding), and the fire is seen at the register port, and on ``reg_irq`` while ``IRQ_ENABLE[0]`` is set, within *L* + 4 cycles of that edge. A monitor fires once per wait, and counts again after progress or after its wait ends. While ``WATCHDOG_LIMIT`` is 0, every monitor's count is held at zero, so a wait that began earlier is counted only from the cycle in which a non-zero limit takes effect. A limit of 0 also re-arms a monitor that has fired, which then fires again in the same wait once a non-zero limit has taken effect and *L* more cycles pass. An unmatched post fires the retire monitor, which is the intended report of a post that waits for a message that never comes. A header or a post that waits at the head of its queue for free entries fires that queue's monitor, since it does not leave the queue, and ``POOL_STATUS`` tells which is waiting.
 
 Reset
 -----
@@ -361,7 +361,7 @@ There is one clock and one reset, so a reset always resets the whole block. Afte
    * - *m*, the first edge with ``rst_n`` high again
      - The reset tree releases the units over the next two edges.
    * - From *m* + 4 on
-     - ``hdr_ready`` and ``cmd_ready`` rise at edge *m* + 4 at the latest. A register request that is raised in the first cycle after edge *m* is acknowledged, at the earliest after edge *m* + 4.
+     - ``hdr_ready`` and ``cmd_ready`` rise at edge *m* + 4 at the latest. A register request that is held through the reset or raised before edge *m* + 3 is acknowledged at edge *m* + 4.
 
 No port accepts a transfer while the logic behind it is in reset. A requester may hold a request or a valid through the reset. It is then served once the block leaves reset, as a new request.
 

@@ -276,7 +276,7 @@ Let N be the admitted posts that have not yet tried to reserve: the posts in the
 
 Lending keeps every post that is admitted while the lend holds able to reserve: it keeps 2N entries, and a post needs at most two. Posts admitted after a lend may find fewer entries than they need. They take the search-only path, so a post that matches a stored header still completes, and one that matches a waiting header completes by the meet. A post that needs entries that are not there and matches nothing waits at the head of the command queue, and the posts behind it wait in posting order.
 
-The property that the rules give, checked by both protocol models (:doc:`models`) and exercised by ``test=pool``, is the drain property: from every reachable state, a host that may stop posting and a parser that sends only headers that match stored or waiting posts reach a drained state, in which both queues are empty and no post is outstanding. The only stall admitted is pool exhaustion: every operation at a queue head needs more entries than are free and matches nothing stored or waiting. In that state nothing in the block changes until a post hits a stored header, which frees its entry, or a reset. A post can end it only when it reaches the head of the command queue, so a stall in which a post waits at that head ends only with a reset. Both models keep release 1.1's rule, the lend without its condition on N and the window, and the lend without the meet as failing variants, each of which violates the drain property (L4 in :doc:`design_review`).
+The property that the rules give, checked by both protocol models (:doc:`models`) and exercised by ``test=pool``, is the drain property: from every reachable state, a host that may stop posting and a parser that sends only headers that match stored or waiting posts reach either a drained state, in which both queues are empty and no post is outstanding, or the admitted stall. The admitted stall is pool exhaustion: every operation at a queue head needs more entries than are free and matches nothing stored or waiting. In that state nothing in the block changes until a post hits a stored header, which frees its entry, or a reset. A post can end it only when it reaches the head of the command queue, so a stall in which a post waits at that head ends only with a reset, and so does one with 128 posts outstanding, since no post can then be accepted. Both models keep release 1.1's rule, the lend without its condition on N and the window, and the lend without the meet as failing variants, each of which violates the drain property (L4 in :doc:`design_review`).
 
 A lend without the condition, in which headers may always use the reserve down to 2N, also keeps the drain property in both models at their sizes (:doc:`models`). The condition is kept because it holds the reserve while posts are queued and the window has room. In a mixed stream the command queue is seldom empty, so a burst of unexpected headers stops at 192 free entries and the posts that follow still reserve, where the simpler rule would let the burst take the pool down to 2N and send those posts down the search-only path. The condition costs a few gates that are read from registers.
 
