@@ -110,7 +110,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 ## Open items and known weaknesses
 
-- Pool stall (design review A1): in releases 1.0 and 1.1, headers may not use the last 192 pool entries, and with those entries free a state can arise that only a reset ends. The RTL of commit 25840a7 (release 1.2, section below) removes the stall with free entries left, and the testbench and both models pass on it. At exhaustion, with the window full behind an unmatched post, a reset is still the only way out, as it is when a post and a header both wait (`doc/interface.rst`, Pool and backpressure). Release 1.2 has not been built to a signed-off layout: its global route's hold repair does not close the retire unit's completion output links, and the router then stops on error DRT-0073 (`runs/lend-2.rst`).
+- Pool stall (design review A1): in releases 1.0 and 1.1, headers may not use the last 192 pool entries, and with those entries free a state can arise that only a reset ends. The RTL of commit 25840a7 (release 1.2) removes the stall with free entries left, and the testbench and both models pass on it. At exhaustion, with the window full behind an unmatched post, a reset is still the only way out, as it is when a post and a header both wait (`doc/interface.rst`, Pool and backpressure). Release 1.2 has not been built to a signed-off layout (section Release 1.2).
 - Throughput needs traffic over 16 or more communicators (A2). On one communicator the bin lock serializes every match, 19.3 cycles per match at four engines.
 - Hold at FF passes by 5.0 ps, below the flow's own 10 ps repair margin. Setup at SS passes by 12.3 ps, after 28 threshold-voltage swaps in the ECO. Chip timing that times the block flat, with the chip's own clock arrival, may read hold inside the block a few picoseconds worse than the block's sign-off, so `doc/integration.rst` asks for a flat hold check at FF.
 - Clock slew: the worst tree pin reads 68.0 ps at SS (`gated_leaf16512/A`), against 62.3 ps in release 1.0. The specification limits clock-pin slew at TT only (60 ps; sign-off reads 43.8 ps, and the worst tree pin 55.9 ps), and the constraints set no clock-path slew limit (A3).
